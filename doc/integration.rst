@@ -1,0 +1,196 @@
+..
+   ==========================================================================
+   integration.rst : notes for placing the engine in the chip
+   ==========================================================================
+
+==================================
+Beihai-L4LB Integration Notes
+==================================
+
+Beihai-L4LB is one hardened top, ``l4lb_top``, of about 390 x 195 um with
+four ``l4lb_bank`` partitions and one ``l4lb_pool`` partition inside it. The
+chip holds one engine in each of its eight switch pipelines. The engine sits
+between the parser, on its west edge, and the traffic manager, on its east
+edge. Its ports, formats and registers are defined in the Beihai-L4LB
+Interface Specification, and its design in the Beihai-L4LB Design
+Specification.
+
+1. Clocks
+=========
+
+The engine needs the two clocks listed below. They are asynchronous to each
+other, and the engine makes its own crossing between them.
+
+=========== =========== ====== ==================================================
+Clock       Frequency   Side   Source
+=========== =========== ====== ==================================================
+clk         1.0 GHz     south  the pipeline's core clock
+aging_clk   156.25 MHz  south  the switch time base
+=========== =========== ====== ==================================================
+
+In shift mode both clocks run at 100 MHz. The engine has no divided clock
+and no generated clock at its ports.
+
+2. Resets
+=========
+
+``rst_n`` and ``aging_rst_n`` are asynchronous and active low. Each is
+synchronized inside the engine by two flops in its own domain and used
+synchronously. Each must be held low for at least eight cycles of its own
+clock while that clock runs. They may be released in either order, and no
+order between them is needed at power-up.
+
+The core reset clears every valid bit, the transit filter and the pool
+table, and resets the VIP state, the counters and the sweep period. The
+member table keeps its contents. ``desc_ready`` rises about 260 cycles after
+``rst_n`` is released, when the clearing is done. ``res_valid`` is low during
+the reset, and packets accepted before it return no result. The sweep
+period returns to 0, so the host must send AGING_SET again after a core
+reset.
+
+The aging reset is independent of the core reset. It restarts only the
+time-base divider, and may be applied at any time, in mid-traffic too. The
+engine ignores the time base while that reset is low and for two cycles
+after, so no tick is added or lost and no sweep starts or stops because of
+it. ``desc_ready`` is low while either reset is applied.
+
+3. Port timing
+==============
+
+The budgets below are the delays outside the engine, from the clock edge,
+that the chip may use. The engine's constraints drive every input from a
+BUFx2 cell and load the outputs as listed.
+
+================================= ======= ========== ==========================================
+Ports                             Side    Outside    Load
+                                          (ps)
+================================= ======= ========== ==========================================
+``desc_valid``, ``desc_data``     west    350        none (input)
+``desc_ready``                    west    350        5 fF
+``res_valid``, ``res_data``       east    450        10 fF
+``res_ready``                     east    450        none (input)
+every other port                  south   300        5 fF
+================================= ======= ========== ==========================================
+
+``desc_ready`` and ``res_valid`` come from flops. The budgets assume the
+parser against the west edge and the traffic manager across the pipeline
+from the east edge.
+
+4. Hand-off views
+=================
+
+The project's Makefile builds the views below for every level, from the
+routed database of each level. The chip uses the top's views, and the
+partitions' views are given for reference and for flat timing.
+
+=========== ==================================================================
+View        Contents
+=========== ==================================================================
+GDS         the layout, with the partitions merged into the top
+LEF         the abstract, with signal pins on M4 and M5, obstructions on
+            M1 to M8 and the supply pins on the M9 straps
+Liberty     timing at SS (0.63 V, 100 C) and at FF (0.77 V, 0 C)
+netlist     the routed netlist, hierarchical at the top
+SPEF        the extracted parasitics of each level
+SDC         the constraints of each mode, func and shift
+=========== ==================================================================
+
+The macros have a typical timing view only. Timing derates them by 10%, so
+figures through a macro are estimates until a characterized view exists.
+
+5. Power
+========
+
+The engine has one supply, VDD, and its ground, VSS, with no power domains.
+Power enters at feed points on the M9 straps of the top, every 50 um for
+each rail, about 32 points per rail. The chip grid must reach every feed
+point. The engine's static drop budget of 3% of the supply on each rail is
+counted from the feed points, 2% in the top and 1% inside each partition.
+The chip's own drop to the feed points is outside that budget.
+
+The 22 macros are counted at 81 mW in all (4.0 mW for each of the 18
+256x128 macros, 2.5 mW for each of the three 256x64 and 1.5 mW for the
+256x32). The logic power is taken from the workload run's activity.
+
+6. Scan
+=======
+
+The engine has full scan through 28 chains, each of at most 1,000 flops, on
+``scan_in[27:0]`` and ``scan_out[27:0]``. Bits 4i+3 to 4i belong to bank i,
+bits 19 to 16 to the pool, and bits 27 to 20 to the top. One of the top's
+chains holds the flops of the ``aging_clk`` domain alone. The modes are
+listed below.
+
+====== =========================== ======== ====================================
+Mode   Clocks                      scan_en  Note
+====== =========================== ======== ====================================
+func   clk 1.0 GHz, aging_clk      low      normal operation
+       156.25 MHz
+shift  both at 100 MHz             high     every clock gate is open, and a
+                                            load takes at most 1,000 cycles
+====== =========================== ======== ====================================
+
+``scan_en`` must stay low in func mode.
+
+7. Throughput and latency
+=========================
+
+The engine accepts one packet per cycle. The latency from the edge that
+accepts a packet to the edge after which its result is presented is 13
+cycles without contention, against a limit of 16. With ``res_ready`` high
+the result is taken on the next edge.
+
+``desc_ready`` falls in the cases listed below. Outside them the engine
+takes a packet in every cycle.
+
+=================================================== =============================================
+Case                                                Stall
+=================================================== =============================================
+after a core reset                                  about 260 cycles
+UPDATE_BEGIN, UPDATE_COMMIT or UPDATE_END           about 11 cycles each, more while filter
+                                                    writes of a PENDING VIP are queued
+one bank receives every lookup, with maintenance    2 of every 8 cycles
+a VIP in PENDING with many new flows                while its filter write queue is nearly full,
+                                                    often at 50% new flows on that VIP
+result stream held                                  once 16 results are waiting or in flight
+=================================================== =============================================
+
+The workload run measures throughput at 25% new flows, against a goal of
+99%, and also at 50%.
+
+8. Result stream
+================
+
+The receiver of ``res_data`` must follow these rules:
+
+- take exactly one result for each accepted packet, in acceptance order,
+  and match them by order or by tag,
+- expect ``res_data`` to hold while ``res_valid`` is high and
+  ``res_ready`` low,
+- keep ``res_ready`` high to reach the stated throughput, because the
+  engine holds only 16 results,
+- send a result with SLOW_PATH to the slow path, whatever its address,
+- treat a result with NO_BACKEND as having no backend (its address is
+  zero),
+- pass configuration results (CONFIG) to the host, which reads REFUSED and
+  UNKNOWN and the status data in address bits 31:0.
+
+A refused UPDATE_BEGIN is normal. It is refused while another VIP is being
+updated, during the 256 cycles of the filter clear that follows an
+UPDATE_END, and until two sweeps have run since the last result of the
+VIP's old version. The host retries it later.
+
+9. Bring-up
+===========
+
+After a core reset the host writes the member table with MEMBER_WRITE, and
+configures each VIP by UPDATE_BEGIN to version 1, POOL_WRITE of version 1,
+UPDATE_COMMIT and UPDATE_END. The VIPs are configured one at a time, and an
+UPDATE_BEGIN refused during the previous VIP's filter clear is sent again.
+Until its first UPDATE_COMMIT a VIP returns no backend, and its flows are not
+kept. The host then sets the sweep period with AGING_SET, in ticks of
+409.6 ns.
+
+A later update of a VIP needs two whole sweeps since the last result of its
+old version. Aging must therefore be running, because with a period of 0 no
+sweep starts and every later UPDATE_BEGIN of a VIP is refused.

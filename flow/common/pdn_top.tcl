@@ -1,0 +1,52 @@
+# ============================================================================
+# pdn_top.tcl : top power grid, M1 to M9, over the partitions
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Supply nets
+# ----------------------------------------------------------------------------
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ----------------------------------------------------------------------------
+# Core grid
+# ----------------------------------------------------------------------------
+# The top's own cells get the partitions' grid (rails, M5 and M6 straps).
+# M7 straps run over the partitions and reach their M6 supply pins. M8 and
+# M9 carry the supply from the feed points, one M9 pair every 50 um.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.40 -offset 0.300
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.40 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.480 -pitch 10.80 -offset 2.000
+add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 1.600 -pitch 25.00 -offset 5.000
+add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 1.600 -pitch 50.00 -offset 10.000
+
+# Cut pitches above M6 keep the via arrays within the spacing rules of V6
+# and V8, which the default arrays break.
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# ----------------------------------------------------------------------------
+# Partitions
+# ----------------------------------------------------------------------------
+set partition_masters {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] && [$master getName] ni $partition_masters} {
+    lappend partition_masters [$master getName]
+  }
+}
+
+define_pdn_grid -name partitions -macro -cells $partition_masters -voltage_domains CORE \
+  -halo {0.5 0.5 0.5 0.5}
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078

@@ -1,0 +1,417 @@
+# ============================================================================
+# flow.mk : synthesis and layout targets for each level
+# ============================================================================
+
+FLOW_DIR    := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(patsubst %/,%,$(dir $(FLOW_DIR)))
+PROJECT_DIR := $(if $(PROJECT_DIR),$(PROJECT_DIR),.)
+
+ifndef SYNTH_CMD
+include $(PROJECT_DIR)/tools/tools.mk
+endif
+
+# A failed step leaves no output behind that a later call could take as done
+.DELETE_ON_ERROR:
+
+BUILD       := $(PROJECT_DIR)/build
+BUILD_FLOW  := $(BUILD)/flow
+ASAP7       := $(FLOW_HOME)/platforms/asap7
+LEVELS      := l4lb_bank l4lb_pool l4lb_top
+PARTITIONS  := l4lb_bank l4lb_pool
+
+# ----------------------------------------------------------------------------
+# Sources
+# ----------------------------------------------------------------------------
+# Paths count from the project's root, where make runs
+RTL_COMMON := rtl/common/l4lb_pkg.sv \
+              $(filter-out rtl/common/l4lb_pkg.sv,$(sort $(wildcard rtl/common/*.sv)))
+
+RTL_l4lb_bank := $(RTL_COMMON) $(sort $(wildcard rtl/bank/*.sv))
+RTL_l4lb_pool := $(RTL_COMMON) $(sort $(wildcard rtl/pool/*.sv))
+RTL_l4lb_top  := $(RTL_COMMON) $(sort $(wildcard rtl/top/*.sv rtl/bank/*.sv rtl/pool/*.sv))
+
+BLACKBOXES_l4lb_top := l4lb_bank l4lb_pool
+
+# Functional constraints of each level
+$(foreach level,$(LEVELS),$(eval FUNC_SDC_$(level) ?= constraints/$(level).func.sdc))
+
+# ----------------------------------------------------------------------------
+# Libraries
+# ----------------------------------------------------------------------------
+# One threshold after another at each corner. Synthesis and placement read
+# SS, the partition views are written at SS, FF and TT.
+FLOW_VT      := LVT RVT SLVT
+corner_libs   = $(foreach vt,$(FLOW_VT), \
+                  $(ASAP7)/lib/NLDM/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+                  $(ASAP7)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+                  $(ASAP7)/lib/NLDM/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+                  $(ASAP7)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+                  $(ASAP7)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)
+SS_LIBS      := $(call corner_libs,SS)
+CELL_LEFS    := $(ASAP7)/lef/asap7_tech_1x_201209.lef \
+                $(foreach vt,L R SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+MACROS_l4lb_bank := fakeram_256x128
+MACROS_l4lb_pool := fakeram_256x128 fakeram_256x64 fakeram7_256x32
+MACROS_l4lb_top  :=
+
+# Placed partitions as seen by the top and by sign-off
+ABSTRACT_CORNERS := slow fast typical
+ABSTRACT_LIBS_slow    = $(call corner_libs,SS)
+ABSTRACT_LIBS_fast    = $(call corner_libs,FF)
+ABSTRACT_LIBS_typical = $(call corner_libs,TT)
+
+BLOCK_LEFS_l4lb_top  = $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/$(p).lef)
+BLOCK_VIEWS_l4lb_top = $(BLOCK_LEFS_l4lb_top) \
+                       $(foreach p,$(PARTITIONS),$(foreach c,$(ABSTRACT_CORNERS),$(BUILD)/$(p)/$(p)_$(c).lib))
+
+LEVEL_LEFS = $(CELL_LEFS) $(foreach m,$(MACROS_$(1)),$(ASAP7)/lef/$(m).lef) $(abspath $(BLOCK_LEFS_$(1)))
+
+# Flops without a scan twin, latches and the platform's weak cells
+SYNTH_DONT_USE := DFFHQx4_* DFFLQ* DFFLQN* DFFASRHQN* SDF* DHL* DLL* *x1p*_ASAP7* *xp*_ASAP7*
+
+# ----------------------------------------------------------------------------
+# Stage stamps
+# ----------------------------------------------------------------------------
+# A stage reruns when the content of its inputs or its settings change, not
+# their dates, because the checkout is laid anew while build/ is kept. Each
+# stage has a stamp holding one SHA-1 over its input files and settings. The
+# stamp is worked out on every call but rewritten only when the sum changes,
+# and the stage's output depends on the stamp alone.
+#   $(call stamp_rule,STAMP,FILES,SETTINGS)
+# FILES may name outputs of earlier stages, which are then made first.
+STAMPS = $(BUILD_FLOW)/$(1)/stamps
+
+define stamp_rule
+$(1): $(2) FORCE
+	$$(shell mkdir -p $$(@D))$$(file >$$@.settings,$(3))
+	@sha1sum $(2) $$@.settings > $$@.inputs
+	@sha1sum < $$@.inputs > $$@.new
+	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv $$@.new $$@; echo "$$(notdir $$@): inputs changed"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+# The netlist is kept at build/<level>/synth.v for sign-off and later stages
+SYNTH_SETTINGS = $(SYNTH_CMD) $(SS_LIBS) $(CELL_LEFS) $(SYNTH_DONT_USE) \
+                 $(BLACKBOXES_$(1)) $(MACROS_$(1))
+
+define synth_rules
+.PHONY: synth-$(1)
+synth-$(1): $(BUILD)/$(1)/synth.v
+
+$(eval $(call stamp_rule,$(call STAMPS,$(1))/synth.sha1,$(RTL_$(1)) $(FUNC_SDC_$(1)) $(PROJECT_DIR)/tools/synth.tcl $(PROJECT_DIR)/tools/tools.mk,$(call SYNTH_SETTINGS,$(1))))
+
+$(BUILD)/$(1)/synth.v: $(call STAMPS,$(1))/synth.sha1
+	rm -rf $(BUILD_FLOW)/$(1)/synth
+	mkdir -p $(BUILD_FLOW)/$(1)/synth $(BUILD)/$(1)
+	SYNTH_TOP=$(1) \
+	SYNTH_SOURCES="$(RTL_$(1))" \
+	SYNTH_BLACKBOXES="$(BLACKBOXES_$(1))" \
+	SYNTH_LIBS="$(SS_LIBS)" \
+	SYNTH_MACRO_LIBS="$(foreach m,$(MACROS_$(1)),$(ASAP7)/lib/NLDM/$(m).lib)" \
+	SYNTH_LEFS="$(CELL_LEFS)" \
+	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+	SYNTH_SDC=$(FUNC_SDC_$(1)) \
+	SYNTH_SDC_DIR=/opt/signoff \
+	SYNTH_OUT=$(BUILD_FLOW)/$(1)/synth \
+	$(SYNTH_CMD) > $(BUILD_FLOW)/$(1)/synth/synth.log 2>&1 || (tail -20 $(BUILD_FLOW)/$(1)/synth/synth.log; exit 1)
+	cat $(BUILD_FLOW)/$(1)/synth/counts.rpt
+	cp $(BUILD_FLOW)/$(1)/synth/$(1).v $$@
+endef
+$(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
+
+# ----------------------------------------------------------------------------
+# Partition outlines
+# ----------------------------------------------------------------------------
+config_setting = $(shell sed -n 's/^export $(2) *= *//p' $(FLOW_DIR)/$(1)/config.mk)
+
+define outline_rules
+$(eval $(call stamp_rule,$(call STAMPS,$(1))/outline.sha1,$(BUILD)/$(1)/synth.v $(FLOW_DIR)/common/outline.tcl $(FLOW_DIR)/$(1)/config.mk,$(PNR_SCRIPT_CMD) $(call LEVEL_LEFS,$(1))))
+
+$(BUILD_FLOW)/$(1)/outline.mk: $(call STAMPS,$(1))/outline.sha1
+	OUTLINE_LEFS="$(call LEVEL_LEFS,$(1))" \
+	OUTLINE_NETLIST=$(BUILD)/$(1)/synth.v \
+	OUTLINE_TOP=$(1) \
+	OUTLINE_UTILIZATION=$(call config_setting,$(1),PARTITION_UTILIZATION) \
+	OUTLINE_CORE_HEIGHT=$(call config_setting,$(1),PARTITION_CORE_HEIGHT) \
+	OUTLINE_MARGIN=$(call config_setting,$(1),PARTITION_MARGIN) \
+	OUTLINE_FILE=$$@ \
+	$(PNR_SCRIPT_CMD) $(FLOW_DIR)/common/outline.tcl > $(BUILD_FLOW)/$(1)/outline.log 2>&1 || (tail $(BUILD_FLOW)/$(1)/outline.log; exit 1)
+	cat $$@
+endef
+$(foreach level,$(PARTITIONS),$(eval $(call outline_rules,$(level))))
+
+# The top's outline follows from the partitions' outlines
+TOP_ROW := l4lb_bank l4lb_bank l4lb_pool l4lb_bank l4lb_bank
+
+$(eval $(call stamp_rule,$(call STAMPS,l4lb_top)/outline.sha1,$(foreach p,$(PARTITIONS),$(BUILD_FLOW)/$(p)/outline.mk) $(FLOW_DIR)/common/outline_top.tcl $(FLOW_DIR)/l4lb_top/config.mk,$(PNR_SCRIPT_CMD) $(TOP_ROW)))
+
+$(BUILD_FLOW)/l4lb_top/outline.mk: $(call STAMPS,l4lb_top)/outline.sha1
+	OUTLINE_ROW="$(foreach p,$(TOP_ROW),$(BUILD_FLOW)/$(p)/outline.mk)" \
+	OUTLINE_CHANNEL=$(call config_setting,l4lb_top,TOP_CHANNEL) \
+	OUTLINE_SPINE=$(call config_setting,l4lb_top,TOP_SPINE) \
+	OUTLINE_NORTH=$(call config_setting,l4lb_top,TOP_NORTH_MARGIN) \
+	OUTLINE_ASPECT=$(call config_setting,l4lb_top,TOP_ASPECT) \
+	OUTLINE_FILE=$@ \
+	$(PNR_SCRIPT_CMD) $(FLOW_DIR)/common/outline_top.tcl > $(BUILD_FLOW)/l4lb_top/outline.log 2>&1 || (tail $(BUILD_FLOW)/l4lb_top/outline.log; exit 1)
+	cat $@
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+# The stock flow takes the synthesized netlist as its own synthesis result.
+# Its first database is removed before each run, so that every step runs
+# again with the current netlist and settings.
+ORFS = $(MAKE) --no-print-directory -C $(BUILD_FLOW)/$(1) -f $(FLOW_HOME)/Makefile \
+         DESIGN_CONFIG=$(abspath $(FLOW_DIR)/$(1)/config.mk) \
+         WORK_HOME=$(abspath $(BUILD_FLOW)/$(1)) \
+         SDC_FILE=$(abspath $(FUNC_SDC_$(1))) \
+         $(PNR_FLOW_VARS)
+RESULTS = $(BUILD_FLOW)/$(1)/results/asap7/$(1)/base
+REPORTS = $(BUILD_FLOW)/$(1)/reports/asap7/$(1)/base
+ORFS_NETLIST = -o $(abspath $(call RESULTS,$(1)))/1_2_yosys.v -o $(abspath $(call RESULTS,$(1)))/1_2_yosys.sdc
+
+PLACE_SCRIPTS = pin_place scan_swap macro_place partition_place pdn_partition pdn_top \
+                scan_stitch placed_report write_def image
+PLACE_INPUTS  = $(BUILD)/$(1)/synth.v $(FUNC_SDC_$(1)) $(BUILD_FLOW)/$(1)/outline.mk \
+                $(FLOW_DIR)/$(1)/config.mk $(foreach s,$(PLACE_SCRIPTS),$(FLOW_DIR)/common/$(s).tcl) \
+                $(PROJECT_DIR)/tools/tools.mk $(BLOCK_VIEWS_$(1))
+
+define layout_rules
+.PHONY: floorplan-$(1) place-$(1) image-$(1) abstract-$(1) clean-layout-$(1)
+
+$(call RESULTS,$(1))/1_2_yosys.v: $(BUILD)/$(1)/synth.v
+	mkdir -p $(call RESULTS,$(1))
+	cp $(BUILD)/$(1)/synth.v $$@
+	cp $(FUNC_SDC_$(1)) $(call RESULTS,$(1))/1_2_yosys.sdc
+
+floorplan-$(1): $(call RESULTS,$(1))/1_2_yosys.v $(BUILD_FLOW)/$(1)/outline.mk
+	rm -f $(call RESULTS,$(1))/1_synth.odb
+	$(call ORFS,$(1)) $(ORFS_NETLIST) floorplan
+
+# Placement, with the placed DEF at build/<level>/placed.def and a picture
+$(eval $(call stamp_rule,$(call STAMPS,$(1))/place.sha1,$(PLACE_INPUTS),$(PNR_FLOW_VARS) $(FLOW_HOME) $(IMAGE_CMD)))
+
+place-$(1): $(BUILD)/$(1)/placed.def
+
+$(BUILD)/$(1)/placed.def: $(call STAMPS,$(1))/place.sha1
+	mkdir -p $(call RESULTS,$(1)) $(BUILD)/$(1)
+	cp $(BUILD)/$(1)/synth.v $(call RESULTS,$(1))/1_2_yosys.v
+	cp $(FUNC_SDC_$(1)) $(call RESULTS,$(1))/1_2_yosys.sdc
+	rm -f $(call RESULTS,$(1))/1_synth.odb
+	$(call ORFS,$(1)) $(ORFS_NETLIST) place > $(BUILD_FLOW)/$(1)/place_run.log 2>&1 || (tail -30 $(BUILD_FLOW)/$(1)/place_run.log; exit 1)
+	cd $(call RESULTS,$(1)) && $(PNR_SCRIPT_CMD) $(abspath $(FLOW_DIR))/common/write_def.tcl > write_def.log 2>&1
+	cd $(call RESULTS,$(1)) && LEVEL_LEFS="$(call LEVEL_LEFS,$(1))" IMAGE_DEF=3_place.def IMAGE_FILE=3_place.png IMAGE_SIZE=2000 \
+	  $(IMAGE_CMD) $(abspath $(FLOW_DIR))/common/image.tcl > image.log 2>&1
+	sed -n "/^Startpoint/q;p" $(call REPORTS,$(1))/3_placed_timing.rpt
+	cp $(call RESULTS,$(1))/3_place.def $$@
+
+image-$(1): $(BUILD)/$(1)/placed.def
+
+clean-layout-$(1):
+	rm -rf $(BUILD_FLOW)/$(1)/results $(BUILD_FLOW)/$(1)/logs $(BUILD_FLOW)/$(1)/reports \
+	       $(BUILD_FLOW)/$(1)/objects $(call STAMPS,$(1))/place.sha1 $(BUILD)/$(1)/placed.def
+endef
+$(foreach level,$(LEVELS),$(eval $(call layout_rules,$(level))))
+
+# ----------------------------------------------------------------------------
+# Partition views
+# ----------------------------------------------------------------------------
+# LEF and Liberty at each corner of the placed partition, in build/<level>/.
+# Each corner has a session of its own, since a view written with several
+# corners loaded mixes them. The SDC loses its driving cells, which the view
+# would otherwise count into every arc.
+define abstract_rules
+$(eval $(call stamp_rule,$(call STAMPS,$(1))/abstract.sha1,$(BUILD)/$(1)/placed.def $(FUNC_SDC_$(1)) $(FLOW_DIR)/common/abstract.tcl,$(PNR_SCRIPT_CMD) $(foreach c,$(ABSTRACT_CORNERS),$(ABSTRACT_LIBS_$(c))) $(MACROS_$(1))))
+
+abstract-$(1): $(BUILD)/$(1)/$(1).lef
+
+$(BUILD)/$(1)/$(1).lef: $(call STAMPS,$(1))/abstract.sha1
+	sed '/^ *set_driving_cell/d' $(FUNC_SDC_$(1)) > $(BUILD_FLOW)/$(1)/abstract.sdc
+	for corner in $(ABSTRACT_CORNERS); do \
+	  case $$$$corner in slow) libs="$(ABSTRACT_LIBS_slow)";; fast) libs="$(ABSTRACT_LIBS_fast)";; typical) libs="$(ABSTRACT_LIBS_typical)";; esac; \
+	  ABSTRACT_LIBS="$$$$libs $(foreach m,$(MACROS_$(1)),$(ASAP7)/lib/NLDM/$(m).lib)" \
+	  ABSTRACT_DB=$(call RESULTS,$(1))/3_place.odb ABSTRACT_SDC=$(BUILD_FLOW)/$(1)/abstract.sdc \
+	  ABSTRACT_RC=$(ASAP7)/setRC.tcl ABSTRACT_LIB=$(BUILD)/$(1)/$(1)_$$$$corner.lib \
+	  ABSTRACT_LEF=$$$$(test $$$$corner = slow && echo $(BUILD)/$(1)/$(1).lef.new) \
+	    $(PNR_SCRIPT_CMD) $(FLOW_DIR)/common/abstract.tcl > $(BUILD_FLOW)/$(1)/abstract_$$$$corner.log 2>&1 \
+	    || { tail -20 $(BUILD_FLOW)/$(1)/abstract_$$$$corner.log; exit 1; }; \
+	done
+	mv $(BUILD)/$(1)/$(1).lef.new $$@
+
+$(foreach c,$(ABSTRACT_CORNERS),$(BUILD)/$(1)/$(1)_$(c).lib): $(BUILD)/$(1)/$(1).lef
+endef
+$(foreach level,$(PARTITIONS),$(eval $(call abstract_rules,$(level))))
+
+# ----------------------------------------------------------------------------
+# All levels
+# ----------------------------------------------------------------------------
+# Partitions first: the top reads their placed views
+.PHONY: synth-all place-all layout-all
+synth-all: $(addprefix synth-,$(LEVELS))
+place-all: $(addprefix place-,$(LEVELS))
+layout-all: place-all $(addprefix abstract-,$(PARTITIONS))
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+# The bank through placement, then constraint, macro and supply checks on its
+# global placement. Exits non-zero on any miss.
+CI_LEVEL    := l4lb_bank
+CI_LIBS      = $(SS_LIBS) $(foreach m,$(MACROS_$(CI_LEVEL)),$(ASAP7)/lib/NLDM/$(m).lib)
+CI_REPORTS   = $(BUILD_FLOW)/$(CI_LEVEL)/ci
+
+# $(call ci_checks,DATABASE,SDC,REPORTS)
+ci_checks = CHECK_DB=$(1) CHECK_SDC=$(2) CHECK_LIBS="$(CI_LIBS)" CHECK_REPORTS=$(3) \
+            $(PNR_SCRIPT_CMD) $(FLOW_DIR)/common/ci_checks.tcl > $(3).log 2>&1; status=$$?; \
+            grep -E '^(PASS|FAIL|     )' $(3).log; \
+            test $$status -eq 0 || { echo "Checks after global placement failed (exit $$status), see $(3).log"; exit 1; }
+
+.PHONY: ci-flow test-ci-flow-checks
+ci-flow: $(BUILD)/$(CI_LEVEL)/placed.def
+	mkdir -p $(CI_REPORTS)
+	@$(call ci_checks,$(call RESULTS,$(CI_LEVEL))/3_3_place_gp.odb,$(FUNC_SDC_$(CI_LEVEL)),$(CI_REPORTS))
+
+# Each case under tests/cases/ci_* spoils the bank's global placement or its
+# constraints, by edit.tcl on the database or extra.sdc after the SDC, and
+# the checks must then fail with the line that the file expect holds.
+CI_CASES := $(patsubst tests/cases/%/,%,$(sort $(dir $(wildcard tests/cases/ci_*/expect))))
+
+test-ci-flow-checks: $(BUILD)/$(CI_LEVEL)/placed.def
+	@failed=0; \
+	for case in $(CI_CASES); do \
+	  dir=tests/cases/$$case; out=$(BUILD_FLOW)/tests/$$case; \
+	  rm -rf $$out; mkdir -p $$out; \
+	  database=$(call RESULTS,$(CI_LEVEL))/3_3_place_gp.odb; \
+	  sdc=$(FUNC_SDC_$(CI_LEVEL)); \
+	  if [ -f $$dir/edit.tcl ]; then \
+	    EDIT_IN=$$database EDIT_OUT=$$out/spoilt.odb $(PNR_SCRIPT_CMD) $$dir/edit.tcl > $$out/edit.log 2>&1 || { echo "$$case: edit failed"; failed=1; continue; }; \
+	    database=$$out/spoilt.odb; \
+	  fi; \
+	  if [ -f $$dir/extra.sdc ]; then \
+	    cat $$sdc $$dir/extra.sdc > $$out/spoilt.sdc; sdc=$$out/spoilt.sdc; \
+	  fi; \
+	  if ( $(call ci_checks,$$database,$$sdc,$$out/checks) ) > $$out/result.txt 2>&1; then \
+	    echo "MISS $$case: the checks passed a spoilt input"; failed=1; \
+	  elif grep -q -F -f $$dir/expect $$out/result.txt; then \
+	    echo "OK   $$case: $$(grep -F -f $$dir/expect $$out/result.txt)"; \
+	  else \
+	    echo "MISS $$case: failed without the expected line"; cat $$out/result.txt; failed=1; \
+	  fi; \
+	done; \
+	test $$failed -eq 0
+
+# ----------------------------------------------------------------------------
+# Equivalence with the RTL
+# ----------------------------------------------------------------------------
+# The placed netlist is compared in functional mode: scan_en is held low and
+# the stitched scan outputs are taken off. The synthesized netlist still has
+# the RTL's scan ports and is compared whole.
+EQUIV_LIBS = $(SS_LIBS) $(foreach m,$(MACROS_$(1)),$(ASAP7)/lib/NLDM/$(m).lib)
+
+define equiv_rules
+.PHONY: equiv-$(1) equiv-synth-$(1)
+equiv-$(1): $(BUILD)/$(1)/placed.def
+	NETLIST_DB=$(call RESULTS,$(1))/3_place.odb NETLIST_OUT=$(BUILD_FLOW)/$(1)/placed.v \
+	  $(PNR_SCRIPT_CMD) $(FLOW_DIR)/common/write_netlist.tcl > $(BUILD_FLOW)/$(1)/write_netlist.log 2>&1
+	EQUIV_TOP=$(1) EQUIV_SOURCES="$(RTL_$(1))" EQUIV_NETLIST=$(BUILD_FLOW)/$(1)/placed.v \
+	EQUIV_LIBS="$(call EQUIV_LIBS,$(1))" EQUIV_HINTS=$(BUILD_FLOW)/$(1)/synth/stages \
+	EQUIV_CONSTANTS="scan_en=0" EQUIV_REMOVE_PORTS="scan_out" EQUIV_DIR=$(BUILD_FLOW)/$(1)/equiv \
+	  $(EQUIV_CMD)
+
+equiv-synth-$(1): $(BUILD)/$(1)/synth.v
+	EQUIV_TOP=$(1) EQUIV_SOURCES="$(RTL_$(1))" EQUIV_NETLIST=$(BUILD)/$(1)/synth.v \
+	EQUIV_LIBS="$(call EQUIV_LIBS,$(1))" EQUIV_HINTS=$(BUILD_FLOW)/$(1)/synth/stages \
+	EQUIV_CONSTANTS="scan_en=0" EQUIV_DIR=$(BUILD_FLOW)/$(1)/equiv_synth \
+	  $(EQUIV_CMD)
+endef
+$(foreach level,$(PARTITIONS),$(eval $(call equiv_rules,$(level))))
+
+# The bank's placed netlist with one gate changed by tests/cases/equiv_*/edit.sed
+# must be refused (exit 1, not equivalent).
+EQUIV_CASES := $(patsubst tests/cases/%/,%,$(sort $(dir $(wildcard tests/cases/equiv_*/edit.sed))))
+
+.PHONY: test-equiv-check
+test-equiv-check: equiv-l4lb_bank
+	@failed=0; \
+	for case in $(EQUIV_CASES); do \
+	  out=$(BUILD_FLOW)/tests/$$case; rm -rf $$out; mkdir -p $$out; \
+	  sed -f tests/cases/$$case/edit.sed $(BUILD_FLOW)/l4lb_bank/placed.v > $$out/spoilt.v; \
+	  status=0; \
+	  EQUIV_TOP=l4lb_bank EQUIV_SOURCES="$(RTL_l4lb_bank)" EQUIV_NETLIST=$$out/spoilt.v \
+	  EQUIV_LIBS="$(call EQUIV_LIBS,l4lb_bank)" EQUIV_HINTS=$(BUILD_FLOW)/l4lb_bank/synth/stages \
+	  EQUIV_CONSTANTS="scan_en=0" EQUIV_REMOVE_PORTS="scan_out" EQUIV_DIR=$$out/equiv \
+	    $(EQUIV_CMD) > $$out/result.txt 2>&1 || status=$$?; \
+	  if [ $$status -eq 1 ]; then echo "OK   $$case: refused, $$(grep -o 'Verdict: [A-Z -]*' $$out/result.txt)"; \
+	  else echo "MISS $$case: exit $$status"; cat $$out/result.txt; failed=1; fi; \
+	done; \
+	test $$failed -eq 0
+
+# ----------------------------------------------------------------------------
+# Floorplan and scan targets
+# ----------------------------------------------------------------------------
+CHECK_SETTING_NAMES := PARTITION_UTILIZATION MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y MAX_ROUTING_LAYER
+CHECK_LIBS = $(SS_LIBS) $(foreach m,$(MACROS_$(1)),$(ASAP7)/lib/NLDM/$(m).lib) $(filter %_slow.lib,$(BLOCK_VIEWS_$(1)))
+
+# $(call check_floorplan,LEVEL,DEF)
+check_floorplan = CHECK_LEVEL=$(1) CHECK_DEF=$(2) CHECK_LEFS="$(call LEVEL_LEFS,$(1))" \
+  CHECK_LIBS="$(call CHECK_LIBS,$(1))" CHECK_SDC=$(FUNC_SDC_$(1)) CHECK_NETLIST=$(BUILD)/$(1)/synth.v \
+  CHECK_SETTINGS="$(foreach name,$(CHECK_SETTING_NAMES),$(name) {$(call config_setting,$(1),$(name))})" \
+  $(PNR_SCRIPT_CMD) $(FLOW_DIR)/common/check_floorplan.tcl
+
+define check_floorplan_rules
+.PHONY: check-floorplan-$(1)
+check-floorplan-$(1): $(BUILD)/$(1)/placed.def
+	@$(call check_floorplan,$(1),$(BUILD)/$(1)/placed.def) > $(BUILD_FLOW)/$(1)/check_floorplan.log 2>&1; status=$$$$?; \
+	grep -E '^(PASS|FAIL|     )' $(BUILD_FLOW)/$(1)/check_floorplan.log; \
+	test $$$$status -eq 0 || { echo "Floorplan checks of $(1) failed (exit $$$$status), see $(BUILD_FLOW)/$(1)/check_floorplan.log"; exit 1; }
+endef
+$(foreach level,$(LEVELS),$(eval $(call check_floorplan_rules,$(level))))
+
+# Each case under tests/cases/floorplan_* spoils the bank's placed DEF by
+# edit.tcl, and the check must then fail with the line in expect.
+FLOORPLAN_CASES := $(patsubst tests/cases/%/,%,$(sort $(dir $(wildcard tests/cases/floorplan_*/expect))))
+
+.PHONY: test-floorplan-check
+test-floorplan-check: $(BUILD)/l4lb_bank/placed.def
+	@failed=0; \
+	for case in $(FLOORPLAN_CASES); do \
+	  dir=tests/cases/$$case; out=$(BUILD_FLOW)/tests/$$case; \
+	  rm -rf $$out; mkdir -p $$out; \
+	  EDIT_LEFS="$(call LEVEL_LEFS,l4lb_bank)" EDIT_IN=$(BUILD)/l4lb_bank/placed.def EDIT_OUT=$$out/spoilt.def \
+	    $(PNR_SCRIPT_CMD) $$dir/edit.tcl > $$out/edit.log 2>&1 || { echo "$$case: edit failed"; failed=1; continue; }; \
+	  if $(call check_floorplan,l4lb_bank,$$out/spoilt.def) > $$out/result.txt 2>&1; then \
+	    echo "MISS $$case: the check passed a spoilt input"; failed=1; \
+	  elif grep -q -F -f $$dir/expect $$out/result.txt; then \
+	    echo "OK   $$case: $$(grep -F -f $$dir/expect $$out/result.txt)"; \
+	  else \
+	    echo "MISS $$case: failed without the expected line"; tail $$out/result.txt; failed=1; \
+	  fi; \
+	done; \
+	test $$failed -eq 0
+
+# ----------------------------------------------------------------------------
+# Run records
+# ----------------------------------------------------------------------------
+# runs/<level>_placed.png, and the head of the placed timing report under a
+# line naming the target and the synthesis inputs. The picture is scaled
+# down from the placement's own, because the viewer leaves out cells of
+# under a few pixels.
+RECORD_IMAGE_SIZE := 800
+define record_rules
+.PHONY: record-$(1)
+record-$(1): $(BUILD)/$(1)/placed.def
+	mkdir -p runs
+	convert $(call RESULTS,$(1))/3_place.png -resize $(RECORD_IMAGE_SIZE)x$(RECORD_IMAGE_SIZE) -colors 64 PNG8:runs/$(1)_placed.png
+	{ echo "# make -f flow/flow.mk record-$(1): placement of the RTL and constraints whose synthesis stamp is $$$$(cut -c1-12 $(call STAMPS,$(1))/synth.sha1)"; \
+	  echo; \
+	  awk -f $(FLOW_DIR)/common/report_excerpt.awk $(call REPORTS,$(1))/3_placed_timing.rpt; \
+	} > runs/$(1)_placed.txt
+	ls -l runs/$(1)_placed.png runs/$(1)_placed.txt
+endef
+$(foreach level,$(LEVELS),$(eval $(call record_rules,$(level))))

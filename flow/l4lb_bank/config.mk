@@ -1,0 +1,81 @@
+# ============================================================================
+# config.mk : bank partition layout settings
+# ============================================================================
+
+LEVEL_DIR  := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+COMMON_DIR := $(LEVEL_DIR)/../common
+
+export DESIGN_NAME     = l4lb_bank
+export DESIGN_NICKNAME = l4lb_bank
+export PLATFORM        = asap7
+
+# ----------------------------------------------------------------------------
+# Netlist, libraries and corners
+# ----------------------------------------------------------------------------
+export SYNTH_NETLIST_FILES = $(WORK_HOME)/synth/l4lb_bank.v
+export SDC_FILE           ?= $(LEVEL_DIR)/../../constraints/l4lb_bank.func.sdc
+
+export ASAP7_USE_VT    = LVT RVT SLVT
+export CORNER          = WC
+export CORNERS         = slow fast
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+export SKIP_REPORT_METRICS = 1
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# Two columns of two fakeram_256x128 (84 um each) set the core height,
+# 624 rows of 0.27 um. The width follows from the synthesized cell area at
+# 48% of the core less the macros (outline.tcl).
+export PARTITION_UTILIZATION = 48
+export PARTITION_CORE_HEIGHT = 168.48
+export PARTITION_MARGIN      = 1.08
+include $(WORK_HOME)/outline.mk
+
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# Signal pins on the south edge, facing the top's spine
+export FOOTPRINT_TCL = $(COMMON_DIR)/pin_place.tcl
+export PIN_GROUPS_SOUTH = req_* ver_* age_* clk rst_n scan_* rsp_* stat_*
+export PIN_PITCH        = 0.192
+
+export POST_FLOORPLAN_TCL = $(COMMON_DIR)/scan_swap.tcl
+
+# ----------------------------------------------------------------------------
+# Macros, taps and power grid
+# ----------------------------------------------------------------------------
+# Ways 0-7 in the west column and 8-15 in the east, taken by instance name
+export MACRO_PLACEMENT_TCL = $(COMMON_DIR)/macro_place.tcl
+export MACRO_WEST_COLUMN   = fakeram_256x128 fakeram_256x128
+export MACRO_EAST_COLUMN   = fakeram_256x128 fakeram_256x128
+export MACRO_PLACE_HALO    = 1 1
+
+# A narrow halo on the pin side leaves room for the hold buffers that every
+# fakeram input needs.
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+
+export PDN_TCL = $(COMMON_DIR)/pdn_partition.tcl
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+export PLACE_DENSITY = 0.60
+
+# Scan chains by location, as {clock first last} of the scan ports
+export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/scan_stitch.tcl
+export SCAN_CHAINS           = {clk 0 3}
+export SCAN_SYNC_FIRST       = *stage1*
+
+export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/placed_report.tcl
+
+# The compare stage, from the macros' read data into the response and
+# pending registers, keeps 100 ps at SS and is reported on its own.
+export STAGE_REPORT      = compare
+export STAGE_REPORT_FROM = u_way_macro*.u_macro/rd_out*
+export STAGE_REPORT_TO   = rsp_* u_pending.*

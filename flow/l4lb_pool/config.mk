@@ -1,0 +1,80 @@
+# ============================================================================
+# config.mk : pool partition layout settings
+# ============================================================================
+
+LEVEL_DIR  := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+COMMON_DIR := $(LEVEL_DIR)/../common
+
+export DESIGN_NAME     = l4lb_pool
+export DESIGN_NICKNAME = l4lb_pool
+export PLATFORM        = asap7
+
+# ----------------------------------------------------------------------------
+# Netlist, libraries and corners
+# ----------------------------------------------------------------------------
+export SYNTH_NETLIST_FILES = $(WORK_HOME)/synth/l4lb_pool.v
+export SDC_FILE           ?= $(LEVEL_DIR)/../../constraints/l4lb_pool.func.sdc
+
+POOL_MACROS = fakeram_256x128 fakeram_256x64 fakeram7_256x32
+
+export ASAP7_USE_VT    = LVT RVT SLVT
+export CORNER          = WC
+export CORNERS         = slow fast
+export ADDITIONAL_LEFS = $(foreach macro,$(POOL_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(POOL_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+export SKIP_REPORT_METRICS = 1
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# The member table (two fakeram_256x128) and the stack of pool table and
+# filter (four macros of 42 um) are both 168 um high, 624 rows of 0.27 um.
+# The width follows from the synthesized cell area at 54% of the core less
+# the macros (outline.tcl).
+export PARTITION_UTILIZATION = 54
+export PARTITION_CORE_HEIGHT = 168.48
+export PARTITION_MARGIN      = 1.08
+include $(WORK_HOME)/outline.mk
+
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# Signal pins on the south edge, facing the top's spine
+export FOOTPRINT_TCL = $(COMMON_DIR)/pin_place.tcl
+export PIN_GROUPS_SOUTH = lkp_* cfg_* rsp_* ver_* age_* clk rst_n scan_* out_*
+export PIN_PITCH        = 0.096
+
+export POST_FLOORPLAN_TCL = $(COMMON_DIR)/scan_swap.tcl
+
+# ----------------------------------------------------------------------------
+# Macros, taps and power grid
+# ----------------------------------------------------------------------------
+# Member table in the west column. Pool table at the foot of the east
+# column, nearest the lookup pins, with the three filter macros above it.
+export MACRO_PLACEMENT_TCL = $(COMMON_DIR)/macro_place.tcl
+export MACRO_WEST_COLUMN   = fakeram_256x128 fakeram_256x128
+export MACRO_EAST_COLUMN   = fakeram7_256x32 fakeram_256x64 fakeram_256x64 fakeram_256x64
+export MACRO_PLACE_HALO    = 1 1
+
+# A narrow halo on the pin side leaves room for the hold buffers that every
+# fakeram input needs.
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+
+export PDN_TCL = $(COMMON_DIR)/pdn_partition.tcl
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+export PLACE_DENSITY = 0.60
+
+# Scan chains by location, as {clock first last} of the scan ports. The
+# pool's flops need five chains of at most 1,000.
+export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/scan_stitch.tcl
+export SCAN_CHAINS           = {clk 0 4}
+export SCAN_SYNC_FIRST       = *stage1*
+
+export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/placed_report.tcl

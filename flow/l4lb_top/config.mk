@@ -1,0 +1,84 @@
+# ============================================================================
+# config.mk : top level layout settings
+# ============================================================================
+
+LEVEL_DIR  := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+COMMON_DIR := $(LEVEL_DIR)/../common
+
+export DESIGN_NAME     = l4lb_top
+export DESIGN_NICKNAME = l4lb_top
+export PLATFORM        = asap7
+
+# ----------------------------------------------------------------------------
+# Netlist, libraries and corners
+# ----------------------------------------------------------------------------
+export SYNTH_NETLIST_FILES = $(WORK_HOME)/synth/l4lb_top.v
+export SDC_FILE           ?= $(LEVEL_DIR)/../../constraints/l4lb_top.func.sdc
+
+# Abstracts of the placed partitions
+PARTITIONS = l4lb_bank l4lb_pool
+partition_view = $(foreach p,$(PARTITIONS),$(WORK_HOME)/../../$(p)/$(p)$(1))
+
+export ASAP7_USE_VT    = LVT RVT SLVT
+export CORNER          = WC
+export CORNERS         = slow fast
+export ADDITIONAL_LEFS = $(call partition_view,.lef)
+export ADDITIONAL_LIBS = $(call partition_view,_slow.lib)
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(call partition_view,_slow.lib)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(call partition_view,_fast.lib)
+
+export SKIP_REPORT_METRICS = 1
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# A spine of 80 rows under the row of partitions and a margin of 8 rows
+# above it set the height. The width is twice the height (outline_top.tcl).
+export TOP_SPINE        = 21.6
+export TOP_NORTH_MARGIN = 2.16
+export TOP_CHANNEL      = 4.32
+export TOP_ASPECT       = 2.0
+include $(WORK_HOME)/outline.mk
+
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Descriptors enter on the west edge and results leave on the east edge.
+# Clocks, resets and scan are on the south edge.
+export FOOTPRINT_TCL    = $(COMMON_DIR)/pin_place.tcl
+export PIN_GROUPS_WEST  = desc_*
+export PIN_GROUPS_EAST  = res_*
+export PIN_GROUPS_SOUTH = clk rst_n aging_* scan_*
+export PIN_PITCH        = 0.096
+
+export POST_FLOORPLAN_TCL = $(COMMON_DIR)/scan_swap.tcl
+
+# ----------------------------------------------------------------------------
+# Partitions, taps and power grid
+# ----------------------------------------------------------------------------
+# West to east: bank0, bank1, pool, bank2, bank3
+export MACRO_PLACEMENT_TCL = $(COMMON_DIR)/partition_place.tcl
+export PARTITION_ROW       = u_bank0 u_bank1 u_pool u_bank2 u_bank3
+export PARTITION_CHANNEL   = $(TOP_CHANNEL)
+export PARTITION_SPINE     = $(TOP_SPINE)
+export MACRO_PLACE_HALO    = 2.16 2.16
+
+# Rows are cut 2.16 um around each partition, so the channels and the north
+# margin hold no cells.
+export MACRO_ROWS_HALO_X = 2.16
+export MACRO_ROWS_HALO_Y = 2.16
+
+export PDN_TCL = $(COMMON_DIR)/pdn_top.tcl
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+export PLACE_DENSITY = 0.60
+
+# Scan chains by location, as {clock first last} of the scan ports
+export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/scan_stitch.tcl
+# Ports 0-20 lead through the partitions' own chains
+export SCAN_CHAINS           = {clk 21 27} {aging_clk 28 28}
+export SCAN_SYNC_FIRST       = *stage1*
+
+export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/placed_report.tcl

@@ -1,0 +1,2 @@
+# First two-input AND of the placed bank becomes an OR
+0,/^ AND2x2_ASAP7_75t_R /s// OR2x2_ASAP7_75t_R /
