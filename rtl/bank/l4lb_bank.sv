@@ -246,6 +246,12 @@ module l4lb_bank
 
   logic                  touch_counted;
   logic [31:0]           status_data;
+  logic [VERSION_W-1:0]  known_version;
+
+  // Both selections are zero without a hit, and a pending entry that is still
+  // visible after its write-back holds the same version as its way, so an OR
+  // replaces the priority on the table hit.
+  assign known_version = table_version | (pending_version_valid ? pending_version : '0);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -264,13 +270,7 @@ module l4lb_bank
       rsp_inserted  <= allocate;
       rsp_refused   <= refuse;
       touch_counted <= touch;
-      if (compare_lookup && table_hit) begin
-        rsp_version <= table_version;
-      end else if (compare_lookup && pending_hit && pending_version_valid) begin
-        rsp_version <= pending_version;
-      end else begin
-        rsp_version <= '0;
-      end
+      rsp_version   <= compare_lookup ? known_version : '0;
       stat_data <= compare_status ? status_data : '0;
     end
   end
