@@ -1,0 +1,32 @@
+# ============================================================================
+# sim.mk : testbench runs in the four-state simulator
+# ============================================================================
+
+SIM_THREADS ?= 4
+SIM_BUILD   := build/sim
+
+# The bench's own models of the macros and the clock gate stand in for the
+# kit's views, whose macro model ORs writes into the old word.
+SIM_SOURCES = $(shell python3 -c "import json; d = json.load(open('design.json')); print(' '.join(d['files']))") \
+              $(sort $(wildcard tb/cells/*.sv)) \
+              $(shell python3 -c "import json; d = json.load(open('design.json')); print(' '.join(d['bench']['files']))")
+SIM_RUNS    = $(shell python3 -c "import json; d = json.load(open('design.json')); print('\n'.join(r.replace(' ', ',') for r in d['bench']['plusargs']))")
+
+.PHONY: bench
+bench:
+	@mkdir -p $(SIM_BUILD)
+	@failed=0; \
+	for run in $(SIM_RUNS); do \
+	  name=$$(echo $$run | tr -d '+' | tr ',=' '__'); \
+	  args=$$(echo $$run | tr ',' ' '); \
+	  status=0; \
+	  poppy sim $(SIM_SOURCES) --top l4lb_tb --seed 1 --threads $(SIM_THREADS) --cache $(SIM_BUILD)/cache \
+	    $$args +period_ns=1 > $(SIM_BUILD)/$$name.log 2>&1 || status=$$?; \
+	  if [ $$status -eq 0 ] && tail -n 5 $(SIM_BUILD)/$$name.log | grep -q '^BENCH PASS' \
+	     && ! grep -q '^ERROR' $(SIM_BUILD)/$$name.log; then \
+	    echo "PASS  $$args"; \
+	  else \
+	    echo "FAIL  $$args (exit $$status), see $(SIM_BUILD)/$$name.log"; failed=1; \
+	  fi; \
+	done; \
+	test $$failed -eq 0
