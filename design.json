@@ -66,6 +66,7 @@
     "top": "l4lb_tb",
     "files": [
       "tb/l4lb_tb_pkg.sv",
+      "tb/l4lb_tb_if.sv",
       "tb/l4lb_tb_scoreboard.sv",
       "tb/l4lb_tb.sv"
     ],
@@ -73,6 +74,17 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
+      "+test=table",
+      "+test=pipeline",
+      "+test=update",
+      "+test=transit",
+      "+test=onebank",
+      "+test=aging",
+      "+test=aging_reset",
+      "+test=reset",
+      "+test=backpressure",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
       "+test=workload"
     ],
     "timescale": "1ns/1ps"

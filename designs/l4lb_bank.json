@@ -54,6 +54,7 @@
       "rtl/top/l4lb_top_startup.sv",
       "rtl/top/l4lb_top_sweep.sv",
       "tb/l4lb_tb_pkg.sv",
+      "tb/l4lb_tb_if.sv",
       "tb/l4lb_tb_scoreboard.sv",
       "tb/l4lb_tb.sv"
     ],
@@ -62,6 +63,17 @@
     "seconds": 40,
     "instance": "dut.u_bank0",
     "plusargs": [
+      "+test=table",
+      "+test=pipeline",
+      "+test=update",
+      "+test=transit",
+      "+test=onebank",
+      "+test=aging",
+      "+test=aging_reset",
+      "+test=reset",
+      "+test=backpressure",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
       "+test=workload"
     ],
     "timescale": "1ns/1ps"

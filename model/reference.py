@@ -268,7 +268,7 @@ class Engine:
                 for i in range(3):
                     self.filter[i][indices[i]] = 1
             if not state.configured:
-                flags |= NO_BACKEND
+                flags |= NO_BACKEND | SLOW_PATH
 
         address = 0
         if not stale and state.configured:
@@ -426,9 +426,9 @@ def self_test():
 
     # Unconfigured VIP
     result = run(engine, descriptor(flow(2), 9, next_tag()))
-    check.expect("unconfigured flags", result["flags"], NO_BACKEND)
+    check.expect("unconfigured flags", result["flags"], NO_BACKEND | SLOW_PATH)
     result = run(engine, descriptor(flow(2), 9, next_tag()))
-    check.expect("unconfigured no entry", result["flags"], NO_BACKEND)
+    check.expect("unconfigured no entry", result["flags"], NO_BACKEND | SLOW_PATH)
 
     # Member table
     for index in range(16):
@@ -451,7 +451,7 @@ def self_test():
     # Flow before first configuration gets a backend after commit
     early = flow(3)
     result = run(engine, descriptor(early, 9, next_tag()))
-    check.expect("pending unconfigured", result["flags"], NO_BACKEND)
+    check.expect("pending unconfigured", result["flags"], NO_BACKEND | SLOW_PATH)
     result = run(engine, config_packet(UPDATE_COMMIT, 9, next_tag()))
     check.expect("commit", result["flags"], CONFIG)
     result = run(engine, descriptor(early, 9, next_tag()))

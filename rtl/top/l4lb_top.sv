@@ -430,7 +430,7 @@ module l4lb_top (
 
   // Pool result in step with the slot context
   pool_out_in_step : assert property (
-    @(posedge clk) disable iff (!core_rst_n)
+    @(posedge clk) disable iff (core_rst_n !== 1'b1)
     pool_out_valid == merge_valid
   ) else $error("pool out_valid differs from the slot context at D+9");
 

@@ -1,0 +1,46 @@
+# ============================================================================
+# Makefile : build, check and sign-off targets of the engine
+# ============================================================================
+
+.DEFAULT_GOAL := help
+
+include tools/tools.mk
+include tools/sim.mk
+include flow/flow.mk
+include model/Makefile.inc
+
+SIGNOFF_LEVELS := l4lb_bank l4lb_pool l4lb_top
+
+.PHONY: help ci signoff-function signoff-early signoff
+
+help:
+	@echo "make ci                continuous-integration checks (README, section Checks)"
+	@echo "make bench             testbench runs on the RTL"
+	@echo "make model             protocol and bank pipeline models"
+	@echo "make layout-all        synthesis and placement of every level"
+	@echo "make signoff-function  sign-off function checks of every level"
+	@echo "make signoff-early     sign-off early checks of every level"
+	@echo "make signoff           every level to GDS and the full sign-off"
+
+ci:
+	bash scripts/ci.sh
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+signoff-function:
+	@for level in $(SIGNOFF_LEVELS); do \
+	  signoff run signoff/$$level.toml --only lock,design,bench --out build/signoff/$$level.function || exit 1; \
+	done
+
+signoff-early: place-l4lb_bank place-l4lb_pool synth-l4lb_top
+	signoff run signoff/l4lb_bank.toml --early build/l4lb_bank/placed.def --out build/signoff/l4lb_bank.early
+	signoff run signoff/l4lb_pool.toml --early build/l4lb_pool/placed.def --out build/signoff/l4lb_pool.early
+	signoff run signoff/l4lb_top.toml --early build/l4lb_top/synth.v --out build/signoff/l4lb_top.early
+
+# Every level to GDS, then the full sign-off of each. Routing, views and the
+# GDS stage are not in the flow yet, so this fails at the first missing file.
+signoff: layout-all
+	@for level in $(SIGNOFF_LEVELS); do \
+	  signoff run signoff/$$level.toml --out build/signoff/$$level || exit 1; \
+	done

@@ -1,0 +1,1308 @@
+// ============================================================================
+// l4lb_tb.sv : self-checking top-level testbench
+// ============================================================================
+
+`timescale 1ns / 1ps
+
+module l4lb_tb;
+
+  import l4lb_tb_pkg::*;
+
+  // ==========================================================================
+  // Clocks and resets
+  // ==========================================================================
+
+  real          period_ns;
+  string        test;
+  int           seed;
+  longint       timeout_cycles;
+
+  logic         clk;
+  logic         rst_n;
+  logic         aging_clk;
+  logic         aging_rst_n;
+
+  logic         desc_valid;
+  logic         desc_ready;
+  logic [383:0] desc_data;
+  logic         res_valid;
+  logic         res_ready;
+  logic [159:0] res_data;
+  logic [27:0]  scan_out;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.0;
+    if (!$value$plusargs("test=%s", test)) test = "table";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("timeout=%d", timeout_cycles)) timeout_cycles = 400000;
+  end
+
+  initial begin
+    clk = 0;
+    #0.1;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    aging_clk = 0;
+    #0.37;
+    forever #3.2 aging_clk = ~aging_clk;
+  end
+
+  // ==========================================================================
+  // Engine
+  // ==========================================================================
+
+  l4lb_top dut (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .aging_clk   (aging_clk),
+    .aging_rst_n (aging_rst_n),
+    .desc_valid  (desc_valid),
+    .desc_ready  (desc_ready),
+    .desc_data   (desc_data),
+    .res_valid   (res_valid),
+    .res_ready   (res_ready),
+    .res_data    (res_data),
+    .scan_en     (1'b0),
+    .scan_in     (28'h0),
+    .scan_out    (scan_out)
+  );
+
+  l4lb_tb_scoreboard u_scoreboard (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .desc_valid (desc_valid),
+    .desc_ready (desc_ready),
+    .desc_data  (desc_data),
+    .res_valid  (res_valid),
+    .res_ready  (res_ready),
+    .res_data   (res_data)
+  );
+
+  // ==========================================================================
+  // Descriptor driver
+  // ==========================================================================
+
+  l4lb_tb_if bus (
+    .clk        (clk),
+    .desc_valid (desc_valid)
+  );
+
+  typedef class bench;
+  bench         b;
+  int           hold_count;
+
+  initial begin
+    desc_valid  = 0;
+    desc_data   = '0;
+    hold_count  = 0;
+  end
+
+  always @(posedge clk) begin
+    bit free;
+    free = !desc_valid || desc_ready === 1'b1;
+    if (free) begin
+      if (hold_count > 0) begin
+        hold_count <= hold_count - 1;
+        desc_valid <= 0;
+      end else if (b != null && b.tx_queue.size() != 0) begin
+        desc_valid <= 1;
+        desc_data  <= b.tx_queue.pop_front();
+        hold_count <= b.tx_gap.pop_front();
+      end else begin
+        desc_valid <= 0;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Result stream
+  // ==========================================================================
+
+  int res_ready_pct;
+
+  initial begin
+    res_ready     = 1;
+    res_ready_pct = 100;
+  end
+
+  always @(posedge clk) begin
+    if (res_ready_pct >= 100)   res_ready <= 1;
+    else if (res_ready_pct <= 0) res_ready <= 0;
+    else                         res_ready <= ($urandom % 100) < res_ready_pct;
+  end
+
+  // ==========================================================================
+  // Time-base model
+  // ==========================================================================
+
+  // Tick times are taken at the toggle's flip in the aging domain, and only
+  // flips made outside the aging reset count as ticks.
+  logic [1:0]   aging_sync;
+  int           divider;
+  logic         toggle_model;
+  longint       tick_cycles [$];
+
+  initial begin
+    aging_sync   = 0;
+    divider      = 0;
+    toggle_model = 0;
+  end
+
+  always @(posedge aging_clk) begin
+    aging_sync <= {aging_sync[0], aging_rst_n};
+    if (!aging_sync[1]) begin
+      divider      <= 0;
+      toggle_model <= 0;
+    end else if (divider == 63) begin
+      divider      <= 0;
+      toggle_model <= ~toggle_model;
+      tick_cycles.push_back(b.model.cycle);
+    end else begin
+      divider <= divider + 1;
+    end
+  end
+
+  // ==========================================================================
+  // Watchdog and verdict
+  // ==========================================================================
+
+  always @(posedge clk) begin
+    if (b.model.cycle > timeout_cycles) begin
+      $display("BENCH ERROR: watchdog expired after %0d cycles in test %s",
+               b.model.cycle, test);
+      $display("BENCH FAIL");
+      $finish;
+    end
+    if (u_scoreboard.errors() > 40) begin
+      $display("BENCH ERROR: too many errors, stopping");
+      $display("BENCH FAIL");
+      $finish;
+    end
+  end
+
+  function void check(input bit condition, input string text);
+    if (!condition) u_scoreboard.fail(text);
+  endfunction
+
+  // ==========================================================================
+  // Stimulus helpers
+  // ==========================================================================
+
+  // ==========================================================================
+  // Stimulus helpers
+  // ==========================================================================
+
+  typedef struct {
+    logic [15:0] first;
+    logic [15:0] second;
+    int          distance;
+  } pair_t;
+
+  // Helpers are class methods, so that each is compiled once and not copied
+  // into every test that calls it
+  class bench;
+
+    virtual l4lb_tb_if vif;
+    engine_model       model;
+    logic [383:0]      tx_queue [$];
+    int                tx_gap [$];
+    logic [15:0]       tag_counter;
+    int unsigned       flow_number;
+    int                seed;
+    logic [295:0]      keep_flows [$];
+    int                keep_vips [$];
+    bit                keep_on;
+    int                keep_interval;
+    pair_t             pairs [$];
+
+    function new(virtual l4lb_tb_if bus, engine_model scoreboard_model, int run_seed);
+      vif           = bus;
+      model         = scoreboard_model;
+      seed          = run_seed;
+      tag_counter   = 0;
+      flow_number   = 0;
+      keep_on       = 0;
+      keep_interval = 150;
+    endfunction
+
+    function void check(input bit condition, input string text);
+      if (!condition) model.fail($sformatf("cycle %0d: %s", model.cycle, text));
+    endfunction
+
+    function logic [15:0] next_tag();
+      tag_counter = tag_counter + 1;
+      return tag_counter;
+    endfunction
+
+    task cycles(input int count);
+      repeat (count) @(posedge vif.clk);
+    endtask
+
+    function void push(input logic [383:0] packet, input int gap);
+      tx_queue.push_back(packet);
+      tx_gap.push_back(gap);
+    endfunction
+
+    function logic [15:0] send_flow(input logic [295:0] value, input int vip, input int gap = 0);
+      logic [15:0] tag;
+      tag = next_tag();
+      push(make_descriptor(value, vip, tag), gap);
+      return tag;
+    endfunction
+
+    function logic [15:0] send_config(input logic [3:0] kind, input int vip,
+                                      input logic [31:0] arg_a, input logic [31:0] arg_b = 0,
+                                      input logic [127:0] data = 0, input int gap = 0);
+      logic [15:0] tag;
+      tag = next_tag();
+      push(make_config(kind, vip, tag, arg_a, arg_b, data), gap);
+      return tag;
+    endfunction
+
+    task wait_sent();
+      while (tx_queue.size() != 0 || vif.desc_valid) @(posedge vif.clk);
+    endtask
+
+    task drain();
+      wait_sent();
+      while (model.in_flight != 0) @(posedge vif.clk);
+      cycles(2);
+    endtask
+
+    task wait_result(input logic [15:0] tag, output logic [159:0] result);
+      while (!model.has_result(tag)) @(posedge vif.clk);
+      result = model.result_data[int'(tag)];
+    endtask
+
+    function void expect_flags(input logic [15:0] tag, input logic [9:0] mask,
+                               input logic [9:0] flags);
+      model.expect_result(tag, mask, flags);
+    endfunction
+
+    function logic [9:0] bit_of(input int position);
+      return 10'(1) << position;
+    endfunction
+
+    // Configuration packet with a required outcome
+    task config_now(input logic [3:0] kind, input int vip, input logic [31:0] arg_a,
+                              input logic [31:0] arg_b, input bit refused);
+      logic [15:0]  tag;
+      logic [159:0] result;
+      tag = send_config(kind, vip, arg_a, arg_b);
+      expect_flags(tag, bit_of(F_REFUSED), refused ? bit_of(F_REFUSED) : 10'h0);
+      wait_result(tag, result);
+    endtask
+
+    task status_read(input int bank, input int address_index, output logic [31:0] value,
+                               output longint accept);
+      logic [15:0]  tag;
+      logic [159:0] result;
+      tag = send_config(STATUS_READ, 0, {21'h0, 3'(address_index), 6'h0, 2'(bank)});
+      wait_result(tag, result);
+      value  = result[31:0];
+      accept = model.result_accept[int'(tag)];
+    endtask
+
+    task write_members();
+      for (int index = 0; index < 512; index++)
+        void'(send_config(MEMBER_WRITE, 0, index, 0, member_address(index)));
+      drain();
+    endtask
+
+    // A whole update with every step accepted
+    task update_vip(input int vip, input int version, input int base, input int count);
+      config_now(UPDATE_BEGIN, vip, version, 0, 0);
+      config_now(POOL_WRITE, vip, version, (count << 16) | base, 0);
+      config_now(UPDATE_COMMIT, vip, 0, 0, 0);
+      config_now(UPDATE_END, vip, 0, 0, 0);
+      // Filter clear
+      cycles(300);
+    endtask
+
+
+    // New tuple, optionally in one bank and set
+    function logic [295:0] new_flow(input int bank = -1, input int set = -1);
+      logic [295:0] value;
+      hash_t        h;
+      bit           found;
+      found = 0;
+      while (!found) begin
+        flow_number = flow_number + 1;
+        value = make_tuple(flow_number, seed);
+        h = hash_tuple(value);
+        found = (bank < 0 || int'(h.bank) == bank)
+             && (set < 0 || int'(h.set) == set)
+             && !model.flows.exists(flow_key(h));
+      end
+      return value;
+    endfunction
+
+    task keep_pause();
+      keep_on = 0;
+      drain();
+    endtask
+
+    // Sweeps
+    task sweep_state(output int count [4], output bit running [4],
+                               output longint accept [4]);
+      logic [31:0] value;
+      for (int bank = 0; bank < 4; bank++) begin
+        status_read(bank, R_SWEEP, value, accept[bank]);
+        count[bank]   = int'(value[15:0]);
+        running[bank] = value[31];
+      end
+    endtask
+
+    // Waits for the given number of whole sweeps in every bank that start
+    // after this call, and returns when the first status read was taken
+    task wait_sweeps(input int needed, output longint start [4]);
+      int     base [4];
+      bit     running [4];
+      int     count [4];
+      bit     done;
+      longint accept [4];
+      longint limit;
+      sweep_state(base, running, start);
+      limit = model.cycle + 60000 * needed;
+      do begin
+        cycles(200);
+        sweep_state(count, running, accept);
+        done = 1;
+        for (int bank = 0; bank < 4; bank++)
+          if (count[bank] < base[bank] + needed + int'(running[bank] && count[bank] == base[bank]))
+            done = 0;
+        if (model.cycle > limit) begin
+          model.fail("sweeps did not complete");
+          done = 1;
+        end
+      end while (!done);
+    endtask
+
+    // Entries not hit since the reads were taken are gone after two sweeps
+    task age_out();
+      longint start [4];
+      bit     was_on;
+      int     gone;
+      was_on = keep_on;
+      wait_sweeps(3, start);
+      keep_pause();
+      gone = 0;
+      for (int bank = 0; bank < 4; bank++)
+        gone += model.expire_before(bank, start[bank]);
+      $display("INFO: %0d entries aged out at cycle %0d", gone, model.cycle);
+      keep_on = was_on;
+    endtask
+
+    task stop_aging();
+      int     count [4];
+      bit     running [4];
+      longint accept [4];
+      bit     busy;
+      config_now(AGING_SET, 0, 0, 0, 0);
+      do begin
+        cycles(100);
+        sweep_state(count, running, accept);
+        busy = running[0] || running[1] || running[2] || running[3];
+      end while (busy);
+    endtask
+
+    // Sweep count of every VIP reaches three
+    task settle_sweeps();
+      longint start [4];
+      config_now(AGING_SET, 0, 1, 0, 0);
+      wait_sweeps(4, start);
+      stop_aging();
+    endtask
+
+    // Measurement
+    // Sends descriptors back to back and returns the accepted share in percent
+    task traffic(input int packets, input int new_pct, input int vip_low,
+                           input int vip_count, inout logic [295:0] active [$],
+                           inout int active_vip [$], output real percent);
+      logic [295:0] value;
+      logic [15:0]  first;
+      logic [15:0]  last;
+      int           vip;
+      int           pick;
+      drain();
+      for (int i = 0; i < packets; i++) begin
+        if (active.size() == 0 || ($urandom % 100) < new_pct) begin
+          value = new_flow();
+          vip   = vip_low + int'($urandom % vip_count);
+          active.push_back(value);
+          active_vip.push_back(vip);
+          if (active.size() > 4000) begin
+            void'(active.pop_front());
+            void'(active_vip.pop_front());
+          end
+        end else begin
+          pick  = int'($urandom % active.size());
+          value = active[pick];
+          vip   = active_vip[pick];
+        end
+        last = send_flow(value, vip);
+        if (i == 0) first = last;
+      end
+      drain();
+      percent = 100.0 * real'(packets) / real'(model.result_accept[int'(last)]
+                                                - model.result_accept[int'(first)] + 1);
+    endtask
+
+    function logic [15:0] send_pair(input logic [295:0] value, input int vip, input int distance,
+                                    input logic [295:0] filler, input int filler_vip);
+      pair_t pair;
+      pair.first = send_flow(value, vip);
+      for (int i = 1; i < distance; i++) void'(send_flow(filler, filler_vip));
+      pair.second   = send_flow(value, vip);
+      pair.distance = distance;
+      pairs.push_back(pair);
+      expect_flags(pair.second, bit_of(F_HIT), bit_of(F_HIT));
+      return pair.second;
+    endfunction
+
+    task pair_round(input string label, input int vip, input logic [295:0] filler,
+                              input int filler_vip);
+      for (int distance = 1; distance <= 3; distance++)
+        for (int i = 0; i < 8; i++)
+          void'(send_pair(new_flow(), vip, distance, filler, filler_vip));
+      drain();
+      $display("INFO: pairs in %s done", label);
+    endtask
+
+    // Unconfigured VIP: the entry is discarded, so only the versions are fixed
+    task unconfigured_round(input int vip, input logic [295:0] filler);
+      logic [295:0] value;
+      for (int distance = 1; distance <= 4; distance++)
+        for (int i = 0; i < 4; i++) begin
+          value = new_flow();
+          void'(send_flow(value, vip));
+          for (int j = 1; j < distance; j++) void'(send_flow(filler, 1));
+          void'(send_flow(value, vip));
+        end
+      drain();
+    endtask
+
+    // Polls the sweep state of bank 0 and returns the accept cycle of the first
+    // read that shows a sweep running
+    task find_sweep_start(input longint limit, output longint found);
+      logic [15:0]  tag;
+      logic [159:0] result;
+      found = -1;
+      while (found < 0 && model.cycle < limit) begin
+        tag = send_config(STATUS_READ, 0, {21'h0, 3'(R_SWEEP), 8'h0});
+        wait_result(tag, result);
+        if (result[31]) found = model.result_accept[int'(tag)];
+      end
+    endtask
+
+  endclass
+
+  task automatic start_engine();
+    rst_n       = 0;
+    aging_rst_n = 0;
+    b.cycles(5);
+    #0.3 rst_n = 1;
+    aging_rst_n = 1;
+    while (desc_ready !== 1'b1) @(posedge clk);
+  endtask
+
+  // ==========================================================================
+  // Test: connection table, full sets, configuration and status
+  // ==========================================================================
+
+  task automatic test_table();
+    logic [295:0] flows [$];
+    logic [295:0] full [$];
+    logic [15:0]  tag;
+    logic [31:0]  value;
+    longint       accept;
+    logic [295:0] single;
+    int           occupied;
+
+    b.write_members();
+    b.update_vip(1, 1, 400, 200);
+    b.update_vip(2, 1, 0, 0);
+    b.update_vip(3, 1, 10, 1);
+
+    // Inserts and hits across banks
+    for (int i = 0; i < 400; i++) flows.push_back(b.new_flow());
+    foreach (flows[i]) void'(b.send_flow(flows[i], 1 + i % 3));
+    foreach (flows[i]) void'(b.send_flow(flows[i], 1 + i % 3, i % 2));
+    b.drain();
+
+    // Sixteen ways, then refusals
+    occupied = b.model.set_occupancy(2, 17);
+    for (int i = occupied; i < WAYS + 3; i++) full.push_back(b.new_flow(2, 17));
+    for (int i = occupied; i < WAYS; i++) begin
+      tag = b.send_flow(full[i - occupied], 1);
+      b.expect_flags(tag, b.bit_of(F_INSERTED) | b.bit_of(F_HIT), b.bit_of(F_INSERTED));
+    end
+    for (int i = WAYS - occupied; i < full.size(); i++) begin
+      tag = b.send_flow(full[i], 1);
+      b.expect_flags(tag, b.bit_of(F_SLOW_PATH) | b.bit_of(F_INSERTED), b.bit_of(F_SLOW_PATH));
+    end
+    foreach (full[i]) void'(b.send_flow(full[i], 1, i % 4));
+    b.drain();
+
+    // A second set filled with gaps, then hit at random
+    full.delete();
+    for (int i = 0; i < WAYS + 2; i++) full.push_back(b.new_flow(0, 200));
+    foreach (full[i]) void'(b.send_flow(full[i], 3, i % 4));
+    for (int i = 0; i < 60; i++) void'(b.send_flow(full[$urandom % full.size()], 3));
+    b.drain();
+
+    // Table writes take effect in stream order
+    single = b.new_flow();
+    void'(b.send_flow(single, 3));
+    void'(b.send_config(MEMBER_WRITE, 0, 10, 0, 128'hFD00_0000_0000_0000_0000_0000_0000_0AAA));
+    void'(b.send_flow(single, 3));
+    void'(b.send_config(MEMBER_WRITE, 0, 10, 0, member_address(10)));
+    void'(b.send_flow(single, 3));
+    b.drain();
+
+    // Refused and reserved packets
+    b.config_now(POOL_WRITE, 1, 1, 5, 1);
+    b.config_now(UPDATE_COMMIT, 1, 0, 0, 1);
+    b.config_now(UPDATE_END, 1, 0, 0, 1);
+    for (int kind = 8; kind < 16; kind++) begin
+      tag = b.send_config(4'(kind), 1, 32'hFFFF_FFFF, 32'hFFFF_FFFF, '1);
+      b.expect_flags(tag, b.bit_of(F_REFUSED) | b.bit_of(F_UNKNOWN) | b.bit_of(F_CONFIG),
+                   b.bit_of(F_REFUSED) | b.bit_of(F_UNKNOWN) | b.bit_of(F_CONFIG));
+      void'(b.send_flow(flows[kind], 1 + kind % 3));
+    end
+    b.config_now(AGING_SET, 5, 0, 0, 0);
+    b.drain();
+
+    // Every status address_index of every bank, twice
+    b.cycles(500);
+    for (int round = 0; round < 2; round++) begin
+      for (int bank = 0; bank < 4; bank++)
+        for (int address_index = 0; address_index < 8; address_index++)
+          void'(b.send_config(STATUS_READ, bank * 9, {21'h0, 3'(address_index), 6'h3F, 2'(bank)}));
+      b.drain();
+    end
+    b.status_read(2, R_INSERTS, value, accept);
+    check(value != 0, "bank 2 INSERTS is zero");
+    b.status_read(2, 7, value, accept);
+    check(value == 0, "address_index 7 is not zero");
+  endtask
+
+  // ==========================================================================
+  // Test: two packets of one new flow at distances 1, 2 and 3 (R1)
+  // ==========================================================================
+
+
+
+
+
+  task automatic test_pipeline();
+    logic [295:0] filler;
+    logic [295:0] early [$];
+    logic [15:0]  tag;
+    logic [159:0] first;
+    logic [159:0] second;
+    int           achieved [4];
+
+    b.write_members();
+    b.update_vip(1, 1, 0, 64);
+    b.settle_sweeps();
+    filler = b.new_flow();
+    void'(b.send_flow(filler, 1));
+
+    b.pair_round("NORMAL", 1, filler, 1);
+    b.unconfigured_round(9, filler);
+
+    // PENDING, with flows kept for the TRANSIT filter test
+    b.config_now(UPDATE_BEGIN, 1, 2, 0, 0);
+    b.config_now(POOL_WRITE, 1, 2, (64 << 16) | 64, 0);
+    b.pair_round("PENDING", 1, filler, 1);
+    for (int i = 0; i < 16; i++) begin
+      early.push_back(b.new_flow());
+      tag = b.send_flow(early[i], 1, 2);
+      b.expect_flags(tag, b.bit_of(F_OLD_VERSION), b.bit_of(F_OLD_VERSION));
+    end
+    b.drain();
+    b.config_now(UPDATE_COMMIT, 1, 0, 0, 0);
+    b.pair_round("TRANSIT", 1, filler, 1);
+
+    // Early flows age out, then miss in TRANSIT with their filter bits set
+    b.config_now(AGING_SET, 0, 1, 0, 0);
+    b.age_out();
+    b.stop_aging();
+    foreach (early[i]) begin
+      check(!b.model.flow_present(early[i]), "early flow still present after aging");
+      tag = b.send_pair(early[i], 1, 1 + i % 3, filler, 1);
+      b.expect_flags(tag, b.bit_of(F_OLD_VERSION) | b.bit_of(F_HIT),
+                   b.bit_of(F_OLD_VERSION) | b.bit_of(F_HIT));
+    end
+    b.drain();
+    b.config_now(UPDATE_END, 1, 0, 0, 0);
+    b.cycles(300);
+
+    // First update of a VIP: PENDING while unconfigured
+    b.config_now(UPDATE_BEGIN, 9, 1, 0, 0);
+    b.config_now(POOL_WRITE, 9, 1, (32 << 16) | 200, 0);
+    b.unconfigured_round(9, filler);
+    b.config_now(UPDATE_COMMIT, 9, 0, 0, 0);
+    b.pair_round("TRANSIT after first COMMIT", 9, filler, 1);
+    b.config_now(UPDATE_END, 9, 0, 0, 0);
+
+    // Distances reached at the port
+    foreach (achieved[i]) achieved[i] = 0;
+    foreach (b.pairs[i]) begin
+      if (b.model.result_accept[int'(b.pairs[i].second)]
+          - b.model.result_accept[int'(b.pairs[i].first)] == longint'(b.pairs[i].distance))
+        achieved[b.pairs[i].distance]++;
+    end
+    $display("MEASURE pairs_distance_1 %0d", achieved[1]);
+    $display("MEASURE pairs_distance_2 %0d", achieved[2]);
+    $display("MEASURE pairs_distance_3 %0d", achieved[3]);
+    for (int distance = 1; distance <= 3; distance++)
+      check(achieved[distance] >= 8, $sformatf("few b.pairs at distance %0d", distance));
+  endtask
+
+  // ==========================================================================
+  // Test: update rules and refusals (R4, C1, C2)
+  // ==========================================================================
+
+  task automatic test_update();
+    logic [295:0] early;
+    logic [295:0] held;
+    logic [15:0]  tag;
+    longint       start [4];
+
+    b.write_members();
+
+    // A flow before its VIP is configured
+    early = b.new_flow();
+    tag = b.send_flow(early, 5);
+    b.expect_flags(tag, b.bit_of(F_NO_BACKEND) | b.bit_of(F_HIT), b.bit_of(F_NO_BACKEND));
+    void'(b.send_flow(early, 5, 5));
+    b.drain();
+
+    // Refusals in NORMAL
+    b.config_now(UPDATE_BEGIN, 5, 0, 0, 1);
+    b.config_now(UPDATE_BEGIN, 5, 2, 0, 1);
+    b.config_now(POOL_WRITE, 5, 0, (4 << 16) | 4, 1);
+    b.config_now(UPDATE_COMMIT, 5, 0, 0, 1);
+    b.config_now(UPDATE_END, 5, 0, 0, 1);
+
+    // First update of VIP 5
+    b.config_now(UPDATE_BEGIN, 5, 1, 0, 0);
+    tag = b.send_flow(early, 5, 4);
+    b.expect_flags(tag, b.bit_of(F_NO_BACKEND), b.bit_of(F_NO_BACKEND));
+    b.config_now(POOL_WRITE, 5, 0, (4 << 16) | 4, 1);
+    b.config_now(POOL_WRITE, 5, 3, (4 << 16) | 4, 1);
+    b.config_now(POOL_WRITE, 5, 1, (16 << 16) | 40, 0);
+    b.config_now(UPDATE_BEGIN, 6, 1, 0, 1);
+    b.config_now(UPDATE_BEGIN, 5, 3, 0, 1);
+    b.config_now(UPDATE_END, 5, 0, 0, 1);
+    b.config_now(UPDATE_COMMIT, 5, 0, 0, 0);
+    tag = b.send_flow(early, 5);
+    b.expect_flags(tag, b.bit_of(F_NO_BACKEND) | b.bit_of(F_INSERTED), b.bit_of(F_INSERTED));
+    void'(b.send_flow(early, 5, 3));
+    b.config_now(UPDATE_COMMIT, 5, 0, 0, 1);
+    b.config_now(POOL_WRITE, 5, 1, (16 << 16) | 40, 1);
+    b.config_now(UPDATE_END, 5, 0, 0, 0);
+    b.config_now(UPDATE_BEGIN, 6, 1, 0, 1);
+
+    // Too soon after the last BEGIN, with aging never on
+    held = b.new_flow();
+    void'(b.send_flow(held, 5));
+    b.cycles(400);
+    b.config_now(UPDATE_BEGIN, 5, 2, 0, 1);
+    b.update_vip(6, 1, 300, 7);
+
+    // Sweeps bring the count to three while the flow stays on version 1
+    b.keep_flows.push_back(held);
+    b.keep_vips.push_back(5);
+    b.keep_flows.push_back(early);
+    b.keep_vips.push_back(5);
+    b.keep_on = 1;
+    b.config_now(AGING_SET, 0, 2, 0, 0);
+    b.wait_sweeps(4, start);
+    b.config_now(UPDATE_BEGIN, 5, 3, 0, 1);
+    b.config_now(UPDATE_BEGIN, 5, 0, 0, 1);
+    b.config_now(UPDATE_BEGIN, 5, 2, 0, 0);
+    b.config_now(POOL_WRITE, 5, 2, (9 << 16) | 500, 0);
+    tag = b.send_flow(held, 5);
+    b.expect_flags(tag, b.bit_of(F_HIT) | b.bit_of(F_OLD_VERSION), b.bit_of(F_HIT) | b.bit_of(F_OLD_VERSION));
+    b.config_now(UPDATE_COMMIT, 5, 0, 0, 0);
+    b.config_now(UPDATE_END, 5, 0, 0, 0);
+
+    // The old-version flow stays active and holds off the next update (C1)
+    b.wait_sweeps(4, start);
+    tag = b.send_flow(held, 5);
+    b.expect_flags(tag, b.bit_of(F_HIT) | b.bit_of(F_OLD_VERSION), b.bit_of(F_HIT) | b.bit_of(F_OLD_VERSION));
+    b.config_now(UPDATE_BEGIN, 5, 3, 0, 1);
+
+    // Once the flows are idle and aged out, the update goes ahead
+    b.keep_pause();
+    b.keep_flows.delete();
+    b.keep_vips.delete();
+    b.cycles(100);
+    b.age_out();
+    b.wait_sweeps(2, start);
+    b.config_now(UPDATE_BEGIN, 5, 3, 0, 0);
+    tag = b.send_flow(held, 5);
+    b.expect_flags(tag, b.bit_of(F_HIT) | b.bit_of(F_INSERTED) | b.bit_of(F_OLD_VERSION),
+                 b.bit_of(F_INSERTED) | b.bit_of(F_OLD_VERSION));
+    b.config_now(POOL_WRITE, 5, 3, (3 << 16) | 120, 0);
+    b.config_now(UPDATE_COMMIT, 5, 0, 0, 0);
+    void'(b.send_flow(held, 5));
+    b.config_now(UPDATE_END, 5, 0, 0, 0);
+    void'(b.send_flow(held, 5));
+    b.drain();
+  endtask
+
+  // ==========================================================================
+  // Test: all traffic on the updating VIP (R2, C3)
+  // ==========================================================================
+
+  task automatic test_transit();
+    logic [295:0] active [$];
+    int           active_vip [$];
+    logic [295:0] refused;
+    logic [15:0]  tag;
+    real          percent;
+
+    b.write_members();
+    b.update_vip(4, 1, 100, 50);
+    b.settle_sweeps();
+
+    // A full set and a flow that it refuses
+    for (int i = 0; i < WAYS; i++) void'(b.send_flow(b.new_flow(1, 99), 4));
+    refused = b.new_flow(1, 99);
+    tag = b.send_flow(refused, 4);
+    b.expect_flags(tag, b.bit_of(F_SLOW_PATH), b.bit_of(F_SLOW_PATH));
+    b.drain();
+
+    b.traffic(3000, 25, 4, 1, active, active_vip, percent);
+    $display("MEASURE throughput_update_normal %0.2f", percent);
+
+    b.config_now(UPDATE_BEGIN, 4, 2, 0, 0);
+    b.config_now(POOL_WRITE, 4, 2, (40 << 16) | 300, 0);
+    tag = b.send_flow(refused, 4);
+    b.expect_flags(tag, b.bit_of(F_SLOW_PATH) | b.bit_of(F_OLD_VERSION),
+                 b.bit_of(F_SLOW_PATH) | b.bit_of(F_OLD_VERSION));
+    b.traffic(3000, 25, 4, 1, active, active_vip, percent);
+    $display("MEASURE throughput_update_pending %0.2f", percent);
+    b.traffic(2000, 100, 4, 1, active, active_vip, percent);
+    $display("MEASURE throughput_pending_new_flows %0.2f", percent);
+
+    b.config_now(UPDATE_COMMIT, 4, 0, 0, 0);
+    tag = b.send_flow(refused, 4);
+    b.expect_flags(tag, b.bit_of(F_SLOW_PATH) | b.bit_of(F_OLD_VERSION),
+                 b.bit_of(F_SLOW_PATH) | b.bit_of(F_OLD_VERSION));
+    b.traffic(3000, 25, 4, 1, active, active_vip, percent);
+    $display("MEASURE throughput_update_transit %0.2f", percent);
+    tag = b.send_flow(refused, 4);
+    b.expect_flags(tag, b.bit_of(F_OLD_VERSION), b.bit_of(F_OLD_VERSION));
+
+    b.config_now(UPDATE_END, 4, 0, 0, 0);
+    tag = b.send_flow(refused, 4);
+    b.expect_flags(tag, b.bit_of(F_SLOW_PATH) | b.bit_of(F_OLD_VERSION), b.bit_of(F_SLOW_PATH));
+    b.traffic(3000, 25, 4, 1, active, active_vip, percent);
+    $display("MEASURE throughput_update_after %0.2f", percent);
+    $display("INFO: %0d refused inserts", b.model.refused_inserts);
+  endtask
+
+  // ==========================================================================
+  // Test: one bank at one miss per eight lookups (R3)
+  // ==========================================================================
+
+  task automatic test_onebank();
+    logic [295:0] known [$];
+    logic [31:0]  value;
+    longint       accept;
+    logic [15:0]  first;
+    logic [15:0]  last;
+    int           packets;
+    real          percent;
+
+    b.write_members();
+    b.update_vip(1, 1, 0, 128);
+    for (int i = 0; i < 256; i++) known.push_back(b.new_flow(0));
+    foreach (known[i]) void'(b.send_flow(known[i], 1));
+    b.drain();
+
+    packets = 8000;
+    for (int i = 0; i < packets; i++) begin
+      if (i % 8 == 0) last = b.send_flow(b.new_flow(0), 1);
+      else            last = b.send_flow(known[$urandom % known.size()], 1);
+      if (i == 0) first = last;
+    end
+    b.drain();
+    percent = 100.0 * real'(packets) / real'(b.model.result_accept[int'(last)]
+                                              - b.model.result_accept[int'(first)] + 1);
+    $display("MEASURE onebank_accepted_pct %0.2f", percent);
+    $display("MEASURE onebank_stall_pct %0.2f", 100.0 - percent);
+
+    b.cycles(500);
+    b.status_read(0, R_INSERTS, value, accept);
+    check(value == 32'(256 + packets / 8), $sformatf("bank 0 INSERTS %0d", value));
+    b.status_read(0, R_QUEUES, value, accept);
+    b.status_read(1, R_HITS, value, accept);
+    check(value == 0, "bank 1 HITS not zero");
+  endtask
+
+  // ==========================================================================
+  // Test: aging, touches and sweeps
+  // ==========================================================================
+
+  task automatic test_aging();
+    logic [295:0] idle [$];
+    int           idle_bank [4];
+    logic [31:0]  value;
+    longint       accept;
+    longint       start [4];
+    logic [15:0]  tag;
+    hash_t        h;
+
+    b.write_members();
+    b.update_vip(1, 1, 0, 32);
+    foreach (idle_bank[i]) idle_bank[i] = 0;
+    for (int i = 0; i < 64; i++) begin
+      b.keep_flows.push_back(b.new_flow());
+      b.keep_vips.push_back(1);
+      void'(b.send_flow(b.keep_flows[i], 1));
+    end
+    for (int i = 0; i < 64; i++) begin
+      idle.push_back(b.new_flow());
+      h = hash_tuple(idle[i]);
+      idle_bank[h.bank]++;
+      void'(b.send_flow(idle[i], 1));
+    end
+    b.drain();
+
+    b.keep_interval = 120;
+    b.keep_on = 1;
+    b.config_now(AGING_SET, 0, 2, 0, 0);
+    b.cycles(300);
+    b.age_out();
+    b.keep_pause();
+    foreach (idle[i]) check(!b.model.flow_present(idle[i]), "idle flow kept");
+    for (int bank = 0; bank < 4; bank++) begin
+      b.status_read(bank, R_AGED, value, accept);
+      check(value == 32'(idle_bank[bank]),
+            $sformatf("bank %0d AGED %0d, expected %0d", bank, value, idle_bank[bank]));
+      b.status_read(bank, R_TOUCHES, value, accept);
+      check(value != 0, $sformatf("bank %0d TOUCHES is zero", bank));
+      b.status_read(bank, R_QUEUES, value, accept);
+    end
+
+    // Idle flows come back as new entries, kept flows still hit
+    foreach (idle[i]) begin
+      tag = b.send_flow(idle[i], 1);
+      b.expect_flags(tag, b.bit_of(F_HIT) | b.bit_of(F_INSERTED), b.bit_of(F_INSERTED));
+    end
+    foreach (b.keep_flows[i]) begin
+      tag = b.send_flow(b.keep_flows[i], 1);
+      b.expect_flags(tag, b.bit_of(F_HIT), b.bit_of(F_HIT));
+    end
+    b.drain();
+
+    // Hits racing the sweep on the same sets
+    b.keep_interval = 20;
+    b.keep_on = 1;
+    b.wait_sweeps(2, start);
+    b.keep_pause();
+    foreach (b.keep_flows[i]) begin
+      tag = b.send_flow(b.keep_flows[i], 1);
+      b.expect_flags(tag, b.bit_of(F_HIT), b.bit_of(F_HIT));
+    end
+    b.drain();
+    b.stop_aging();
+    for (int bank = 0; bank < 4; bank++)
+      for (int address_index = 0; address_index < 8; address_index++)
+        b.status_read(bank, address_index, value, accept);
+  endtask
+
+  // ==========================================================================
+  // Keep-alive traffic
+  // ==========================================================================
+
+  initial begin
+    wait (b != null);
+    forever begin
+      if (b.keep_on) begin
+        foreach (b.keep_flows[i]) void'(b.send_flow(b.keep_flows[i], b.keep_vips[i]));
+        while (b.tx_queue.size() > 4) @(posedge clk);
+        b.cycles(b.keep_interval);
+      end else begin
+        @(posedge clk);
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Test: aging reset at both toggle values (R6)
+  // ==========================================================================
+
+  bit background_on;
+
+  initial background_on = 0;
+
+  logic [295:0] background [$];
+
+  initial begin
+    wait (b != null);
+    forever begin
+      if (background_on && background.size() != 0 && b.tx_queue.size() < 4)
+        void'(b.send_flow(background[$urandom % background.size()], 1, 1));
+      @(posedge clk);
+    end
+  end
+
+  // Cycle of the n-th counted tick after a given cycle
+  function longint tick_after(input longint cycle, input int count);
+    int seen;
+    seen = 0;
+    foreach (tick_cycles[i]) begin
+      if (tick_cycles[i] > cycle) begin
+        seen++;
+        if (seen == count) return tick_cycles[i];
+      end
+    end
+    return -1;
+  endfunction
+
+  task automatic wait_tick_gap();
+    longint last;
+    last = tick_cycles.size() != 0 ? tick_cycles[$] : 0;
+    while (tick_cycles.size() == 0 || tick_cycles[$] == last) @(posedge clk);
+    b.cycles(30);
+  endtask
+
+
+  task automatic aging_reset_case(input bit toggle_value);
+    longint set_accept;
+    longint expected;
+    longint found;
+    longint pulse;
+    logic [15:0]  tag;
+    logic [159:0] result;
+    int           period;
+
+    period = 4;
+    wait_tick_gap();
+    tag = b.send_config(AGING_SET, 0, period);
+    b.wait_result(tag, result);
+    set_accept = b.model.result_accept[int'(tag)];
+
+    // Pulse while the toggle holds the wanted value, between two ticks
+    wait_tick_gap();
+    if (toggle_model != toggle_value) wait_tick_gap();
+    pulse = b.model.cycle;
+    #1.7 aging_rst_n = 0;
+    #40;
+    aging_rst_n = 1;
+    $display("INFO: aging reset at cycle %0d with toggle %0d", pulse, toggle_value);
+
+    // Run past the start and judge it from the recorded ticks
+    b.find_sweep_start(b.model.cycle + 5000, found);
+    expected = tick_after(set_accept + 12, period);
+    $display("MEASURE sweep_start_toggle%0d_expected %0d", toggle_value, expected);
+    $display("MEASURE sweep_start_toggle%0d_seen %0d", toggle_value, found);
+    check(found >= 0, "no sweep started");
+    check(expected > pulse, "expected start before the reset pulse");
+    check(found >= expected - 12 && found <= expected + 40,
+          $sformatf("sweep started at %0d, expected near %0d", found, expected));
+
+    // Stop and let the sweep finish
+    b.stop_aging();
+  endtask
+
+  task automatic test_aging_reset();
+    b.write_members();
+    b.update_vip(1, 1, 0, 16);
+    for (int i = 0; i < 64; i++) background.push_back(b.new_flow());
+    foreach (background[i]) void'(b.send_flow(background[i], 1));
+    b.drain();
+    background_on = 1;
+    aging_reset_case(1);
+    aging_reset_case(0);
+    background_on = 0;
+    b.drain();
+  endtask
+
+  // ==========================================================================
+  // Test: each reset alone in mid-traffic
+  // ==========================================================================
+
+  task automatic test_reset();
+    logic [295:0] flows [$];
+    logic [15:0]  tag;
+    logic [159:0] result;
+    logic [31:0]  value;
+    longint       accept;
+    longint       ready_cycle;
+
+    b.write_members();
+    b.update_vip(1, 1, 0, 64);
+    for (int i = 0; i < 200; i++) flows.push_back(b.new_flow());
+    foreach (flows[i]) void'(b.send_flow(flows[i], 1));
+    b.drain();
+    b.config_now(AGING_SET, 0, 3, 0, 0);
+
+    // Core reset with traffic in flight and a packet held at the port
+    for (int i = 0; i < 100; i++) void'(b.send_flow(flows[$urandom % flows.size()], 1));
+    b.cycles(40);
+    #0.3 rst_n = 0;
+    b.cycles(20);
+    check(desc_ready === 1'b0, "desc_ready high in core reset");
+    #0.6 rst_n = 1;
+    while (desc_ready !== 1'b1) @(posedge clk);
+    ready_cycle = b.model.cycle;
+    b.drain();
+    tag = b.tag_counter;
+    check(b.model.has_result(tag), "last packet lost after core reset");
+    $display("INFO: desc_ready rose at cycle %0d", ready_cycle);
+
+    // Packet offered while ready rises is taken in the first cycle
+    b.tx_queue.delete();
+    b.tx_gap.delete();
+    #0.3 rst_n = 0;
+    b.cycles(10);
+    tag = b.send_flow(flows[0], 1);
+    b.expect_flags(tag, b.bit_of(F_NO_BACKEND) | b.bit_of(F_HIT), b.bit_of(F_NO_BACKEND));
+    b.cycles(10);
+    rst_n = 1;
+    while (desc_ready !== 1'b1) @(posedge clk);
+    ready_cycle = b.model.cycle;
+    b.wait_result(tag, result);
+    check(b.model.result_accept[int'(tag)] == ready_cycle,
+          $sformatf("first packet taken at %0d, ready at %0d",
+                    b.model.result_accept[int'(tag)], ready_cycle));
+    for (int bank = 0; bank < 4; bank++)
+      for (int address_index = 0; address_index < 8; address_index++)
+        b.status_read(bank, address_index, value, accept);
+
+    // Tables are cleared but the member table is kept
+    b.update_vip(1, 1, 0, 64);
+    foreach (flows[i]) void'(b.send_flow(flows[i], 1));
+    b.drain();
+    b.config_now(AGING_SET, 0, 2, 0, 0);
+
+    // Aging reset alone in mid-traffic
+    for (int i = 0; i < 300; i++) void'(b.send_flow(flows[$urandom % flows.size()], 1));
+    b.cycles(50);
+    #0.2 aging_rst_n = 0;
+    b.cycles(60);
+    tag = b.send_flow(flows[1], 1);
+    b.expect_flags(tag, b.bit_of(F_HIT), b.bit_of(F_HIT));
+    aging_rst_n = 1;
+    b.drain();
+    tag = b.send_config(STATUS_READ, 0, {21'h0, 3'(R_SWEEP), 8'h0});
+    b.wait_result(tag, result);
+    foreach (flows[i]) void'(b.send_flow(flows[i], 1));
+    b.drain();
+    b.stop_aging();
+  endtask
+
+  // ==========================================================================
+  // Test: back-pressure on the result stream
+  // ==========================================================================
+
+  task automatic test_backpressure();
+    logic [295:0] flows [$];
+    longint       held_start;
+    int           pick;
+
+    b.write_members();
+    b.update_vip(1, 1, 0, 64);
+    b.update_vip(2, 1, 100, 3);
+    for (int i = 0; i < 300; i++) flows.push_back(b.new_flow());
+
+    res_ready_pct = 35;
+    for (int i = 0; i < 3000; i++) begin
+      pick = int'($urandom % 100);
+      if (pick < 60)      void'(b.send_flow(flows[$urandom % flows.size()], 1 + i % 2));
+      else if (pick < 75) void'(b.send_flow(b.new_flow(), 1 + i % 2));
+      else if (pick < 85) void'(b.send_config(STATUS_READ, 0, {21'h0, 3'($urandom % 8), 6'h0, 2'($urandom % 4)}));
+      else if (pick < 90) void'(b.send_config(4'(8 + $urandom % 8), 1, 0));
+      else if (pick < 95) void'(b.send_config(POOL_WRITE, 1, 1, 0, 0, $urandom % 3));
+      else                void'(b.send_flow(flows[$urandom % flows.size()], 3, 2));
+    end
+    b.drain();
+
+    // Results held off completely: the engine must stop taking packets
+    res_ready_pct = 0;
+    held_start = b.model.accepted;
+    for (int i = 0; i < 100; i++) void'(b.send_flow(flows[$urandom % flows.size()], 1));
+    b.cycles(300);
+    check(b.model.accepted - held_start <= 40,
+          $sformatf("%0d packets taken with results held off", b.model.accepted - held_start));
+    $display("MEASURE packets_taken_with_results_held %0d", b.model.accepted - held_start);
+    res_ready_pct = 100;
+    b.drain();
+
+    // Short stalls
+    for (int round = 0; round < 20; round++) begin
+      res_ready_pct = round % 2 == 0 ? 0 : 100;
+      for (int i = 0; i < 30; i++) void'(b.send_flow(flows[$urandom % flows.size()], 1));
+      b.cycles(7 + round);
+    end
+    res_ready_pct = 100;
+    b.drain();
+  endtask
+
+  // ==========================================================================
+  // Test: random mix
+  // ==========================================================================
+
+  task automatic test_random();
+    logic [295:0] flows [$];
+    logic [295:0] crowded [$];
+    int           vips [$];
+    int           pick;
+    int           vip;
+    int           version;
+    logic [159:0] result;
+    logic [15:0]  tag;
+
+    b.write_members();
+    b.update_vip(1, 1, 0, 64);
+    b.update_vip(2, 1, 500, 30);
+    for (int i = 0; i < 160; i++) crowded.push_back(b.new_flow(i % 4, 3));
+    b.config_now(AGING_SET, 0, 3, 0, 0);
+    res_ready_pct = 80;
+    for (int i = 0; i < 200; i++) begin
+      flows.push_back(b.new_flow());
+      vips.push_back(1 + i % 3);
+    end
+    for (int step = 0; step < 9000; step++) begin
+      pick = int'($urandom % 1000);
+      if (pick < 700) begin
+        pick = int'($urandom % flows.size());
+        void'(b.send_flow(flows[pick], vips[pick], $urandom % 2));
+      end else if (pick < 860) begin
+        flows.push_back(b.new_flow());
+        vips.push_back(1 + int'($urandom % 3));
+        void'(b.send_flow(flows[$], vips[$]));
+      end else if (pick < 900) begin
+        // Crowded sets, so that inserts are refused
+        pick = int'($urandom % crowded.size());
+        void'(b.send_flow(crowded[pick], 1 + pick % 2));
+      end else if (pick < 930) begin
+        void'(b.send_config(STATUS_READ, 0, {21'h0, 3'($urandom % 8), 6'h0, 2'($urandom % 4)}));
+      end else if (pick < 960) begin
+        vip = 1 + int'($urandom % 3);
+        version = int'($urandom % 64);
+        void'(b.send_config(4'(1 + $urandom % 6), vip, version,
+                          ($urandom % 64) << 16 | ($urandom % 512)));
+      end else if (pick < 970) begin
+        void'(b.send_config(MEMBER_WRITE, 0, 32'($urandom % 512), 0, member_address(step)));
+      end else if (pick < 975) begin
+        void'(b.send_config(AGING_SET, 0, 32'($urandom % 4)));
+      end else if (pick < 980) begin
+        void'(b.send_config(4'(8 + $urandom % 8), 0, $urandom));
+      end else begin
+        res_ready_pct = 40 + int'($urandom % 61);
+      end
+      if (flows.size() > 3000) begin
+        void'(flows.pop_front());
+        void'(vips.pop_front());
+      end
+    end
+    res_ready_pct = 100;
+    b.drain();
+    $display("INFO: BEGIN accepted %0d refused %0d, %0d refused inserts, %0d aged flows",
+             b.model.begin_accepted, b.model.begin_refused,
+             b.model.refused_inserts, b.model.aged_flows);
+  endtask
+
+  // ==========================================================================
+  // Test: sustained workload
+  // ==========================================================================
+
+  task automatic test_workload();
+    logic [295:0] active [$];
+    int           active_vip [$];
+    real          percent;
+
+    b.write_members();
+    for (int vip = 10; vip < 18; vip++) b.update_vip(vip, 1, vip * 24, 24);
+    b.settle_sweeps();
+
+    b.traffic(2000, 100, 10, 8, active, active_vip, percent);
+    b.model.clear_latency();
+    b.traffic(20000, 25, 10, 8, active, active_vip, percent);
+    $display("FIGURE throughput_pct %0.2f", percent);
+    $display("FIGURE latency_cycles %0d", b.model.latency_max);
+    $display("MEASURE latency_mean_cycles %0.2f",
+             real'(b.model.latency_sum) / real'(b.model.latency_count));
+
+    b.traffic(10000, 50, 10, 8, active, active_vip, percent);
+    $display("MEASURE throughput_50pct_normal %0.2f", percent);
+
+    b.config_now(UPDATE_BEGIN, 10, 2, 0, 0);
+    b.config_now(POOL_WRITE, 10, 2, (24 << 16) | 400, 0);
+    active.delete();
+    active_vip.delete();
+    b.traffic(10000, 50, 10, 1, active, active_vip, percent);
+    $display("MEASURE throughput_50pct_pending %0.2f", percent);
+    b.config_now(UPDATE_COMMIT, 10, 0, 0, 0);
+    b.config_now(UPDATE_END, 10, 0, 0, 0);
+  endtask
+
+  // ==========================================================================
+  // Hash check and run
+  // ==========================================================================
+
+  // Values from the reference model
+  task automatic check_hash();
+    hash_t h;
+    check(crc32_bitwise(make_tuple(7, 9), 32'h04C1_1DB7) == hash_tuple(make_tuple(7, 9)).crc_a,
+          "table and bitwise CRC differ");
+    check(crc32_bitwise(make_tuple(7, 9), 32'h1EDC_6F41) == hash_tuple(make_tuple(7, 9)).crc_b,
+          "table and bitwise CRC differ");
+    h = hash_tuple(make_tuple(1, 0));
+    check(h.crc_a == 32'h38d3a787 && h.crc_b == 32'ha4e292f7, "hash of tuple 1");
+    h = hash_tuple(make_tuple(2, 0));
+    check(h.crc_a == 32'hd92b85a8 && h.crc_b == 32'h49c53834, "hash of tuple 2");
+    h = hash_tuple(make_tuple(12345, 3));
+    check(h.crc_a == 32'hd3c2e36c && h.crc_b == 32'h28a62be1, "hash of tuple 12345");
+  endtask
+
+  initial begin
+    rst_n       = 0;
+    aging_rst_n = 0;
+    void'($urandom(seed));
+    #0.05;
+    b = new(bus, u_scoreboard.model, seed);
+    check_hash();
+    start_engine();
+    $display("INFO: test %s, desc_ready at cycle %0d", test, b.model.cycle);
+
+    case (test)
+      "table":       test_table();
+      "pipeline":    test_pipeline();
+      "update":      test_update();
+      "transit":     test_transit();
+      "onebank":     test_onebank();
+      "aging":       test_aging();
+      "aging_reset": test_aging_reset();
+      "reset":       test_reset();
+      "backpressure": test_backpressure();
+      "random":      test_random();
+      "workload":    test_workload();
+      default:       u_scoreboard.fail($sformatf("unknown test %s", test));
+    endcase
+
+    b.keep_on = 0;
+    background_on = 0;
+    b.drain();
+    b.cycles(20);
+    check(b.model.in_flight == 0, "packets without results");
+    check(!res_valid, "result left over");
+    $display("INFO: %0d packets, %0d results, %0d cycles", b.model.accepted,
+             b.model.returned, b.model.cycle);
+    if (u_scoreboard.errors() == 0) $display("BENCH PASS");
+    else                            $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
