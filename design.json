@@ -92,6 +92,8 @@
   "spec": "doc/specification.rst",
   "model": "model/reference.py",
   "macros": [
+    "l4lb_bank",
+    "l4lb_pool",
     "fakeram_256x128",
     "fakeram_256x64",
     "fakeram7_256x32"

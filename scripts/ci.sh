@@ -39,9 +39,11 @@ signoff_only() {
 }
 
 # ----------------------------------------------------------------------------
-# Function: lock, design and bench of every level
+# Function: lock, design and bench of every level, coverage and mutants
+# of the whole engine
 # ----------------------------------------------------------------------------
-for level in l4lb_top l4lb_bank l4lb_pool; do
+step function_l4lb_top signoff_only l4lb_top lock,design,bench,coverage,mutants
+for level in l4lb_bank l4lb_pool; do
   step "function_$level" signoff_only "$level" lock,design,bench
 done
 
