@@ -20,8 +20,12 @@ Specification.
 1. Findings
 ===========
 
-Every finding is listed below with the testbench run (selected by
-``+test=NAME``), the model or the timing run that covers it.
+Every finding is listed below with what covers it: a run of the testbench
+(selected by ``+test=NAME``), the protocol model or the bank pipeline model
+of the Beihai-L4LB Protocol Models, or the record Bank compare stage at
+placement. Every testbench run checks each result against the testbench's
+reference model. The figures are those of the sign-off run of the
+testbench.
 
 .. list-table::
    :header-rows: 1
@@ -45,8 +49,9 @@ Every finding is listed below with the testbench run (selected by
        miss version, which equals the first packet's because state changes
        drain the pipeline and the filter is not written in TRANSIT. No entry
        is written back before its version arrives.
-     - ``+test=back_to_back`` (distances 1, 2 and 3 cycles, in NORMAL,
-       PENDING and TRANSIT), bank pipeline model
+     - ``+test=pipeline`` (pairs at distances 1, 2 and 3 cycles in NORMAL,
+       PENDING and TRANSIT, 37, 35 and 34 pairs reached), bank pipeline
+       model
    * - R2
      - The updating VIP carries one descriptor per cycle with 25% new flows.
        Every lookup read the three single-port filter macros and every miss
@@ -59,9 +64,9 @@ Every finding is listed below with the testbench run (selected by
        miss queues a read-modify-write of its three rows, with forwarding
        between rows in flight. The pool withdraws ``lkp_ready`` as the queue
        fills, and UPDATE_COMMIT waits until it is empty.
-     - ``+test=update_traffic`` (all traffic on the updating VIP through a
-       whole update, throughput per phase, a refused-insert flow across
-       UPDATE_COMMIT), version protocol model
+     - ``+test=transit`` (all traffic on the updating VIP through a whole
+       update, 99.77% to 99.90% taken in each phase at 25% new flows, a
+       refused-insert flow across UPDATE_COMMIT), protocol model
    * - R3
      - Bank 0 receives a lookup every cycle. The engine waited eight cycles
        and then got two withdrawn cycles, one read-modify-write in ten or
@@ -69,11 +74,14 @@ Every finding is listed below with the testbench run (selected by
        buffer filled after about 320 cycles, and the plan did not say what a
        miss does when it is full.
      - medium
-     - The slot is forced after five waiting cycles, inserts go before
-       touches and sweep steps, and ``req_ready`` falls when pending entries
-       plus lookups in flight reach eight. A miss always finds a free entry.
-     - ``+test=one_bank`` (all traffic to one bank at one miss per eight
-       cycles, no loss, stall rate measured), bank pipeline model
+     - After four blocked cycles the bank withdraws ``req_ready`` for two
+       cycles, low-high-low before a read and low-low before a write, which
+       frees the edges of one read-modify-write. Inserts go before touches
+       and sweep steps, and ``req_ready`` falls when pending entries plus
+       lookups in flight plus one reach eight. A miss always finds a free
+       entry.
+     - ``+test=onebank`` (every lookup to bank 0 at one miss in eight,
+       79.98% taken, INSERTS checked), bank pipeline model
    * - R4
      - VIP 5 has current version 1 and old version 0, and flow F holds 0. A
        second update to 0 passed the parity check, so F's next hit returned a
@@ -87,7 +95,7 @@ Every finding is listed below with the testbench run (selected by
        current, and other pool writes are refused.
      - ``+test=update`` (UPDATE_BEGIN refused with new equal to old and too
        soon after the last one, POOL_WRITE refused, a flow held across two
-       updates), version protocol model
+       updates), protocol model
    * - R5
      - Just after a sweep visits a full set, every surviving entry is idle.
        The eviction change then takes the lowest idle way whatever its
@@ -98,29 +106,35 @@ Every finding is listed below with the testbench run (selected by
      - Eviction is the customer's policy and stays. It may take only an idle
        way with no touch queued or in flight and no pending claim, which the
        base revision brings to the compare stage. The remaining consequence
-       is stated in the specification for the customer's approval.
-     - ``+test=back_to_back`` in the eviction revision (a hit and an
-       eviction in one set on consecutive cycles), bank placed timing,
-       compare stage slack
+       is stated in the specification for the customer's approval. The
+       eviction revision is not built yet, and its test of a hit and an
+       eviction in one set on consecutive cycles waits for it.
+     - Bank compare stage at placement (+186.0 ps against the 100 ps kept
+       for the change)
    * - R6
      - The time-base toggle is 1 when ``aging_rst_n`` pulses. It drops to 0,
        the core's edge detector counts a tick, and a sweep can start up to
        one tick early.
      - medium
-     - The core also synchronizes ``aging_rst_n`` and ignores the toggle
-       while it is low and for two cycles after it rises.
+     - The core also synchronizes the aging domain's synchronized reset and
+       ignores the toggle while that copy is low and for two cycles after it
+       rises. A divider wrap on the edge where the reset applies is
+       cancelled with the reset.
      - ``+test=aging_reset`` (``aging_rst_n`` pulsed in mid-traffic at both
-       toggle values, sweep start times checked)
+       toggle values, sweeps started at cycles 7,082 and 10,023 against
+       7,063 and 10,013 expected), ``+test=reset`` (aging reset alone in
+       mid-traffic)
    * - R7
      - At SS in RVT, the macro's 240 ps, the 24-bit compares, the wire to
        the centre, the allocation and the fan-out to eight row-gate enables
        reach a gate enable at about 800 ps. That leaves about 35 ps of the
        100 ps kept for the eviction change.
      - medium
-     - The row gates open from the next free row and a valid lookup, the
-       compare drives only the D input of the valid bit, and the loop may
-       use SLVT cells within the cap.
-     - bank placed timing, compare stage slack
+     - The row gates open from the next free row and a valid lookup, and
+       the compare drives only the D input of the valid bit. The hit vector
+       selects the way's version without a priority chain, and the response
+       version is the OR of the way's and the pending entry's versions.
+     - Bank compare stage at placement (+186.0 ps)
    * - C1
      - Flow F sends packets without pause and its entry holds version 0.
        After updates to 1 and then to 2, F's hits are stale, flagged and not
@@ -133,8 +147,7 @@ Every finding is listed below with the testbench run (selected by
        waits until no live entry holds the old version. The exception for
        flagged flows now covers SLOW_PATH results only.
      - ``+test=update`` (a flow held across two updates, UPDATE_BEGIN
-       refused while a flow of the old version is active), version protocol
-       model
+       refused while a flow of the old version is active), protocol model
    * - C2
      - A client's first packet comes before its VIP's first configuration.
        It misses, gets no backend and is still inserted with version 0.
@@ -143,10 +156,11 @@ Every finding is listed below with the testbench run (selected by
        backend, while the retries keep the entry alive.
      - medium
      - Each VIP has a configured bit, set by its first UPDATE_COMMIT. Until
-       then ``ver_discard`` frees the pending entry without write-back, and
-       misses set no filter bits.
+       then ``ver_discard`` frees the pending entry without write-back,
+       misses set no filter bits, and results carry SLOW_PATH and
+       NO_BACKEND.
      - ``+test=update`` (a flow seen before its VIP's first configuration),
-       version protocol model
+       ``+test=pipeline`` (pairs of an unconfigured VIP), protocol model
    * - C3
      - A VIP is PENDING and a miss fills the filter queue. Four lookups
        already dispatched, one per bank and all misses of that VIP, need
@@ -154,11 +168,12 @@ Every finding is listed below with the testbench run (selected by
        cycles. Filter writes are lost, and a refused-insert flow whose only
        record was the filter takes the current version after UPDATE_COMMIT.
      - high
-     - ``lkp_ready`` falls when queued filter writes plus lookups in flight
-       plus one reach the queue depth, so every dispatched lookup finds a
+     - The queue holds 16 writes, and ``lkp_ready`` falls when queued filter
+       writes, lookups in flight and the packets that the registered ready
+       can still admit would exceed it, so every dispatched lookup finds a
        place.
-     - ``+test=update_traffic`` (dense bursts of PENDING misses over the
-       four banks, no filter write lost)
+     - ``+test=transit`` (100% new flows on the VIP in PENDING, 50.40%
+       taken, its flows then checked in TRANSIT)
    * - C4
      - Only the pool knows the current and old versions. With the same miss
        version and stored version, the bank cannot tell a live entry
@@ -168,7 +183,7 @@ Every finding is listed below with the testbench run (selected by
      - No change in the bank. With the rule of C1 no entry is stale when
        UPDATE_BEGIN is accepted, so the bank touches every idle hit and the
        pool still flags a stale hit.
-     - ``+test=update``, ``+test=aging``, version protocol model
+     - ``+test=update``, ``+test=aging``, protocol model
    * - C5
      - One insert per eight cycles in each bank means 50% new flows at one
        descriptor per cycle, but the workload used 25%. At 50% with the busy
@@ -176,7 +191,19 @@ Every finding is listed below with the testbench run (selected by
        against a capacity of exactly 0.5, which no planned run would show.
      - medium
      - The workload run measures 25% and 50% new flows, in NORMAL and with
-       the busy VIP in PENDING. The 50% PENDING case saturates the
-       single-port filter and is expected below 99%. It is measured and
-       listed, and the 99% goal applies at 25%.
-     - ``+test=workload``
+       the busy VIP in PENDING. The 99% goal applies at 25%. The 50%
+       PENDING case saturates the single-port filter and stays open at
+       80.67%.
+     - ``+test=workload`` (99.95% at 25%, 99.53% at 50% in NORMAL, 80.67%
+       at 50% in PENDING)
+
+2. Open points
+==============
+
+Every finding is closed by its fix and its runs, except the two below.
+
+- C5 is open. With all traffic on one VIP in PENDING at 50% new flows the
+  engine takes 80.67% of the offered packets, below the 99% that holds at
+  25%, because that load fills the filter's one write every two cycles.
+- R5 is covered only by the compare stage's reserve until the eviction
+  revision and its test exist.

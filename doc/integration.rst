@@ -7,7 +7,7 @@
 Beihai-L4LB Integration Notes
 ==================================
 
-Beihai-L4LB is one hardened top, ``l4lb_top``, of about 390 x 195 um with
+Beihai-L4LB is one hardened top, ``l4lb_top``, of 388.8 x 194.4 um with
 four ``l4lb_bank`` partitions and one ``l4lb_pool`` partition inside it. The
 chip holds one engine in each of its eight switch pipelines. The engine sits
 between the parser, on its west edge, and the traffic manager, on its east
@@ -51,8 +51,12 @@ reset.
 The aging reset is independent of the core reset. It restarts only the
 time-base divider, and may be applied at any time, in mid-traffic too. The
 engine ignores the time base while that reset is low and for two cycles
-after, so no tick is added or lost and no sweep starts or stops because of
-it. ``desc_ready`` is low while either reset is applied.
+after, so the reset adds no tick and starts or stops no sweep. The divider
+counts again from zero, so the next tick comes 64 ``aging_clk`` cycles after
+the release, and a tick that falls due on the edge where the reset is
+applied is dropped. ``desc_ready`` is low while either reset is applied, and
+for the few cycles that the engine's synchronizers take to see the
+release.
 
 3. Port timing
 ==============
@@ -115,11 +119,11 @@ The 22 macros are counted at 81 mW in all (4.0 mW for each of the 18
 6. Scan
 =======
 
-The engine has full scan through 28 chains, each of at most 1,000 flops, on
-``scan_in[27:0]`` and ``scan_out[27:0]``. Bits 4i+3 to 4i belong to bank i,
-bits 19 to 16 to the pool, and bits 27 to 20 to the top. One of the top's
-chains holds the flops of the ``aging_clk`` domain alone. The modes are
-listed below.
+The engine has full scan through 29 chains, each of at most 1,000 flops, on
+``scan_in[28:0]`` and ``scan_out[28:0]``. Bits 4i+3 to 4i belong to bank i,
+bits 20 to 16 to the pool, and bits 27 to 21 to the top's chains on
+``clk``. Bit 28 is the top's chain of the nine flops of the ``aging_clk``
+domain. The modes are listed below.
 
 ====== =========================== ======== ====================================
 Mode   Clocks                      scan_en  Note
@@ -135,10 +139,10 @@ shift  both at 100 MHz             high     every clock gate is open, and a
 7. Throughput and latency
 =========================
 
-The engine accepts one packet per cycle. The latency from the edge that
-accepts a packet to the edge after which its result is presented is 13
-cycles without contention, against a limit of 16. With ``res_ready`` high
-the result is taken on the next edge.
+The engine accepts one packet per cycle. Without contention ``res_valid``
+rises 13 cycles after the edge that accepts a packet, against a limit of
+16, and with ``res_ready`` high the result is taken on the next edge, 14
+cycles after acceptance.
 
 ``desc_ready`` falls in the cases listed below. Outside them the engine
 takes a packet in every cycle.
@@ -149,14 +153,19 @@ Case                                                Stall
 after a core reset                                  about 260 cycles
 UPDATE_BEGIN, UPDATE_COMMIT or UPDATE_END           about 11 cycles each, more while filter
                                                     writes of a PENDING VIP are queued
-one bank receives every lookup, with maintenance    2 of every 8 cycles
+one bank receives every lookup, with maintenance    2 cycles for each insert, 2 of every 10
+                                                    cycles at one miss in eight lookups
 a VIP in PENDING with many new flows                while its filter write queue is nearly full,
                                                     often at 50% new flows on that VIP
-result stream held                                  once 16 results are waiting or in flight
+MEMBER_WRITE after MEMBER_WRITE                     up to 8 cycles, because consecutive ones
+                                                    leave dispatch at least 9 cycles apart
+result stream held                                  after 20 packets, 16 results waiting or in
+                                                    flight and 4 packets in the front end
 =================================================== =============================================
 
-The workload run measures throughput at 25% new flows, against a goal of
-99%, and also at 50%.
+The testbench's measured throughput is given in the Beihai-L4LB Design
+Specification, section 9.8. The goal of 99% at 25% new flows is met, while
+50% new flows on one VIP in PENDING stays near 80%.
 
 8. Result stream
 ================
@@ -187,8 +196,10 @@ After a core reset the host writes the member table with MEMBER_WRITE, and
 configures each VIP by UPDATE_BEGIN to version 1, POOL_WRITE of version 1,
 UPDATE_COMMIT and UPDATE_END. The VIPs are configured one at a time, and an
 UPDATE_BEGIN refused during the previous VIP's filter clear is sent again.
-Until its first UPDATE_COMMIT a VIP returns no backend, and its flows are not
-kept. The host then sets the sweep period with AGING_SET, in ticks of
+Until its first UPDATE_COMMIT a VIP returns results with SLOW_PATH and
+NO_BACKEND, and its flows are not kept. The 512 member entries take about
+4,600 cycles, because each MEMBER_WRITE waits 9 cycles after the one
+before. The host then sets the sweep period with AGING_SET, in ticks of
 409.6 ns.
 
 A later update of a VIP needs two whole sweeps since the last result of its

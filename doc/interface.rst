@@ -201,8 +201,8 @@ Each of the four banks holds 256 sets of WAYS ways. WAYS is 16. An entry is
 Way w of a set lies in macro w / 4 at bits 32 x (w mod 4) + 31 down to
 32 x (w mod 4). A lookup hits when a valid way or a pending entry of its set
 has its digest. A miss allocates a pending entry on the lowest way that is
-invalid in the set and not claimed by a pending entry of the same set. When
-every way is valid or claimed, the insert is refused and the result has
+invalid in the set, not claimed by a pending entry of the same set and with
+no touch queued. When every way is valid or claimed, the insert is refused and the result has
 SLOW_PATH. A lookup sees every pending entry allocated before it, including
 one allocated by the lookup one cycle ahead.
 
@@ -232,7 +232,9 @@ miss, TRANSIT, otherwise           current version
 
 A hit on an idle entry clears its idle bit (a touch). Every sweep marks valid
 entries idle and invalidates those already idle, so an entry that no lookup
-hits is gone by the end of the second sweep that starts after its last hit.
+hits is gone by the end of the second sweep that starts after its last hit. A
+hit on an entry whose set a sweep step is rewriting keeps the entry valid and
+leaves it idle, as if the step had followed the hit.
 
 5. Status registers
 ===================
@@ -246,7 +248,7 @@ Address Name             Contents
 0       HITS             lookups that hit
 1       MISSES           lookups that missed
 2       INSERTS          entries written back from the pending buffer
-3       TOUCHES          idle bits cleared by hits
+3       TOUCHES          hits on idle entries (touches queued)
 4       AGED             entries invalidated by sweeps
 5       SWEEP            bit 31 sweep running, bits 15:0 sweeps completed
 6       QUEUES           bits 3:0 pending entries, bits 11:8 queued touches
@@ -269,10 +271,13 @@ rst_n (core)        all core state as after power-up: every valid bit, the
                     ``desc_ready`` stays low until the clearing is done. The
                     member table and the sweep period register are kept only
                     by the macro; the period returns to 0
-aging_rst_n (aging) the time-base divider restarts. The core ignores the
-                    time-base toggle while the synchronised aging reset is
-                    low and for two cycles after it rises, so no tick is
-                    added or lost and no sweep starts or stops
+aging_rst_n (aging) the time-base divider restarts its count. The core
+                    ignores the time-base toggle while the synchronised aging
+                    reset is low and for two cycles after it rises, so no
+                    tick is added and no sweep starts or stops. A toggle
+                    change on the edge where the reset applies is cancelled
+                    with it. ``desc_ready`` is low while the core's copy of
+                    the aging reset is low
 =================== =========================================================
 
 A core reset does not count a tick: while the core is in reset its edge
@@ -403,8 +408,9 @@ two misses in one set,            each takes its own way, the second the lowest 
 different flows                   first did not claim, or is refused when none is left
 hit on an entry being written     the lookup sees the pending entry until its write-back has
 back                              been read by every lookup that could have missed it
-hit on an entry being swept       a hit on an idle entry is never lost, and a sweep whose
-                                  read preceded a touch never invalidates the touched entry
+hit on an entry being swept       a hit on an idle entry is never lost: a sweep whose read
+                                  preceded the hit never invalidates the entry, and marks it
+                                  idle
 table write and lookup            a POOL_WRITE or MEMBER_WRITE takes effect for every packet
                                   behind it and for none ahead of it
 update and descriptors in flight  the update applies after every earlier packet has its

@@ -34,9 +34,9 @@ bank's answer. The top merges the bank's flags with the pool's result and
 writes the result into its FIFO, from which it leaves on the east edge.
 
 Every packet takes one slot and produces one result, in acceptance order.
-After dispatch nothing stalls, so the latency without contention is fixed at
-13 cycles. The front end stops at dispatch when the addressed bank, the pool
-or the result FIFO cannot take the packet.
+After dispatch nothing stalls, so without contention ``res_valid`` rises 13
+cycles after the packet is accepted. The front end stops at dispatch when the
+addressed bank, the pool or the result FIFO cannot take the packet.
 
 1.2 Updates
 -----------
@@ -53,24 +53,27 @@ two whole sweeps have run since the last result that carried the VIP's old
 version. An entry that holds the old version and is still hit therefore
 blocks the next update, and the host retries after a refusal. With aging
 stopped the count does not rise, so a VIP is updated a second time only
-while aging runs. This rule is what keeps an entry from outliving its
-version. A live flow never meets a
-version that has been reused, and a stale hit does not occur in normal
-operation. The pool still flags one if it is seen.
+while aging runs. This rule keeps an entry from outliving its version, so a
+live flow never meets a version that has been reused and a stale hit does
+not occur in normal operation. The pool still flags one if it is seen.
 
 No flow sees two versions unless one of its results carries SLOW_PATH. A
 refused insert keeps the flow out of the table, so its packets take the miss
 version of each moment. These results are flagged, and the slow path owns
-such flows.
+such flows. The results of a VIP that has not yet been configured also carry
+SLOW_PATH.
 
 1.3 Aging
 ---------
 
 Every entry has an idle bit. A sweep visits all 256 sets of every bank. It
 invalidates valid entries that are idle and marks the others idle. A hit on
-an idle entry queues a touch, which clears the bit. A sweep starts after a
-configured number of time-base ticks, counted from the end of the previous
-sweep or from the AGING_SET packet, and a period of 0 stops aging.
+an idle entry queues a touch, which clears the bit at the next insert or
+touch write of the set (section 3.4). A sweep starts after a configured
+number of time-base ticks, counted from the end of the previous sweep or
+from the AGING_SET packet, and a period of 0 stops aging. An entry that no
+lookup hits is gone by the end of the second sweep that starts after its
+last hit.
 
 1.4 Configuration and status
 ----------------------------
@@ -99,7 +102,8 @@ E1          hash stage 1, kind decode
 E2          hash stage 2 into the
             dispatch register
 D (E3)      dispatch, context pipeline   request register                ``lkp_`` and ``cfg_`` input
-            starts                                                       flops
+            starts                                                       flops, MEMBER_WRITE data
+                                                                         register
 D+1                                      macros sample the set           VIP row registered, filter
                                                                          macros sample (TRANSIT only),
                                                                          configuration state written
@@ -112,18 +116,20 @@ D+3         response mux (between the    ``ver_`` captured               ``rsp_`
             context captures the
             response
 D+4                                      pending entry gets its          final version and flags,
-                                         version or is freed             filter write queued,
-                                                                         sweep count cleared
-D+5                                                                      pool table samples
-                                                                         {vip, version[0]}
-D+6                                                                      base and count registered
-D+7                                                                      member index registered
-D+8                                                                      member macros sample
-                                                                         base + index
+                                         version or is freed             filter write queued, sweep
+                                                                         count cleared, pool table
+                                                                         samples {vip, version[0]}
+D+5                                                                      base and count registered
+D+6                                                                      product count x hash16
+                                                                         registered
+D+7                                                                      member address registered
+D+8                                                                      member macros sample the
+                                                                         address, or take a
+                                                                         MEMBER_WRITE
 D+9                                                                      ``out_`` loaded
 D+10 (E13)  result merge, FIFO write,
-            ``res_valid`` high after
-            this edge
+            output register loaded when
+            the FIFO is empty
 =========== ============================ =============================== ===============================
 
 A macro samples its address on the edge named in the table from a register
@@ -132,9 +138,9 @@ bank's read data arrives in the cycle that ends at D+2 and is compared in
 that same cycle, so that the lookup one cycle behind sees an entry that a
 miss has just allocated.
 
-Latency is counted from the accepting edge to the edge after which the
-result is presented, 13 cycles. With ``res_ready`` high the result is taken
-on the next edge.
+Latency is counted from the accepting edge E0. ``res_valid`` is high after
+E13, 13 cycles later, and with ``res_ready`` high the result is taken on
+E14, 14 cycles after acceptance.
 
 3. Connection bank
 ==================
@@ -147,10 +153,15 @@ the address of all WAYS/4 macros, which sample it at D+1. In the cycle that
 ends at D+2 the read data (512 bits with 16 ways) is compared with the
 digest at every valid way, and with every valid pending entry of the same
 set.
-Where more than one candidate matches, the lowest way wins and a way wins
-over a pending entry. A hit on a way returns its stored version. A hit on a
-pending entry returns its version once the row has it, and reports
-``rsp_pending`` before that.
+
+A digest is inserted only after it has missed the set and every pending
+entry, so at most one way and one pending entry hold it. The hit vector
+therefore selects the version without a priority chain. The response
+version is the OR of the hit way's version and, when the row has its
+version, the hit pending entry's version. Both terms are zero without a
+hit, and a pending entry that is still visible at its write-back holds the
+same version as its way. A hit on a pending entry without a version and on
+no way reports ``rsp_pending``.
 
 A miss allocates a pending entry on the lowest way that is invalid in the
 read data, is not claimed by a pending entry of the same set and has no touch
@@ -160,10 +171,10 @@ lookup one cycle behind already compares against it.
 
 The clock gate of a pending entry opens from the next free row and a valid
 lookup in the compare stage, never from the compare result. The row loads
-set, digest and way whenever its gate opens, and only its valid bit takes
-the outcome of the compare. A hit therefore leaves the row free with fields
-that nobody reads. This keeps the gate enables out of the compare loop
-(section 9.4).
+set, digest and way whenever its gate opens, and its version-valid bit is
+cleared on every such lookup. Only the row's valid bit takes the outcome of
+the compare. A hit therefore leaves the row free with fields that nobody
+reads. This keeps the gate enables out of the compare loop (section 9.4).
 
 3.2 Pending buffer
 ------------------
@@ -181,23 +192,24 @@ version       6     miss version from the pool
 version_valid 1     the version has arrived
 ============= ===== =====================================================
 
-The pool's miss version for the lookup from D reaches every bank at D+3 on
-``ver_``, and the bank that allocated at D+2 applies it. At D+4 the row gets
-its version and ``version_valid``, or is freed without write-back when
-``ver_discard`` is set. Lookups that compare in the cycles ending at D+3 and
-D+4 and hit the row see it without a version and report ``rsp_pending``.
-From D+5 on they see the version.
+The pool's miss version for the lookup from D reaches the bank of the slot
+at D+3 on ``ver_``. At D+4 the row gets its version and ``version_valid``,
+or is freed without write-back when ``ver_discard`` is set. Lookups that
+compare in the cycles ending at D+3 and D+4 and hit the row see it without a
+version and report ``rsp_pending``. From D+5 on they see the version.
 
-A row is written back only after its version has arrived. After its
-write-back the row stays visible for one more cycle, so that every lookup
-that read its set before the write has passed the compare. It is freed on
-the following edge.
+A row is written back only after its version has arrived, and each
+write-back writes exactly one row. The row is freed on the edge of its
+write. The lookup that read the set before the write compares in the cycle
+that ends at that edge and still sees the row, and the next lookup of the
+set reads the written way.
 
 3.3 Touch queue
 ---------------
 
 A lookup that hits a way whose idle bit is set in the read data queues a
-touch (set and way) at D+2. The queue is eight deep. Every idle hit is
+touch (set and way) at D+2. The queue is eight deep. Every write of a set
+takes all queued touches of that set out of the queue. Every idle hit is
 touched, including a hit whose version the pool later finds stale, because
 the bank does not know the VIP's versions. With the sweep-count rule of
 section 4.1 no stale entry is hit in normal operation, so this costs
@@ -216,43 +228,60 @@ these rules:
 - It writes the merged set at a free edge w of at least r+2, and may read
   the next set at the first free edge after w.
 - Work is chosen in the order inserts, touches, sweep steps. An insert
-  takes the set of a version-valid pending entry, a touch that of the
-  oldest queued touch, and a sweep step the sweep's next set. A sweep step
-  is read only when no insert or touch waits.
-- A write that carries a sweep step waits one cycle while a lookup of the
-  same set is in the compare stage, because that lookup's touch cannot reach
-  the write data in time.
+  takes the set of the lowest pending row that has its version, a touch the
+  set of the first queued touch, and a sweep step the sweep's next set. A
+  sweep step is read only when no insert or touch waits.
+- A write that carries a sweep step is held, one cycle at a time, while a
+  lookup of the same set is in the compare stage, because that lookup's
+  touch cannot reach the write data in time. Insert and touch writes are not
+  held, because a touch that misses their write stays queued for a later
+  one.
 
 The merged set is formed at the write from the registered read data, as
 follows:
 
-1. The pending entry that the write serves writes its way (valid 1, idle 0,
-   digest and version).
-2. Every queued touch of the set clears the idle bit of its way and leaves
-   the queue. This includes the touches of lookups that compared after the
-   read.
-3. A sweep step invalidates every entry that is valid and idle in the read
-   data, and marks every other valid entry idle, except the ways that a
-   lookup hit after the read. Those stay valid and not idle.
+1. An insert write writes the way of its pending row with valid 1, idle 0,
+   the digest and the version.
+2. An insert or touch write clears the idle bit of every way that has a
+   touch of the set in the queue, including the touches of lookups that
+   compared after the read.
+3. A sweep write invalidates every way that is valid and idle in the read
+   data, except the ways touched or hit after the read. It marks every other
+   valid way idle, and the ways touched or hit after the read are marked
+   idle as well (valid and idle).
 
-Because a sweep step is read only when the touch queue is empty, every hit
-that could save an entry from that step comes after the read and is merged
-into the write as in rule 3. A sweep whose read preceded a touch therefore
-never invalidates the touched entry, and an entry that no lookup hits is
-gone by the end of the second sweep that starts after its last hit.
-
-Under continuous lookups the only free edges come from the forced slot
-(section 3.5), two consecutive edges in about every eight cycles. The engine
-then writes the set that it holds at the first of them and reads the next
-set at the second, so one set is finished in every slot.
+Rule 3 orders a hit in the window of a sweep step before that step, so the
+entry survives the sweep and needs another hit before the next one. The
+bank pipeline model required this, because an entry written with its idle
+bit clear inside a sweep's window would outlive the aging bound
+(Beihai-L4LB Protocol Models, section 4.1). Because a sweep step is read
+only when the touch queue is empty, every hit that could save an entry from
+that step comes after the read. A sweep whose read preceded a touch
+therefore never invalidates the touched entry.
 
 3.5 Forced slot and ready rule
 ------------------------------
 
-When the engine has waited five cycles with work and no free edge, the bank
-withdraws ``req_ready`` for two cycles. With five waiting cycles, two
-withdrawn cycles and one cycle of ready latency, a read and a write fit in
-every eight cycles, which serves one insert per eight cycles.
+The engine counts the cycles in which it has work and cannot use the macro:
+a read blocked by a lookup in the request register, or a pending write
+blocked by such a lookup or, for a sweep write, by a lookup of its set in
+the compare stage. At the end of the fourth such cycle the bank withdraws
+``req_ready`` in one of two patterns, listed below.
+
+============== ================ ==============================================
+Engine waiting ``req_ready``    Free macro edges
+for            over 3 cycles
+============== ================ ==============================================
+read           low, high, low   r, then one lookup, then r+2 for the write
+write          low, low, high   two in a row, the second with an empty
+                                compare stage
+============== ================ ==============================================
+
+The first free edge comes two edges after the withdrawal, so the engine gets
+its edge after five lost ones. The count restarts whenever the engine is
+not blocked, so after every granted read or write. Under a lookup in every
+cycle an insert therefore costs two withdrawn cycles, and the bank serves
+one insert per eight cycles.
 
 ``req_ready`` is registered. It is low in any of these cases:
 
@@ -270,10 +299,10 @@ pending entry, and a touch always finds room in the queue.
 ---------
 
 A one-cycle ``age_start`` starts a sweep at set 0, and ``age_busy`` rises
-with it. Each step is a read-modify-write of the next set, taken by the
-engine at the lowest priority. ``age_busy`` falls when the step of set 255 has been written. In
-an otherwise idle bank a step takes three cycles, so a sweep takes about 770
-cycles. Under load it waits for free edges.
+on the next edge. Each step is a read-modify-write of the next set, taken by the
+engine at the lowest priority. ``age_busy`` falls when the step of set 255
+has been written. In an otherwise idle bank a step takes three cycles, so a
+sweep takes 768 cycles. Under load it waits for free edges.
 
 3.7 Initialization
 ------------------
@@ -288,29 +317,32 @@ written.
 A status read reaches the bank with ``req_kind`` 1 and the register address.
 The bank loads the register into ``stat_data`` at D+2 with ``rsp_valid``,
 and its hit, pending, inserted and refused bits are zero. The registers are
-defined in the Beihai-L4LB Interface Specification, section 5. Each register
-is a row with its own clock gate, and the counters are updated as listed
-below.
+defined in the Beihai-L4LB Interface Specification, section 5. Each counter
+has its own clock gate, and the counters are updated as listed below.
 
 ======== ==============================================================
 Register Update
 ======== ==============================================================
-HITS     at D+2 for each lookup that hits a way or a pending entry
-MISSES   at D+2 for each lookup that misses, inserted or refused
-INSERTS  at each write, by the number of pending entries written back
-TOUCHES  at each write, by the number of ways whose idle bit was set in
-         the read data and which a touch of that write cleared
-AGED     at each write, by the number of ways that the sweep step
+HITS     at the compare, for each lookup that hits a way or a pending
+         entry
+MISSES   at the compare, for each lookup that misses, inserted or
+         refused
+TOUCHES  at the compare, for each lookup that hits a way whose idle bit
+         is set in the read data (one per queued touch)
+INSERTS  at the write, by one for each pending row written back
+AGED     at the write, by the number of ways that the sweep step
          invalidated
 SWEEP    bit 31 follows ``age_busy``, bits 15:0 count up when the last
          step of a sweep is written and wrap at 2^16
 QUEUES   the current pending-entry and touch-queue counts
 ======== ==============================================================
 
-A status read sees HITS and MISSES after the update of the lookup just
-ahead of it, so they include every lookup ahead of the read. Write-backs and
-touches of those lookups that have not been written yet stand in QUEUES.
-Address 7 reads zero and is kept for the telemetry change (section 10.2).
+The compare-time counters are loaded on the edge after the response
+registers, and a status read returns each counter's next value. A status
+read therefore sees HITS, MISSES and TOUCHES of every lookup ahead of it.
+Write-backs and sweep steps of those lookups that have not been written yet
+stand in QUEUES. Address 7 reads zero and is kept for the telemetry change
+(section 10.2).
 
 4. Pool
 =======
@@ -334,9 +366,9 @@ sweep count   2     3            whole sweeps since the last old-version result
 The row of the packet captured at D is selected in the cycle after D and
 registered at D+1. A configuration packet's acceptance is decided from that
 row and from two flags, one set while any VIP is PENDING or TRANSIT and one
-while the filter clear runs. An accepted UPDATE_BEGIN, UPDATE_COMMIT or
-UPDATE_END writes the row at D+1, so the next packet already reads the new
-state.
+while the filter clear after UPDATE_END runs. An accepted UPDATE_BEGIN,
+UPDATE_COMMIT or UPDATE_END writes the row at D+1, so the next packet
+already reads the new state.
 
 The sweep count is cleared by an accepted UPDATE_BEGIN, and at D+4 by each
 lookup of a configured VIP whose final version is the VIP's old version, hit
@@ -353,19 +385,23 @@ at D+2 for every lookup, with ``ver_discard`` set when the VIP is not
 configured. The rules are those of the Beihai-L4LB Interface Specification,
 section 4.3.
 
-At D+3 the pool captures the bank's response. The final version is the
-response version for a hit whose version is known, and the miss version
-otherwise, including a hit on a pending entry without a version. A final
-version that is neither the current nor the old one is stale and gets
-STALE, SLOW_PATH and NO_BACKEND. OLD_VERSION is set when the final version
-is the old one and differs from the current one. For a descriptor,
-NO_BACKEND is also set when the VIP is unconfigured and, at D+6, when the
-member count is 0. The address of a
-NO_BACKEND result is zero.
+At D+3 the pool captures the bank's response. The pool has no refused
+input, because a refused insert is a miss like any other there. The final
+version is the response version for a hit whose version is known, and the
+miss version otherwise, including a hit on a pending entry without a
+version. The flags of a lookup are decided as follows:
 
-A configuration packet gets CONFIG, and REFUSED when its rule is not met. A
-reserved kind gets CONFIG, REFUSED and UNKNOWN. Its version is the VIP's
-current version after the packet.
+- a final version that is neither the current nor the old one is stale and
+  gets STALE, SLOW_PATH and NO_BACKEND,
+- a lookup of an unconfigured VIP gets SLOW_PATH and NO_BACKEND,
+- OLD_VERSION is set when the final version is the old one and differs from
+  the current one,
+- NO_BACKEND is also set when the member count is 0.
+
+The address of a NO_BACKEND result is zero. A configuration packet gets
+CONFIG, and REFUSED when its rule is not met. A reserved kind gets CONFIG,
+REFUSED and UNKNOWN. Its version is the VIP's current version after the
+packet.
 
 4.3 Transit filter
 ------------------
@@ -376,20 +412,26 @@ filter is read at D+1 only by lookups of a VIP in TRANSIT, and it is written
 only while a VIP is PENDING, so reads and writes never compete.
 
 Every miss of a configured VIP in PENDING, inserted or refused, queues a
-write of its three indices at D+4. The queue holds eight writes. The filter
-engine reads the three rows of the oldest write at one edge, sets the bits,
-and writes the rows back two edges later. It starts one write every two
-cycles, and a write whose row is still in flight takes its data from the one
-in flight, so that no bit is lost.
+write of its three indices at D+4. The queue holds 16 writes. The filter
+engine reads the three rows of the oldest write at one edge, merges the bits
+into a register at the next, and writes the rows at the edge after. Two
+reads pair up around each write, so the engine sets one write's bits every
+two cycles. A read of a row whose write is still in the merge register takes
+its bits from there, so that no bit is lost.
 
-``lkp_ready`` is registered. It is high only while the queued writes, the
-lookups in flight that can still queue a write (those between D and D+3),
-and the lookups that the registered ready can still admit fit in the eight
-places, so no write is ever lost to a full queue. ``cfg_idle`` is high when
-the queue is empty and no write is in flight.
+``lkp_ready`` is registered. It is high only while the sum below is at most
+16, so no write is ever lost to a full queue:
 
-UPDATE_END starts a clear that writes zero to the 256 rows of the three
-macros in 256 cycles. UPDATE_BEGIN is refused while it runs. Lookups go on
+- the queue level after the current edge,
+- every lookup at D, whatever its VIP,
+- the lookups at D+1 and D+2 that would queue a write if they missed,
+- one for a packet taken at the current edge while ``lkp_ready`` is high,
+- one for a packet taken at the next edge.
+
+``cfg_idle`` is a flop that is high when the queue is empty and no write is
+in flight. It does not cover the filter clear. UPDATE_END starts a clear
+that writes zero to the 256 rows of the three macros in 256 cycles, and an
+UPDATE_BEGIN that reaches the pool while it runs is refused. Lookups go on
 during the clear, because no VIP is then in TRANSIT.
 
 4.4 Pool table
@@ -397,9 +439,9 @@ during the clear, because no VIP is then in TRANSIT.
 
 The pool table is one 256x32 macro addressed by {vip, version[0]}. Bits 8:0
 of a row hold the member base and bits 24:16 the member count, and the other
-bits are zero. Every descriptor reads its row at D+5 with its final version.
-An accepted POOL_WRITE writes the row {vip, current[0]} at D+5 of its own
-slot.
+bits are zero. Every descriptor of a configured VIP without a stale version
+reads its row at D+4 with its final version. An accepted POOL_WRITE writes
+the row {vip, current[0]} at D+4 of its own slot.
 
 The row of the current version is written only while the VIP is PENDING.
 No entry then holds a version of that parity. The entries of the old
@@ -410,15 +452,18 @@ older version.
 -----------------------------------
 
 The member index is (count x hash16) >> 16, which is less than the count
-when the count is not zero. The product is registered at D+7. The base is
-then added modulo 512, and bit 8 of the sum selects one of the two 256x128
-member macros while bits 7:0 address it at D+8. The read data is loaded into ``out_address`` at D+9,
-or zero for a NO_BACKEND result.
+when the count is not zero. The product is registered at D+6 as two partial
+products. The base is added to it at bit 16 in one sum, and the member
+address (base + index) mod 512 is registered at D+7. Bit 8 of the address
+selects one of the two 256x128 member macros, and bits 7:0 address it at
+D+8. The read data is loaded into ``out_address`` at D+9, or zero for a
+NO_BACKEND result.
 
-A MEMBER_WRITE writes the entry at A[8:0] at D+8 of its own slot. Its data
-is held in one 128-bit register from D to D+8. The top dispatches a
-MEMBER_WRITE only while no other one is in flight, so one register is
-enough. The member table is not cleared by reset.
+A MEMBER_WRITE writes the entry at A[8:0] at D+8 of its own slot. Its index
+and data are loaded into one register at D, held until the write. The top
+dispatches the next MEMBER_WRITE no earlier than D+9 of the last one
+(section 5.3), and an assertion in the pool checks that no second write
+arrives earlier. The member table is not cleared by reset.
 
 4.6 Initialization
 ------------------
@@ -433,23 +478,25 @@ done. The VIP rows take their reset values from the flops' reset.
 5.1 Ingress
 -----------
 
-The ingress has a main register and a skid register, both 384 bits wide, so
-that ``desc_ready`` comes from a flop. A packet accepted while the pipeline
-advances goes into the main register at E0. One accepted in the cycle in
-which the pipeline stops goes into the skid register, and ``desc_ready``
-falls. ``desc_ready`` is also low during either reset and until every bank's
-``req_ready`` and the pool's ``lkp_ready`` have been seen high after the
-core reset.
+The ingress has a main register and a skid register, both holding the 323
+bits of a packet that are used, so that ``desc_ready`` comes from a flop. A
+packet accepted while the pipeline advances goes into the main register at
+E0. One accepted in the cycle in which the pipeline stops goes into the skid
+register, and ``desc_ready`` falls. ``desc_ready`` is also low during the
+core reset, while the core's copy of the aging reset is low, and until every
+bank's ``req_ready`` and the pool's ``lkp_ready`` have been seen high after
+the core reset.
 
 5.2 Hash
 --------
 
 The two CRCs of the Beihai-L4LB Interface Specification, section 4.1, are
-computed in two stages. Stage 1 takes bits 295:148 from the initial value
-and is registered at E1 with the rest of the packet. Stage 2 takes bits
-147:0, and the bank, set, digest, three filter indices and hash16 are loaded
-into the dispatch register at E2 with the kind, VIP, tag and configuration
-fields.
+computed in two stages, split at bit 132 so that both have about the same
+depth. Stage 1 takes bits 295:132 from the initial value and is registered
+at E1 with the rest of the packet. Stage 2 takes bits 131:0, and the result
+is loaded at E2 with the kind, VIP, tag and configuration fields into the
+dispatch register. The bank, set, digest, three filter indices and hash16
+are taken from it there.
 
 5.3 Dispatch and credits
 ------------------------
@@ -463,11 +510,18 @@ to the bank in A[1:0]. The packet leaves when all of these hold:
 - the pool's ``lkp_ready`` is high,
 - the result FIFO has credit,
 - the drain rule of section 5.4 is met, for a state-changing packet,
-- no other MEMBER_WRITE is in flight, for a MEMBER_WRITE.
+- no MEMBER_WRITE has left in the last eight cycles, for a MEMBER_WRITE.
 
-Credit is counted as FIFO rows in use plus packets in flight between
-dispatch and the FIFO write, and a packet leaves only while that sum is
-below 16. An AGING_SET loads the sweep period when it leaves dispatch.
+The last rule lets the next MEMBER_WRITE reach the pool at D+9 of the
+previous one at the earliest, after the previous member write of D+8.
+
+Credit is counted as results held in the FIFO and its output register plus
+packets in flight between dispatch and the FIFO write, and a packet leaves
+only while that sum is below the 16 results that the FIFO holds. The sum and
+the credit flag are registered, and a credit comes back one cycle after its
+result leaves, from a registered copy of the transfer. The late return costs
+no throughput, because at one result per cycle only about 12 credits are
+out. An AGING_SET loads the sweep period when it leaves dispatch.
 
 5.4 Drain rule
 --------------
@@ -484,50 +538,65 @@ are queued.
 The four banks' ``rsp_`` and ``stat_data`` flops, loaded at D+2, go through
 a 4:1 multiplexer in the top straight to the pool's ``rsp_`` input flops at
 D+3. The select is the slot's bank from the context pipeline. For a slot
-without a bank, ``rsp_valid`` to the pool is low.
+without a bank, ``rsp_valid`` to the pool is low. The pool's ``ver_valid``
+goes only to the bank of the slot.
 
 5.6 Result merge and FIFO
 -------------------------
 
 A context pipeline along the spine carries each slot's tag, kind, bank and
 valid bit from D to D+10. At D+3 it also captures the bank's hit, inserted
-and refused bits, the status data, and the pool's ``ver_discard``. At D+10
-the result is formed as follows:
+and refused bits and the status data. INSERTED is dropped there when the
+pool's ``ver_discard`` is set. At D+10 the result is formed as follows:
 
 - address: ``out_address``, or the status data in bits 31:0 for a status
   read,
 - tag: from the context pipeline,
 - version: ``out_version``,
 - flags: ``out_flags``, with HIT when the bank hit, INSERTED when it
-  inserted and ``ver_discard`` was low, and SLOW_PATH when it refused the
-  insert.
+  inserted, and SLOW_PATH when it refused the insert.
 
-The result is written into a FIFO of 16 rows of 160 bits, with one clock
-gate per row. ``res_valid`` is a flop that is high while the FIFO holds a
-result, and ``res_data`` is the oldest row.
+The result FIFO has 15 rows of 160 bits, one clock gate per row, and an
+output register that drives ``res_data``. ``res_valid`` is a flop. A result
+that finds the rows empty is loaded into the output register at D+10, in the
+same edge as its row write, and both pointers step so that the row gate
+enables do not depend on ``res_ready``. The FIFO and output register hold 16
+results.
 
 5.7 Aging
 ---------
 
 The time-base divider runs on ``aging_clk`` and is reset by ``aging_rst_n``
 synchronized in that domain. It flips a toggle every 64 cycles of
-``aging_clk``, one tick every 409.6 ns. The toggle crosses into ``clk``
-through a two-flop synchronizer, and each change that the edge detector
-sees is one tick.
+``aging_clk``, one tick every 409.6 ns. The reset has priority, so a wrap
+that falls on the edge where the reset applies is cancelled with it. The
+toggle crosses into ``clk`` through a two-flop synchronizer, and each change
+that the edge detector sees is one tick.
 
-``aging_rst_n`` is also synchronized into ``clk``. The edge detector follows
-the toggle without counting while that copy is low and for two cycles after
-it rises, so a reset of the aging domain alone adds or loses no tick. While
-the core itself is in reset the edge detector also follows the toggle, so
-the end of a core reset adds no tick either.
+The core synchronizes the aging domain's own synchronized reset, rather than
+the pin, so that its copy covers every cycle in which the divider is held,
+however short the pulse on ``aging_rst_n``. The edge detector follows the
+toggle without counting while that copy is low and for two cycles after it
+rises, so a reset of the aging domain alone adds no tick. The divider starts
+again from zero, so the next tick comes 64 ``aging_clk`` cycles after the
+reset is released in the aging domain. While the core itself is in reset
+the edge detector also follows the toggle, so the end of a core reset adds
+no tick either.
 
 The sweep period is a 24-bit register, loaded by AGING_SET and cleared by
 the core reset. With a period P other than 0, a tick counter runs from the
-end of the last sweep or from the AGING_SET. After P ticks, and once no bank
-reports ``age_busy``, the top sends ``age_start`` to all four banks. When
-every ``age_busy`` has fallen after a start, it sends ``age_done`` to the
-pool and restarts the tick count. The longest period is 2^24 - 1 ticks,
-about 6.9 s.
+end of the last sweep or from the AGING_SET. After P ticks the top sends
+``age_start`` to all four banks. When every bank has been seen busy and none
+is busy any more, it sends ``age_done`` to the pool and restarts the tick
+count. The longest period is 2^24 - 1 ticks, about 6.9 s.
+
+5.8 Resets in the top
+---------------------
+
+The top's control flops (valid bits, pointers, counters, credits and state)
+reset synchronously. Its data registers (ingress, skid, hash stages,
+dispatch fields, FIFO rows and output data) have no reset, because their
+contents are read only under a valid bit.
 
 6. Memories
 ===========
@@ -543,7 +612,7 @@ connection table bank  fakeram_256x128  4 x 4 16.72 x 84.00  set x 4 ways of 32 
                                                                                          engine
 transit filter   pool  fakeram_256x64   3     16.72 x 42.00  one filter index each       D+1,
                                                                                          engine
-pool table       pool  fakeram7_256x32  1     8.36 x 42.00   {vip, version[0]}: base 9,  D+5
+pool table       pool  fakeram7_256x32  1     8.36 x 42.00   {vip, version[0]}: base 9,  D+4
                                                                  count 9
 member table     pool  fakeram_256x128  2     16.72 x 84.00  512 backend addresses       D+8
 ================ ===== ================ ===== ============== =========================== ==========
@@ -576,15 +645,16 @@ aging_clk   156.25 MHz  the time-base divider and its reset synchronizer
 The clocks are asynchronous. Signals cross between them only through the
 synchronizers listed below.
 
-===================== =========== ========= =======================================
-Signal                From        To        Scheme
-===================== =========== ========= =======================================
-time-base toggle      aging_clk   clk       two-flop synchronizer of a level that
-                                            changes every 64 source cycles
-aging_rst_n           port        aging_clk two-flop reset synchronizer
-aging_rst_n           port        clk       two-flop synchronizer, masks the toggle
-rst_n                 port        clk       two-flop reset synchronizer
-===================== =========== ========= =======================================
+======================== =========== ========= =======================================
+Signal                   From        To        Scheme
+======================== =========== ========= =======================================
+time-base toggle         aging_clk   clk       two-flop synchronizer of a level that
+                                               changes every 64 source cycles
+aging_rst_n              port        aging_clk two-flop reset synchronizer
+synchronized aging reset aging_clk   clk       two-flop synchronizer, masks the toggle
+                                               and holds ``desc_ready`` low
+rst_n                    port        clk       two-flop reset synchronizer
+======================== =========== ========= =======================================
 
 ``clk`` enters on the south edge of the top. The top's tree reaches its own
 flops and the ``clk`` pins of the five partitions, on their south edges.
@@ -596,11 +666,11 @@ near its pin.
 7.2 Resets
 ----------
 
-Each reset is synchronized by two flops in its own domain, and every flop
-uses it synchronously, because the scan flops have no asynchronous reset.
-The top sends the synchronized core reset to each partition, and each
-partition registers it once before use. The effect of each reset alone is
-given in the Beihai-L4LB Interface Specification, section 6.
+Each reset is synchronized by two flops in its own domain and used
+synchronously, because the scan flops have no asynchronous reset. The top
+sends the synchronized core reset to each partition, and each partition
+registers it once before use. The effect of each reset alone is given in the
+Beihai-L4LB Interface Specification, section 6.
 
 After a core reset the banks clear their sets and the pool clears its filter
 and pool table, in 256 cycles side by side. ``desc_ready`` rises once every
@@ -624,37 +694,24 @@ shift  every clock at 100 MHz     high     scan shift through every chain
 
 Scan is full. Every flop is a scan flop, no chain holds more than 1,000
 flops or crosses a clock domain, and each partition's chains begin and end
-at its own ports. The chains are stitched by location after the first global
+at its own ports. The chains are stitched by location after global
 placement. In the RTL ``scan_in`` feeds nothing and ``scan_out`` is tied to
-zero. The assignment of the top's scan ports is listed below.
+zero. The top has 29 scan ports, assigned as listed below with the chain
+lengths of the placement runs of section 11.
 
-================= ================= ===========================================
+================= ================= =========================================
 Top scan bits     Level             Chains
-================= ================= ===========================================
-4i+3 to 4i        bank i (0 to 3)   4 chains of the bank
-19 to 16          pool              4 chains of the pool
-27 to 20          top               8 chains of the top, one of them holding
-                                    only the flops of the ``aging_clk`` domain
-================= ================= ===========================================
+================= ================= =========================================
+4i+3 to 4i        bank i (0 to 3)   4 chains of about 336 flops (1,342 in
+                                    all)
+20 to 16          pool              5 chains, four of 814 flops and one of
+                                    811 (4,067 in all)
+27 to 21          top               7 chains on ``clk`` of about 622 flops
+28                top               1 chain on ``aging_clk`` of 9 flops
+================= ================= =========================================
 
-The chain counts rest on the flop estimates below.
-
-======= ============ ============ =====================================================
-Level   Flops (est.) Chains       Largest contributors
-======= ============ ============ =====================================================
-bank    1,400        4, about 350 set read register 512, pending entries 360,
-                                  status 224, touch queue 104
-pool    3,800        4, about 950 VIP rows 2,176, pipeline and ``out_`` 800, filter
-                                  queue 344, filter engine 200, member data 128
-top     4,100        8, about 580 result FIFO 2,560, ingress 768, hash, dispatch
-                                  and context pipeline about 700
-======= ============ ============ =====================================================
-
-The pool has little margin against the limit of 1,000 flops per chain. A
-pipeline of the member write data from D to D+8 would add about 840 flops
-and overflow its four chains, which is why that data is held in one register
-(section 4.5). The pool's count at the first synthesis decides whether the
-register widths of section 4 hold.
+The pool needs five chains because its 4,067 flops would leave four chains
+above the limit.
 
 7.5 Clock gates
 ---------------
@@ -669,15 +726,18 @@ Register                            Level  Gates
 =================================== ====== ============================================
 pending entries                     bank   8, opened by the next free row and a valid
                                            lookup
-status registers                    bank   7
+status counters                     bank   6
 touch queue rows                    bank   8
 set read register                   bank   1
 VIP rows                            pool   128
-filter queue rows                   pool   8
-member write data                   pool   1
-result FIFO rows                    top    16
-ingress, skid and dispatch register top    1 each
-sweep period register               top    1
+filter queue rows                   pool   16
+filter merge register               pool   1
+MEMBER_WRITE register               pool   1
+result FIFO rows                    top    15
+result output register              top    1
+ingress and skid registers          top    1 each
+CRC state at E1 and E2              top    1 each
+packet fields at E1 and E2          top    1 each
 =================================== ====== ============================================
 
 8. Floorplan
@@ -686,8 +746,8 @@ sweep period register               top    1
 8.1 Top
 -------
 
-The top is a rectangle of about 390 x 195 um, wider than tall at 2:1. Its
-own logic forms a U around the row of partitions. The west strip holds the
+The top is a rectangle of 388.8 x 194.4 um, wider than tall at 2:1. Its own
+logic forms a U around the row of partitions. The west strip holds the
 ingress and the hash. The spine along the south edge holds dispatch, the
 context pipeline and the response mux. The east strip holds the result
 merge, the FIFO and the output. The five partitions stand in one row above
@@ -695,18 +755,20 @@ the spine, west to east bank0, bank1, pool, bank2, bank3, with channels of
 8 um at most between them. The pool stands in the middle because it talks
 to every bank in every slot.
 
-The partition outlines below are first estimates. They are fixed at RTL
-freeze from the synthesized cell area at the utilization of section 9.7.
+The partition outlines are set by the flow from the synthesized cell area at
+the utilization of section 9.7. The outlines of the runs of section 11 are
+listed below.
 
-========= =============== ===============================================
-Level     Outline (um)    Derivation
-========= =============== ===============================================
-bank      64 x 168        two macro columns of 16.72 um, two macros high,
-                          and a central logic column
-pool      58 x 168        the same form with a narrower logic column
-top       390 x 195       row of 4 x 64 + 58 + 4 x 8 = 346 um, the west
-                          and east strips, 168 um plus the spine
-========= =============== ===============================================
+========= ================= ===============================================
+Level     Outline (um)      Derivation
+========= ================= ===============================================
+bank      46.224 x 170.640  two macro columns of 16.72 um, two macros high,
+                            and a central logic column at 48.0%
+pool      58.320 x 170.640  the same form with a wider logic column at
+                            53.9%
+top       388.800 x 194.400 row of partitions 260.5 um, west and east strips
+                            128.3 um, spine 21.6 um
+========= ================= ===============================================
 
 8.2 Partitions
 --------------
@@ -742,8 +804,9 @@ rail over the top. The static drop is shared out as in section 9.6.
 9.1 Latency
 -----------
 
-Without contention the latency is 13 cycles against the limit of 16. It is
-made up as listed below.
+Without contention ``res_valid`` rises 13 cycles after acceptance, against
+the limit of 16, and a result taken at once leaves on the 14th edge. The 13
+cycles are made up as listed below.
 
 =================================================== ======
 Part                                                Cycles
@@ -755,8 +818,11 @@ pool version and both tables (D+3 to D+9)           6
 result merge and FIFO write (D+9 to D+10)           1
 =================================================== ======
 
-This leaves three cycles of margin. Queueing at dispatch or in the result
-FIFO adds to the latency, which the bench measures under the workload.
+Queueing at dispatch or in the result FIFO adds to the latency. The
+testbench counts from the accepting edge to the edge that takes the result.
+In the workload run at 25% new flows of section 9.8 that is 14.00 cycles on
+average and 16 at worst in the sign-off run, and 14.01 and 16 in the
+``make bench`` run.
 
 9.2 Corners and timing margins
 ------------------------------
@@ -817,15 +883,28 @@ left for wire, compare, allocation and the D inputs         about 565
 =========================================================== =========
 
 About 565 ps is some 14 gate levels at SS. A path that also fanned out to
-the eight row-gate enables reached about 800 ps and would have left only
-35 ps of the reserve, which is why the gates open from the next free row
-(section 3.1). The loop may use SLVT cells within the cap of section 9.5.
+the eight row-gate enables would have left only about 35 ps of the reserve,
+which is why the gates open from the next free row (section 3.1).
+
+The placement runs of the record Bank compare stage at placement measured
+the stage as listed below. The first two fell short of the reserve, and the
+OR of the table and pending versions (section 3.1) brought the stage to
++186.0 ps.
+
+=========================== ============= ========= ============
+RTL state                   Compare stage WNS       Cells placed
+=========================== ============= ========= ============
+lowest-hit priority select  +71.9 ps      +71.8 ps  7,664
+hit vector select           +30.3 ps      +12.7 ps  7,588
+OR of table and pending     +186.0 ps     +41.5 ps  7,684
+=========================== ============= ========= ============
 
 9.5 Threshold voltages
 ----------------------
 
 Cells are RVT by default, with LVT and SLVT where paths need them. SLVT
-cells stay at or below 35% of the cells at every level.
+cells stay at or below 35% of the cells at every level. At placement they
+are 6.3% of the bank, 6.4% of the pool and 0.9% of the top.
 
 9.6 IR drop
 -----------
@@ -850,10 +929,9 @@ A bank carries 16.0 mW of macro power and the pool 17.0 mW, 81.0 mW in all.
 ---------------
 
 The standard-cell utilization over the core less the macros is 48% in a
-bank and 54% in the pool. At these values the outlines of section 8.1 hold
-about 2,460 um2 of cells in a bank (0.12 um2 a cell at 20,000 cells) and
-2,420 um2 in the pool. The outlines are fixed at RTL freeze from the
-synthesized cell area at these utilizations.
+bank and 54% in the pool. The flow sets each outline from the synthesized
+cell area at these values. For the runs of section 11 the bank holds
+1,042.4 um2 of cells at 48.0%, and the pool 2,457.9 um2 at 53.9%.
 
 9.8 Throughput
 --------------
@@ -869,14 +947,36 @@ the limit of a bank that receives every lookup. Touches and sweep steps
 share the same engine at lower priority.
 
 In PENDING, each miss of the updating VIP costs one read-modify-write of the
-filter, which occupies each filter macro for two edges. The filter serves
-0.5 writes per cycle. With all traffic on the updating VIP, 25% new flows
-give 0.25 writes per cycle and the queue stays short. At 50% the load equals
-the capacity, the queue stays near full and ``lkp_ready`` falls often, so
-that case is expected to stay below 99% and is measured and listed.
+filter, and the filter serves one every two cycles (section 4.3). With all
+traffic on the updating VIP, 25% new flows give 0.25 writes per cycle and
+the queue stays short. At 50% the load equals the capacity, the queue stays
+near full and ``lkp_ready`` falls often.
 
-The bench's workload run measures throughput at 25% and 50% new flows, in
-NORMAL and with the busy VIP in PENDING. The goal is 99% at 25% new flows.
+The testbench offers one packet per cycle and measures the share of cycles
+in which a packet is accepted. The figures of the sign-off run of the
+testbench are listed below, with those of the run in the four-state
+simulator (``make bench``) beside them. The two simulators produce
+different random streams from the same seed, so the figures differ
+slightly.
+
+============= ========================================= ========= ========== =====
+Run           Traffic                                   Sign-off  make bench Goal
+============= ========================================= ========= ========== =====
+``workload``  25% new flows over 8 VIPs, NORMAL         99.95%    99.88%     99%
+``workload``  50% new flows over 8 VIPs, NORMAL         99.53%    99.79%
+``workload``  50% new flows, one VIP in PENDING         80.67%    78.78%
+``transit``   25% new flows, one VIP in NORMAL          99.80%    99.83%
+``transit``   25% new flows, the VIP in PENDING         99.90%    99.73%
+``transit``   25% new flows, the VIP in TRANSIT         99.87%    100.00%
+``transit``   100% new flows, the VIP in PENDING        50.40%    50.40%
+``onebank``   every lookup to bank 0, one miss in eight 79.98%    79.98%
+============= ========================================= ========= ========== =====
+
+The goal of 99% at 25% new flows is met. The 50% case with the busy VIP in
+PENDING stays below 99%, as the filter's capacity predicts, and is an open
+point of the design (Beihai-L4LB Design Review, case C5). In the one-bank
+run every insert costs the two withdrawn cycles of section 3.5, so eight
+packets take ten cycles.
 
 10. Planned functional changes
 ==============================
@@ -921,9 +1021,9 @@ enable in their data path, because no new clock gate may be added.
 ----------------
 
 The clock tree, the macros and the pins stay frozen. Each change adds or
-moves at most 2% of its partition's cells, about 400 cells in a bank at the
-plan's estimate of 20,000, and its new flops join existing clock leaves and scan
-chains. Each change is a script on the routed database of the frozen
+moves at most 2% of its partition's cells, about 150 cells in a bank at the
+placed size of section 11, and its new flops join existing clock leaves and
+scan chains. Each change is a script on the routed database of the frozen
 design. It is proved equivalent to the changed RTL and signed off again with
 the same limits. The frozen RTL and scripts stay as they are, and the
 changes to the RTL and the tests are kept as patches.
@@ -931,20 +1031,35 @@ changes to the RTL and the tests are kept as patches.
 11. Sizes
 =========
 
-WAYS is 16 and may be 8, 12 or 16, with WAYS/4 macros per bank. It stays at
-16 pending the first synthesis counts. The connection table then holds
-16,384 entries (8,192 with 8 ways), and throughput does not depend on it.
+WAYS may be 8, 12 or 16, with WAYS/4 macros per bank, and throughput does
+not depend on it. It stays at 16, the largest value allowed, so the
+connection table holds 16,384 entries. The measured engine is about half the
+plan's estimate of 114,000 cells, and every smaller WAYS would move the total
+further from it. No logic is added to reach a size.
 
-The cell counts at first synthesis are listed below, with the plan's
-estimates and the planned size that the sign-off limits of each level
-record.
+The cell counts are listed below with the plan's estimates and the planned
+size that the sign-off limits of each level record. The top is counted with
+the partitions as black boxes.
 
-========= ============= ============= ===================
-Level     Plan estimate Planned size  Measured at first
-                        in the limits synthesis
-========= ============= ============= ===================
-top       16,000        32,000        to be measured
-bank      20,000 each   40,000        to be measured
-pool      18,000        36,000        to be measured
-all       114,000       228,000       to be measured
-========= ============= ============= ===================
+========= ============= ============= ============ ============
+Level     Plan estimate Planned size  Synthesis    Placement
+                        in the limits
+========= ============= ============= ============ ============
+top       16,000        32,000        12,341       14,718
+bank      20,000 each   40,000        7,015 each   7,684 each
+pool      18,000        36,000        14,087       15,384
+all       114,000       228,000       54,488       60,838
+========= ============= ============= ============ ============
+
+Each figure comes from one run of the flow. The bank's pair is the third run
+of the record Bank compare stage at placement. The pool's and the top's are
+the runs of their placement records, which also give the slacks at SS: the
+pool +24.5 ps and the top +13.3 ps on ``clk``, both without negative slack.
+The bank's own placement record still holds the first run of the compare
+record (7,664 cells).
+
+The pool's count fell from 15,388 cells at synthesis to 14,087 when the
+MEMBER_WRITE data, piped from D to D+8 before, was held in one register
+(section 4.5). The top's RTL was changed in the result FIFO and at dispatch
+after its placement record was made. That RTL synthesizes to 12,456 cells,
+and its placement has not been recorded yet.
