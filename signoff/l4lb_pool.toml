@@ -40,3 +40,11 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and chains stitched after the floorplan"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["cfg_arg_a", "cfg_arg_b"]
+reason = "the argument words carry the fields of every packet kind, and the pool reads only those of its own kinds"

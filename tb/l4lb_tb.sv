@@ -408,6 +408,57 @@ module l4lb_tb;
       end while (busy);
     endtask
 
+    // Exactly one sweep in every bank, with aging stopped again before the
+    // next one can start (period 2 leaves some 800 cycles for the stop)
+    task one_sweep();
+      int     base [4];
+      int     count [4];
+      bit     running [4];
+      longint accept [4];
+      bit     done;
+      longint limit;
+      sweep_state(base, running, accept);
+      for (int bank = 0; bank < 4; bank++)
+        check(!running[bank], $sformatf("bank %0d sweeping before the sweep was started", bank));
+      config_now(AGING_SET, 0, 2, 0, 0);
+      limit = model.cycle + 8000;
+      do begin
+        cycles(100);
+        sweep_state(count, running, accept);
+        done = 1;
+        for (int bank = 0; bank < 4; bank++)
+          if (count[bank] == base[bank] || running[bank]) done = 0;
+        if (model.cycle > limit) begin
+          model.fail("sweep did not complete");
+          done = 1;
+        end
+      end while (!done);
+      config_now(AGING_SET, 0, 0, 0, 0);
+      sweep_state(count, running, accept);
+      for (int bank = 0; bank < 4; bank++)
+        check(count[bank] == base[bank] + 1 && !running[bank],
+              $sformatf("bank %0d made %0d sweeps, expected one", bank, count[bank] - base[bank]));
+    endtask
+
+    // BEGIN, COMMIT and END, each required to be accepted, then the filter clear
+    task quick_update(input int vip, input int version);
+      logic [15:0]  tag;
+      logic [159:0] result;
+      tag = send_config(UPDATE_BEGIN, vip, version);
+      expect_flags(tag, bit_of(F_REFUSED), 10'h0);
+      tag = send_config(UPDATE_COMMIT, vip, 0);
+      expect_flags(tag, bit_of(F_REFUSED), 10'h0);
+      tag = send_config(UPDATE_END, vip, 0);
+      expect_flags(tag, bit_of(F_REFUSED), 10'h0);
+      wait_result(tag, result);
+      cycles(285);
+    endtask
+
+    // Each listed VIP must accept an update as given, with aging stopped
+    task update_pass(input int vips [$], input int version);
+      foreach (vips[i]) quick_update(vips[i], version);
+    endtask
+
     // Sweep count of every VIP reaches three
     task settle_sweeps();
       longint start [4];
@@ -506,6 +557,39 @@ module l4lb_tb;
     #0.3 rst_n = 1;
     aging_rst_n = 1;
     while (desc_ready !== 1'b1) @(posedge clk);
+  endtask
+
+  // Core reset alone, with nothing in flight
+  task automatic restart_core();
+    b.drain();
+    #0.3 rst_n = 0;
+    b.cycles(10);
+    #0.3 rst_n = 1;
+    while (desc_ready !== 1'b1) @(posedge clk);
+  endtask
+
+  // Sweep count of each listed VIP. The first BEGIN after reset is
+  // accepted, the next is refused after one and two sweeps and accepted
+  // after the third. A core reset then follows with every row written, and
+  // the count must still be three after one more sweep.
+  task automatic sweep_count_check(input int vips [$]);
+    logic [15:0] tag;
+    b.update_pass(vips, 1);
+    for (int sweep = 1; sweep <= 3; sweep++) begin
+      b.one_sweep();
+      if (sweep < 3) begin
+        foreach (vips[i]) begin
+          tag = b.send_config(UPDATE_BEGIN, vips[i], 2);
+          b.expect_flags(tag, b.bit_of(F_REFUSED), b.bit_of(F_REFUSED));
+        end
+        b.drain();
+      end
+    end
+    b.update_pass(vips, 2);
+    restart_core();
+    b.one_sweep();
+    b.update_pass(vips, 1);
+    $display("INFO: sweep count of %0d VIPs checked", vips.size());
   endtask
 
   // ==========================================================================
@@ -672,8 +756,14 @@ module l4lb_tb;
     logic [295:0] held;
     logic [15:0]  tag;
     longint       start [4];
+    int           vips [$];
 
     b.write_members();
+
+    // Sweep count of the lowest VIPs, apart from the two used below
+    for (int vip = 0; vip < 43; vip++)
+      if (vip != 5 && vip != 6) vips.push_back(vip);
+    sweep_count_check(vips);
 
     // A flow before its VIP is configured
     early = b.new_flow();
@@ -708,7 +798,7 @@ module l4lb_tb;
     b.config_now(UPDATE_END, 5, 0, 0, 0);
     b.config_now(UPDATE_BEGIN, 6, 1, 0, 1);
 
-    // Too soon after the last BEGIN, with aging never on
+    // Too soon after the last BEGIN, with aging stopped
     held = b.new_flow();
     void'(b.send_flow(held, 5));
     b.cycles(400);
@@ -918,6 +1008,160 @@ module l4lb_tb;
     for (int bank = 0; bank < 4; bank++)
       for (int address_index = 0; address_index < 8; address_index++)
         b.status_read(bank, address_index, value, accept);
+
+    touch_round();
+  endtask
+
+  // ==========================================================================
+  // Deep touch queues in every bank, judged by one sweep
+  // ==========================================================================
+
+  // Every entry is made idle by one sweep, a burst to one bank at a time
+  // touches half of them while the engine is starved, and a second sweep
+  // must then remove exactly the others. No entry is hit twice before the
+  // second sweep, so a lost or misplaced touch is never repaired.
+  task automatic touch_round();
+    logic [295:0] flows [$];
+    bit           kept [$];
+    bit           racing [$];
+    int           order [$];
+    logic [295:0] late [$];
+    logic [15:0]  depth_tags [4][$];
+    int           depth [4];
+    int           aged_expected [4];
+    logic [31:0]  aged_before [4];
+    logic [31:0]  value;
+    logic [15:0]  tag;
+    longint       accept;
+    int           set;
+    int           first;
+    int           index;
+    bit           keep;
+
+    restart_core();
+    b.update_vip(1, 1, 0, 32);
+    b.keep_flows.delete();
+    b.keep_vips.delete();
+
+    // Entries of each bank
+    //   set 40: ways 0-15, even ways touched
+    //   set 140: ways 0-15, odd ways touched
+    //   set 150: ways 0-7, ways 0-3 touched, then four inserts
+    //   sets 1, 6, ... 156: one entry each, every other touched
+    //   sets 200, 201: one entry each, hit while the second sweep runs
+    for (int bank = 0; bank < 4; bank++) begin
+      aged_expected[bank] = 0;
+      for (int i = 0; i < 2 * WAYS + 42; i++) begin
+        if (i < WAYS) begin
+          set  = 40;
+          keep = i % 2 == 0;
+        end else if (i < 2 * WAYS) begin
+          set  = 140;
+          keep = i % 2 == 1;
+        end else if (i < 2 * WAYS + 8) begin
+          set  = 150;
+          keep = i < 2 * WAYS + 4;
+        end else if (i < 2 * WAYS + 40) begin
+          set  = 1 + 5 * (i - 2 * WAYS - 8);
+          keep = i % 2 == 0;
+        end else begin
+          set  = 200 + i - 2 * WAYS - 40;
+          keep = 1;
+        end
+        flows.push_back(b.new_flow(bank, set));
+        kept.push_back(keep);
+        racing.push_back(i >= 2 * WAYS + 40);
+        if (!keep) aged_expected[bank]++;
+      end
+    end
+    foreach (flows[i]) begin
+      tag = b.send_flow(flows[i], 1);
+      b.expect_flags(tag, b.bit_of(F_HIT) | b.bit_of(F_INSERTED), b.bit_of(F_INSERTED));
+    end
+    b.drain();
+    b.one_sweep();
+
+    // One burst per bank, sets interleaved, with QUEUES read in the stream.
+    // A read that shares the stream sees six touches at most.
+    for (int bank = 0; bank < 4; bank++) begin
+      first = bank * (2 * WAYS + 42);
+      order.delete();
+      for (int j = 0; j < 16; j++) begin
+        order.push_back(first + 2 * WAYS + 8 + 2 * j);
+        if (j < 8) begin
+          order.push_back(first + 2 * j);
+          order.push_back(first + WAYS + 2 * j + 1);
+        end
+        if (j < 4) order.push_back(first + 2 * WAYS + j);
+      end
+      foreach (order[k]) begin
+        index = order[k];
+        check(kept[index] && !racing[index], "burst takes an entry that should age");
+        tag = b.send_flow(flows[index], 1);
+        b.expect_flags(tag, b.bit_of(F_HIT), b.bit_of(F_HIT));
+        if (k % 5 == 4)
+          depth_tags[bank].push_back(b.send_config(STATUS_READ, 0,
+                                                   {21'h0, 3'(R_QUEUES), 6'h0, 2'(bank)}));
+        // New entries in set 150 while its touches are queued
+        if (k == 14) begin
+          for (int n = 0; n < 4; n++) begin
+            late.push_back(b.new_flow(bank, 150));
+            tag = b.send_flow(late[$], 1);
+            b.expect_flags(tag, b.bit_of(F_HIT) | b.bit_of(F_INSERTED), b.bit_of(F_INSERTED));
+          end
+        end
+      end
+    end
+    b.drain();
+
+    for (int bank = 0; bank < 4; bank++) begin
+      depth[bank] = 0;
+      foreach (depth_tags[bank][i]) begin
+        value = b.model.result_data[int'(depth_tags[bank][i])][31:0];
+        if (int'(value[11:8]) > depth[bank]) depth[bank] = int'(value[11:8]);
+      end
+      $display("MEASURE touch_queue_depth_bank%0d %0d", bank, depth[bank]);
+      check(depth[bank] >= 6, $sformatf("bank %0d touch queue reached only %0d", bank, depth[bank]));
+    end
+
+    // Second sweep, with the racing entries hit throughout
+    b.cycles(100);
+    for (int bank = 0; bank < 4; bank++) begin
+      b.status_read(bank, R_QUEUES, value, accept);
+      check(value[3:0] == 0 && value[11:8] == 0,
+            $sformatf("bank %0d QUEUES %h after the burst", bank, value));
+      b.status_read(bank, R_AGED, aged_before[bank], accept);
+    end
+    foreach (flows[i]) begin
+      if (racing[i]) begin
+        b.keep_flows.push_back(flows[i]);
+        b.keep_vips.push_back(1);
+      end
+    end
+    b.keep_interval = 30;
+    b.keep_on = 1;
+    b.one_sweep();
+    b.keep_pause();
+    for (int bank = 0; bank < 4; bank++) begin
+      b.status_read(bank, R_AGED, value, accept);
+      check(value - aged_before[bank] == 32'(aged_expected[bank]),
+            $sformatf("bank %0d aged %0d entries in the second sweep, expected %0d", bank,
+                      value - aged_before[bank], aged_expected[bank]));
+    end
+
+    // Touched, new and racing entries hit, the others come back as new entries
+    foreach (flows[i]) begin
+      tag = b.send_flow(flows[i], 1);
+      if (kept[i]) b.expect_flags(tag, b.bit_of(F_HIT), b.bit_of(F_HIT));
+      else         b.expect_flags(tag, b.bit_of(F_HIT) | b.bit_of(F_INSERTED), b.bit_of(F_INSERTED));
+    end
+    foreach (late[i]) begin
+      tag = b.send_flow(late[i], 1);
+      b.expect_flags(tag, b.bit_of(F_HIT), b.bit_of(F_HIT));
+    end
+    b.drain();
+    b.keep_flows.delete();
+    b.keep_vips.delete();
   endtask
 
   // ==========================================================================
@@ -1016,6 +1260,12 @@ module l4lb_tb;
   endtask
 
   task automatic test_aging_reset();
+    int vips [$];
+
+    // Sweep count of the middle VIPs
+    for (int vip = 43; vip < 86; vip++) vips.push_back(vip);
+    sweep_count_check(vips);
+
     b.write_members();
     b.update_vip(1, 1, 0, 16);
     for (int i = 0; i < 64; i++) background.push_back(b.new_flow());
@@ -1039,6 +1289,7 @@ module l4lb_tb;
     logic [31:0]  value;
     longint       accept;
     longint       ready_cycle;
+    int           vips [$];
 
     b.write_members();
     b.update_vip(1, 1, 0, 64);
@@ -1100,6 +1351,14 @@ module l4lb_tb;
     foreach (flows[i]) void'(b.send_flow(flows[i], 1));
     b.drain();
     b.stop_aging();
+
+    // Sweep count of the highest VIPs and of the two that the update run
+    // leaves out, from a quiet core reset
+    restart_core();
+    for (int vip = 86; vip < 128; vip++) vips.push_back(vip);
+    vips.push_back(5);
+    vips.push_back(6);
+    sweep_count_check(vips);
   endtask
 
   // ==========================================================================

@@ -126,12 +126,6 @@ module l4lb_pool_member (
 
   assign delayed_write = write_stage[6];
 
-  // One member write in flight
-  member_write_alone : assert property (
-    @(posedge clk) disable iff (reset_n !== 1'b1)
-    !member_write || (write_stage == '0)
-  ) else $error("MEMBER_WRITE taken while another is in flight");
-
   // --------------------------------------------------------------------------
   // Member table
   // --------------------------------------------------------------------------

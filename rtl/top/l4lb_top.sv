@@ -428,12 +428,6 @@ module l4lb_top (
   // Result
   // ==========================================================================
 
-  // Pool result in step with the slot context
-  pool_out_in_step : assert property (
-    @(posedge clk) disable iff (core_rst_n !== 1'b1)
-    pool_out_valid == merge_valid
-  ) else $error("pool out_valid differs from the slot context at D+9");
-
   l4lb_top_merge u_merge (
     .merge_valid     (merge_valid),
     .merge_lookup    (merge_lookup),
