@@ -30,3 +30,27 @@ bench:
 	  fi; \
 	done; \
 	test $$failed -eq 0
+
+# ----------------------------------------------------------------------------
+# Control outputs after reset, in four states
+# ----------------------------------------------------------------------------
+# $(call xcheck,PLUSARGS,LOG): exit status of the simulator
+xcheck_run = poppy sim $(filter-out tb/%,$(SIM_SOURCES)) $(sort $(wildcard tb/cells/*.sv)) tb/l4lb_xcheck_tb.sv \
+               --top l4lb_xcheck_tb --seed 1 --threads $(SIM_THREADS) --cache $(SIM_BUILD)/cache $(1) > $(2) 2>&1
+
+.PHONY: xcheck test-xcheck
+xcheck:
+	@mkdir -p $(SIM_BUILD)
+	@$(call xcheck_run,,$(SIM_BUILD)/xcheck.log); status=$$?; grep '^XCHECK' $(SIM_BUILD)/xcheck.log; \
+	test $$status -eq 0 && ! grep -q '^ERROR' $(SIM_BUILD)/xcheck.log
+
+# Without reset the check must fail
+test-xcheck:
+	@mkdir -p $(SIM_BUILD)
+	@if $(call xcheck_run,$$(cat tests/cases/xcheck_no_reset/plusargs),$(SIM_BUILD)/xcheck_no_reset.log); then \
+	  echo "MISS xcheck_no_reset: passed without reset"; exit 1; \
+	elif grep -q -F -f tests/cases/xcheck_no_reset/expect $(SIM_BUILD)/xcheck_no_reset.log; then \
+	  echo "OK   xcheck_no_reset: $$(grep -F -f tests/cases/xcheck_no_reset/expect $(SIM_BUILD)/xcheck_no_reset.log | head -1)"; \
+	else \
+	  echo "MISS xcheck_no_reset: failed without the expected line"; tail $(SIM_BUILD)/xcheck_no_reset.log; exit 1; \
+	fi
