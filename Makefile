@@ -7,6 +7,7 @@
 include tools/tools.mk
 include tools/sim.mk
 include flow/flow.mk
+include flow/checks.mk
 include model/Makefile.inc
 
 SIGNOFF_LEVELS := l4lb_bank l4lb_pool l4lb_top

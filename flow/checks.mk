@@ -1,0 +1,36 @@
+# ============================================================================
+# checks.mk : the project's own checks of the signed-off layouts
+# ============================================================================
+
+# Each level's sign-off run leaves its final netlist and its parasitics at
+# every corner; the flat timing reads those of all three levels.
+SIGNOFF_OUT  := build/signoff
+FF_LIBS       = $(call corner_libs,FF)
+FLAT_MACROS   = $(foreach m,fakeram_256x128 fakeram_256x64 fakeram7_256x32,$(ASAP7)/lib/NLDM/$(m).lib)
+FLAT_REPORTS := build/flat
+
+# $(call flat_timing,CORNER,LIBS,EXTRA_SDC)
+flat_timing = FLAT_CORNER=$(1) FLAT_LIBS="$(2) $(FLAT_MACROS)" \
+  FLAT_TOP_NETLIST=$(SIGNOFF_OUT)/l4lb_top.full/layout/final.v FLAT_TOP_SPEF=$(SIGNOFF_OUT)/l4lb_top.full/parasitics/$(1).spef \
+  FLAT_BANK_NETLIST=$(SIGNOFF_OUT)/l4lb_bank.full/layout/final.v FLAT_BANK_SPEF=$(SIGNOFF_OUT)/l4lb_bank.full/parasitics/$(1).spef \
+  FLAT_POOL_NETLIST=$(SIGNOFF_OUT)/l4lb_pool.full/layout/final.v FLAT_POOL_SPEF=$(SIGNOFF_OUT)/l4lb_pool.full/parasitics/$(1).spef \
+  FLAT_SDC=constraints/l4lb_top.func.sdc FLAT_EXTRA_SDC="$(3)" FLAT_REPORT=$(FLAT_REPORTS)/$(1)$(if $(3),_spoilt) \
+  $(PNR_SCRIPT_CMD) flow/common/flat_timing.tcl
+
+.PHONY: flat-timing test-flat-timing
+flat-timing:
+	@mkdir -p $(FLAT_REPORTS)
+	@$(call flat_timing,SS,$(SS_LIBS),) > $(FLAT_REPORTS)/SS.log 2>&1; s1=$$?; grep -E '^(flat|PASS|FAIL)' $(FLAT_REPORTS)/SS.log; \
+	$(call flat_timing,FF,$(FF_LIBS),) > $(FLAT_REPORTS)/FF.log 2>&1; s2=$$?; grep -E '^(flat|PASS|FAIL)' $(FLAT_REPORTS)/FF.log; \
+	test $$s1 -eq 0 && test $$s2 -eq 0
+
+# A clock of half the period must fail setup
+test-flat-timing:
+	@mkdir -p $(FLAT_REPORTS)
+	@if $(call flat_timing,SS,$(SS_LIBS),tests/cases/flat_timing_half_period/extra.sdc) > $(FLAT_REPORTS)/spoilt.log 2>&1; then \
+	  echo "MISS flat_timing_half_period: passed"; exit 1; \
+	elif grep -q -F -f tests/cases/flat_timing_half_period/expect $(FLAT_REPORTS)/spoilt.log; then \
+	  echo "OK   flat_timing_half_period: $$(grep -F -f tests/cases/flat_timing_half_period/expect $(FLAT_REPORTS)/spoilt.log)"; \
+	else \
+	  echo "MISS flat_timing_half_period: failed without the expected line"; tail $(FLAT_REPORTS)/spoilt.log; exit 1; \
+	fi

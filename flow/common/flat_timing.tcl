@@ -1,0 +1,57 @@
+# ============================================================================
+# flat_timing.tcl : timing of the whole engine across its hierarchy
+# ============================================================================
+
+# Each level's final netlist with its own extracted parasitics, the
+# partitions read as modules so that every copy is timed through its cells.
+set corner $::env(FLAT_CORNER)
+
+foreach lib $::env(FLAT_LIBS) {
+  read_liberty $lib
+}
+
+read_verilog $::env(FLAT_BANK_NETLIST)
+read_verilog $::env(FLAT_POOL_NETLIST)
+read_verilog $::env(FLAT_TOP_NETLIST)
+link_design l4lb_top
+
+# Constraints as after the clock tree
+set ::clock_tree_built 1
+read_sdc $::env(FLAT_SDC)
+foreach extra $::env(FLAT_EXTRA_SDC) {
+  read_sdc $extra
+}
+set_propagated_clock [all_clocks]
+
+# Parasitics of the top, then of every partition copy
+read_spef $::env(FLAT_TOP_SPEF)
+foreach bank {u_bank0 u_bank1 u_bank2 u_bank3} {
+  read_spef -path $bank $::env(FLAT_BANK_SPEF)
+}
+read_spef -path u_pool $::env(FLAT_POOL_SPEF)
+
+# Slack at this corner
+set setup_slack [sta::worst_slack_cmd max]
+set hold_slack [sta::worst_slack_cmd min]
+set setup_tns [sta::total_negative_slack_cmd max]
+
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 1 > $::env(FLAT_REPORT).setup
+report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 1 > $::env(FLAT_REPORT).hold
+
+set setup_ps [expr {$setup_slack * 1e12}]
+set hold_ps [expr {$hold_slack * 1e12}]
+set tns_ps [expr {$setup_tns * 1e12}]
+puts [format "flat %s setup slack  %8.1f ps" $corner $setup_ps]
+puts [format "flat %s setup TNS    %8.1f ps" $corner $tns_ps]
+puts [format "flat %s hold slack   %8.1f ps" $corner $hold_ps]
+
+# Setup is judged at the slow corner and hold at the fast one
+if {$corner eq "SS" && $setup_ps < 0} {
+  puts "FAIL flat setup at $corner"
+  exit 1
+}
+if {$corner eq "FF" && $hold_ps < 0} {
+  puts "FAIL flat hold at $corner"
+  exit 1
+}
+puts "PASS flat timing at $corner"

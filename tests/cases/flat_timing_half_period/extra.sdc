@@ -1,0 +1,2 @@
+# Half the functional period, which no level meets
+create_clock -name clk -period 500 [get_ports clk]
