@@ -34,3 +34,15 @@ test-flat-timing:
 	else \
 	  echo "MISS flat_timing_half_period: failed without the expected line"; tail $(FLAT_REPORTS)/spoilt.log; exit 1; \
 	fi
+
+# SLVT share and the IR-drop split, from the levels' sign-off runs
+.PHONY: check-targets test-check-targets
+check-targets:
+	@python3 scripts/check_targets.py --runs $(SIGNOFF_OUT)
+
+# Every line of the case's expect file must be printed, and the check fail
+test-check-targets:
+	@if python3 scripts/check_targets.py --runs tests/cases/targets_over > $(FLAT_REPORTS)_targets.log 2>&1; then \
+	  echo "MISS targets_over: passed"; exit 1; fi; \
+	missing=0; while read -r line; do grep -q -F "$$line" $(FLAT_REPORTS)_targets.log || { echo "MISS targets_over: no '$$line'"; missing=1; }; done < tests/cases/targets_over/expect; \
+	test $$missing -eq 0 && echo "OK   targets_over: $$(grep -c '^FAIL' $(FLAT_REPORTS)_targets.log) failures found"
