@@ -81,33 +81,42 @@ UPDATE_BEGIN already forbids any entry older than the current version.
 2. Bank pipeline model
 ======================
 
-``model/bank_pipeline.m`` is the bank cycle by cycle. One rule firing is
-one edge of ``clk``, and the environment chooses at each edge the request
-(only while ``req_ready`` was high), an ``age_start`` pulse (only while no
-sweep runs) and ``ver_discard`` for the lookup whose version arrives. The
-version of a lookup is the tag of its own flow, so a version written into
-the wrong entry is seen as wrong data. The model holds every table of the
-bank and only the stalls and bypasses of the plan. Its stages are listed in
-this table.
+``model/bank_pipeline.m`` is the bank RTL cycle by cycle. One rule firing is
+one edge of ``clk``, and every signal that the RTL decodes in a cycle is
+computed from the state before the edge. At each edge the environment
+chooses the request (only while ``req_ready`` was high), an ``age_start``
+pulse (only while no sweep runs) and ``ver_discard`` for the lookup whose
+version arrives. The version of a lookup is the tag of its own flow, so a
+version written into the wrong entry is seen as wrong data. The model holds
+every table of the bank and only the stalls and bypasses of the RTL. Its
+stages are listed in this table.
 
 =========== ===================================================================
 Edge        State loaded
 =========== ===================================================================
 D           request register
 D+1         macro read data of the set (the lookup owns the macro)
-D+2         compare result, pending entry allocated, touch queued, index kept
-D+3         ``ver_`` input register with the index
-D+4         pending entry version written, or entry freed on discard
-r           maintenance read of the set at a free macro edge
-w >= r+2    merged write at a free edge with no lookup in the compare stage
-w+1         written pending entries freed
+D+2         compare result, pending row allocated, touch queued, row index kept
+D+3         ``ver_`` input register with the row index
+D+4         row version written, or row freed on discard
+r           maintenance read of the set at a free macro edge, work chosen
+w >= r+2    merged write at a free edge, pending row freed on the same edge
 =========== ===================================================================
 
-The sizes are one set of 2 ways, 2 flows, the planned 8 pending entries and
-8 queued touches, and the ``req_ready`` rule with its two lookups in flight.
-Two further runs of the same file change one size each: 3 pending entries
-and 3 touches, at which the withdrawal rule is tight, and a set of 1 way, at
-which an insert is refused.
+The engine follows the RTL's rules. Work is chosen at the read in the order
+inserts, touches, sweep steps, and an insert takes the lowest row that holds
+its version, one row per write. Every write takes all queued touches. A sweep
+write is held while a lookup is in the compare stage, and it marks a way hit
+after its read valid and idle. A cycle is blocked when the engine has work
+and is idle while a lookup owns the macro edge, or when its write is not
+granted. The fourth blocked cycle in a row withdraws ``req_ready`` in the
+pattern low, high, low for a read and low, low for a write, and the count
+restarts whenever the engine is not blocked.
+
+The main run has one set of 2 ways, 2 flows, 8 pending rows, 8 queued
+touches and the ``req_ready`` rule with its two lookups in flight. The other
+runs of the same file change one size or the environment each, as listed in
+section 3.
 
 The checked properties are listed below.
 
@@ -117,65 +126,93 @@ Property                         Check
 lookup sees earlier entries      a lookup misses only a flow that has no entry,
                                  pending or written, allocated before it
 one entry per digest             no digest twice in the set, none both pending
-                                 and in the table, no way claimed twice
-no write-back before version     the version field of a pending entry is
-                                 undefined until D+4, so any read of it earlier
-                                 (a write-back or a hit reported without
-                                 ``rsp_pending``) stops the check
+                                 and in the table, no way claimed twice, no
+                                 lookup that hits both a way and a row
+no write-back before version     the version field of a row is undefined until
+                                 D+4, so any read of it earlier (a write-back
+                                 or a hit reported without ``rsp_pending``)
+                                 stops the check
 right data                       every hit returns its own flow's version
 touch against sweep              a sweep never invalidates an entry hit after
                                  its read, and a touch is never applied to an
                                  invalid way or another flow
 aging bound                      an entry is gone at the end of the second
                                  sweep that starts after its flow's last lookup
-no loss                          no miss finds the pending buffer full, the
-                                 touch queue never overflows
-write latency                    at most 8 cycles pass with work waiting before
-                                 a maintenance write
+no loss                          no miss finds the pending buffer full, and no
+                                 touch finds the queue full
+write-back latency               while a row holds its version, the next
+                                 write-back comes within 19 edges of the
+                                 version write or of the previous write-back
 no deadlock                      from every state the bank can drain (rumur
                                  liveness)
 ================================ ==============================================
 
-Cover points confirm that the model reaches a hit on a pending entry one and
-two cycles after allocation (version not arrived) and three or more cycles
-after (version known), a hit during the entry's write-back, a touch while a
-sweep step is open, a sweep that invalidates, a discard, a refused insert
-and the forced slot. rumur counts a cover point that is never reached as an
-error.
+Cover points confirm that the model reaches a hit on a pending row one and
+two edges after allocation (version not arrived) and later (version known),
+a hit on the edge of the row's write-back, a touch while a sweep step is
+open, a touch posted on the edge of a write, an insert or touch write with
+a lookup in the compare stage, a sweep write after a hit in its window, a
+sweep that invalidates, a discard, a refused insert and the forced slot for
+a read and for a write. rumur counts a cover point that is never reached as
+an error.
 
-The bank model leaves out STATUS_READ and the counters, the reset clearing,
-the other sets and so the priority between inserts, touches and sweep steps
-of different sets, the clock gates, and ``ver_valid`` of lookups that hit
-(the bank ignores it).
+The bank model leaves out STATUS_READ and the counters, the clearing after
+reset (the model starts with the sets cleared), the other sets and so the
+order of work between sets, the clock gates, and ``ver_valid`` low at D+3,
+which the bank treats as a discard. With one set every set compare of the
+RTL is true, so a sweep write waits for any lookup in the compare stage.
+The response ORs the table and row versions, and the model checks the
+condition that makes this exact (never both hit) instead of modelling the OR.
 
 3. Runs
 =======
 
-The runs of ``make model`` on the 15-core machine, with 4 threads each,
-gave the figures below.
+``make model`` runs the models below on 4 threads each. The figures are
+from one run on the 15-core machine while other jobs were running, so the
+times vary from run to run.
 
-==================== ============ ======= ======================================
-Run                  States       Time    Size
-==================== ============ ======= ======================================
-version_protocol     1,787,365    46 s    3 flows, 2 ways, 2 pending, 4 versions
-bank_pipeline        137,821      12 s    2 flows, 2 ways, 8 pending, 8 touches
-bank_small_buffers   28,895       1 s     3 pending, 3 touches
-bank_one_way         14,691       1 s     1 way
-==================== ============ ======= ======================================
+=================== ========= ======= ==================================================
+Run                 States    Time    Change and result
+=================== ========= ======= ==================================================
+version_protocol    1,787,365 57 s    pass
+bank_pipeline       1,564,351 51 s    none, pass
+bank_drain          582,283   54 s    no write-back counter, liveness, pass
+bank_small_buffers  217,215   9 s     3 pending rows, 3 touches, pass
+bank_one_way        50,307    3 s     1 way, pass
+bank_full_load      89,465    1 s     a lookup on every edge that ``req_ready``
+                                      allows, write-back within 16 edges, pass
+bank_inserts_only   1,071     0 s     as bank_full_load without sweeps, write-back
+                                      within 8 edges, pass
+=================== ========= ======= ==================================================
+
+The liveness check runs in bank_drain, bank_small_buffers and
+bank_one_way. At the main size it takes more than 300 s with the write-back
+counter in the state, so bank_drain goes without the counter. At 3 pending
+rows the read is never blocked four times in a row, so that run drops the
+cover point of the forced slot for a read.
+
+The write-back bounds are tight. In scratch copies, a bound of 18 edges
+fails in the main size, 15 at full load and 7 with inserts only. The
+counterexample of the main size is a sweep step read just before the
+version arrives, whose write is then held by lookups in the compare stage,
+followed by the insert held in the same way.
 
 Each model was seen to fail on a seeded fault in a scratch copy. With the
-version-valid test taken out of the bank's compare, the check stops after 33
-states: packets of one new flow arrive on consecutive edges, and the second
-compare reads the version field of the entry that the first allocated one
-cycle earlier. With the sweep count no longer cleared by results of the old
-version, the protocol model stops after 552,150 states at an UPDATE_BEGIN
-that finds an entry of the old version still valid.
+hold for a lookup in the compare stage taken out of the sweep write, the
+bank model stops after 133,433 states. A lookup hits an idle entry in the
+cycle of a sweep write, the write invalidates the entry, and the queued
+touch then meets an invalid way at the next write. With the sweep count no
+longer cleared by results of the old version, the protocol model stops
+after 552,150 states at an UPDATE_BEGIN that finds an entry of the old
+version still valid.
 
 4. Findings and decisions
 =========================
 
-Each finding below gives the counterexample, the rule that the design must
-follow, and the testbench case that covers it.
+Sections 4.1 to 4.6 were found on the plan, before the RTL was written, and
+each ends with the RTL's answer. Section 4.7 was found on the RTL and is answered there. Each
+finding gives the counterexample, the rule that the design must follow, and
+the testbench case that covers it.
 
 4.1 Write-backs and touches merged into a sweep step
 ----------------------------------------------------
@@ -192,13 +229,16 @@ while a sweep runs, the touch is merged into the next sweep step with idle
 clear, the sweep count reaches 3, and UPDATE_BEGIN meets a live entry of the
 old version.
 
-Rule. A maintenance write that carries a sweep step writes every merged
-pending entry and every touched way valid and idle. The sweep marks them but
-never invalidates them. A write without a sweep step writes them with idle
-clear. Testbench case: a miss and a hit on an idle entry of one set on the
-edge of ``age_start`` and on the edges just after the sweep's read of that
-set, checking that the entry survives the first sweep and is gone after the
-second.
+Rule. A maintenance write that carries a sweep step writes every touched
+way and every way hit after its read valid and idle. Testbench case: a miss
+and a hit on an idle entry of one set on the edge of ``age_start`` and on
+the edges just after the sweep's read of that set, checking that the entry
+survives the first sweep and is gone after the second.
+
+RTL answer. Adopted for touches and hits. The RTL never merges a write-back
+into a sweep step, because a sweep step is chosen only when no insert or
+touch waits. A write-back whose version arrives after the read of a sweep
+step is left to a later write with idle clear, which section 4.7 reports.
 
 4.2 Forced slot too short for a read and a write
 ------------------------------------------------
@@ -207,20 +247,21 @@ The plan withdrew ``req_ready`` for 2 cycles after the engine had waited 5.
 Two cycles without a request give two free macro edges in a row, but a
 maintenance write comes at least two edges after its read and must not meet
 a lookup of its set in the compare stage. With one flow hitting on every
-cycle, the first slot gives only the read, the wait counter starts again,
-and the write comes in the second slot. The model measured up to 15 cycles
-with work waiting before the write, so one write per about 16 cycles, half
-the rate that the plan's eight-cycle figure assumes.
+cycle, the first slot gave only the read, and the write came in the second
+slot, up to 15 cycles after the work arrived.
 
-Rule. The wait counter runs from the first cycle with work waiting until the
-write (the read does not clear it), and at 4 instead of 5 it withdraws
-``req_ready`` for 3 cycles. The third cycle keeps the compare stage empty on
-the write edge. The model then holds a bound of 8 cycles with work waiting
-(a bound of 7 fails), so under a lookup on every cycle one read-modify-write
-completes in every nine cycles. With this counter and a withdrawal of only 2
-cycles the bound is 12. Testbench case: one
-flow on every cycle to one bank with a miss of another flow of the same set,
-asserting that the write-back comes within 9 cycles of the allocation.
+Rule. The forced slot must give the read and the write of one operation
+within a bounded time under a lookup on every cycle, at one insert in every
+eight cycles. Testbench case: one flow on every cycle to one bank with a
+miss of another flow of the same set, checking the write-back time.
+
+RTL answer. The count starts again after every granted read or write and
+triggers at the fourth blocked cycle. A waiting read withdraws ``req_ready``
+low, high, low (read, lookup, write), a waiting write low, low. The model
+gives a write-back within 8 edges of the version or of the previous
+write-back with inserts only at full load, so one insert per eight cycles.
+With a sweep step ahead of the insert it gives 16 edges at full load and 19
+under any traffic (section 2).
 
 4.3 Write-back latency against the sweep period
 -----------------------------------------------
@@ -229,11 +270,13 @@ Without the rule that a pending entry is written before the next sweep
 starts, the protocol model found a PENDING miss of the old version whose
 version message is held back while two sweeps pass. The third sweep writes
 the entry back and marks it idle, the count reaches 3, and UPDATE_BEGIN
-meets it. The design meets the rule through the bound of section 4.2: 8
-pending entries at one write in every 9 cycles take at most 72 cycles,
-against at least 410 cycles between the end of a sweep and the next start.
-Testbench case: an assertion in the bank testbench that no pending entry
-stays longer than 256 cycles.
+meets it. Testbench case: an assertion in the bank testbench that no
+pending entry stays longer than 256 cycles.
+
+RTL answer. Met through the bound of section 4.2. Eight pending entries at
+one write-back in every 19 edges take at most 152 edges after the first
+version, against at least 410 cycles between the end of a sweep and the
+next start.
 
 4.4 Sweep count of 3
 --------------------
@@ -245,6 +288,9 @@ before the last old-version result and marked nothing. A count of 3 holds,
 as planned (design review, case C1). Testbench case: refused UPDATE_BEGIN at
 counts 0, 1 and 2 after an old-version hit, accepted at 3.
 
+RTL answer. The pool accepts UPDATE_BEGIN only at a count of 3, as the
+interface specification gives it (section 2.2).
+
 4.5 Results of an unconfigured VIP
 ----------------------------------
 
@@ -254,25 +300,81 @@ that sends one packet before the first UPDATE_BEGIN and one after it
 therefore sees versions 0 and 1 with no SLOW_PATH result in between, which
 breaks the rule that only SLOW_PATH results let a flow change its version.
 The model counts such results as no binding, because the flow has neither a
-backend nor an entry. To keep the exception to SLOW_PATH alone, the pool
-should also set SLOW_PATH on every result of an unconfigured VIP, and the
-flag table of the interface specification should say so. Testbench case: a
-flow before and after the first update, checking the flags of both results.
+backend nor an entry. Testbench case: a flow before and after the first
+update, checking the flags of both results.
 
 With the discard taken out, the protocol model found a flow whose entry of
 version 0 is written back before configuration and then reads the empty
 pool-table row of version 0 once the VIP is configured, as the review case
 described.
 
+RTL answer. The pool sets SLOW_PATH on every result of an unconfigured VIP,
+and the flag table of the interface specification says so.
+
 4.6 Rules confirmed
 -------------------
 
-The models confirmed four rules of the plan by failing without them. Without
-the wait for an empty compare stage, a maintenance write that carries a
-sweep step invalidates an idle entry that a lookup hit on the edge before
-the write, and the queued touch then points at an invalid way. Without the
-``+ 1`` in the ``req_ready`` rule, 3 queued touches overflow when two lookups
-are in flight. Without the wait for filter writes, UPDATE_COMMIT lets a
-filter write arrive in TRANSIT. Freeing a written pending entry one cycle
-after the write is never observed by a compare, and freeing it on the write
-edge passes as well, so either is correct and the RTL keeps the later one.
+The models confirmed these rules by failing without them.
+
+- Without the hold for a lookup in the compare stage, a sweep write
+  invalidates an idle entry that a lookup hit on the edge before the write
+  (section 3). The RTL holds only sweep writes, and the model passes with
+  insert and touch writes going ahead, because the lookup's touch stays
+  queued and its allocation stays a claim.
+- Without the ``+ 1`` in the ``req_ready`` rule, 3 queued touches overflow
+  when two lookups are in flight.
+- Without the wait for filter writes, UPDATE_COMMIT lets a filter write
+  arrive in TRANSIT.
+
+Freeing a written pending entry on the edge of its write is never observed
+by a compare, because the lookup that compares in that cycle read the set
+before the write, and the RTL frees it there.
+
+4.7 Insert written back after the sweep step of its set
+-------------------------------------------------------
+
+The bank model fails on the aging bound with the RTL's rules. The main run
+stops on a trace in which ``age_start`` comes on the edge of a new flow's
+allocation. A scratch copy that counts only the sweeps starting after that
+edge gives the trace in this table, with edges counted from reset. Flow A is
+the only flow that matters.
+
+===== ======================================================================
+Edge  Event
+===== ======================================================================
+1     lookup of A captured (D)
+3     A misses, row 0 allocated on way 0 (D+2)
+4     ``age_start``, sweep 1 starts
+5     row 0 gets its version (D+4), and on the same edge the engine reads
+      the set for sweep 1, because before the edge row 0 has no version and
+      no other work waits
+7     sweep 1 writes the set with way 0 still invalid and ends
+8     engine reads the set for the insert of row 0
+10    A written back, valid and idle clear, and sweep 2 starts
+11    engine reads the set for sweep 2
+13    sweep 2 marks A idle and ends, with A valid
+===== ======================================================================
+
+A is gone only in sweep 3, one sweep later than the interface specification
+allows (section 4.3). Only set 0 is exposed, because a sweep reads set 1 at the
+earliest four edges after its start, when the insert already waits and goes
+first. The versions stay correct, since the protocol model includes a
+write-back after its set's sweep step and UPDATE_BEGIN needs a count of 3.
+
+Rule. A sweep step must not be read while a pending row of its set waits
+for its version. In a scratch copy of the model with this rule (a sweep step
+chosen only when no row waits for its version), the main run passes with
+the two-sweep bound and the write-back bound of 19 edges, without the
+liveness check. Testbench case: a
+miss in set 0 with ``age_start`` on the edge of its allocation and one edge
+later, checking that the entry is gone after the second sweep.
+
+RTL answer. The maintenance engine holds a sweep step while a pending row
+of its set has no version, and the model follows it. A sweep that starts on
+the edge of a lookup's compare does not start after the lookup, so the model
+does not count it for that flow, as the interface specification's wording
+gives. With both, every bank run passes with the two-sweep bound, the
+liveness run included. A rule that also held the step while a lookup of the
+set compared starved the sweep under a lookup of one set on every edge
+(bank_full_load lost every sweep cover point), and was dropped. The
+testbench case above is not written yet.

@@ -2,28 +2,31 @@
 -- bank_pipeline.m : connection bank pipeline, cycle by cycle
 -- ==========================================================================
 
--- One rule firing is one edge of clk. The environment chooses, at each edge,
--- the request captured into the request register (only while req_ready was
--- high), an age_start pulse (only while no sweep runs) and ver_discard for
--- the lookup whose version arrives. ver_version of a lookup is the tag of
--- its own flow, so that a version in the wrong entry is seen as wrong data.
+-- One rule firing is one edge of clk, and every signal that the RTL decodes
+-- in a cycle is computed from the state before the edge. The environment
+-- chooses the request captured into the request register (only while
+-- req_ready was high), an age_start pulse (only while no sweep runs) and
+-- ver_discard for the lookup whose version arrives. The miss version of a
+-- lookup is the tag of its own flow, so that a version written into another
+-- entry is seen as wrong data. The model holds one set, so every set
+-- compare of the RTL is true.
 
 const
-  WAYS       : 2;
-  FLOWS      : 2;
-  PENDING    : 8;
-  TOUCHES    : 8;
-  FORCE_WAIT : 4;
-  FORCE_HOLD : 3;
-  RMW_BOUND  : 8;
+  WAYS         : 2;
+  FLOWS        : 2;
+  PENDING      : 8;
+  TOUCHES      : 8;
+  FORCE_COUNT  : 3;
+  INSERT_BOUND : 18;
+  AGING_SWEEPS : 2;
 
 type
-  way_t      : 0..WAYS-1;
-  flow_t     : 0..FLOWS-1;
-  request_t  : 0..FLOWS;
-  pend_t     : 0..PENDING-1;
-  touches_t  : 0..TOUCHES;
-  sweeps_t   : 0..2;
+  way_t     : 0..WAYS-1;
+  flow_t    : 0..FLOWS-1;
+  request_t : 0..FLOWS;
+  row_t     : 0..PENDING-1;
+  touches_t : 0..TOUCHES;
+  sweeps_t  : 0..AGING_SWEEPS;
 
   entry_t : record
     valid   : boolean;
@@ -32,50 +35,59 @@ type
     idle    : boolean;
   end;
 
-  pend_state_t : enum { FREE, WAITING, READY, WRITTEN };
+  -- WAITING is valid without version, READY valid with version
+  row_state_t : enum { FREE, WAITING, READY };
 
-  pend_entry_t : record
-    state   : pend_state_t;
+  row_entry_t : record
+    state   : row_state_t;
     digest  : flow_t;
     way     : way_t;
     version : flow_t;
   end;
 
-  lookup_t : record
+  request_reg_t : record
     valid  : boolean;
     digest : flow_t;
   end;
 
-  compare_t : record
+  compare_reg_t : record
     valid  : boolean;
     digest : flow_t;
     data   : array [way_t] of entry_t;
   end;
 
-  alloc_t : record
+  allocate_reg_t : record
+    valid : boolean;
+    row   : row_t;
+    flow  : flow_t;
+  end;
+
+  version_reg_t : record
     valid   : boolean;
-    index   : pend_t;
-    digest  : flow_t;
+    row     : row_t;
+    value   : flow_t;
     discard : boolean;
   end;
 
-  engine_state_t : enum { IDLE, READ, MERGE };
+  engine_state_t : enum { IDLE, DATA, WRITE };
 
   bank_t : record
     table        : array [way_t] of entry_t;
-    pend         : array [pend_t] of pend_entry_t;
+    rows         : array [row_t] of row_entry_t;
     touch        : array [way_t] of touches_t;
-    touch_digest : array [way_t] of flow_t;
-    req          : lookup_t;
-    cmp          : compare_t;
-    rsp          : alloc_t;
-    ver          : alloc_t;
-    engine       : engine_state_t;
-    engine_data  : array [way_t] of entry_t;
-    engine_sweep : boolean;
-    sweep_busy   : boolean;
-    wait         : 0..FORCE_WAIT;
-    hold         : 0..FORCE_HOLD;
+    request      : request_reg_t;
+    compare      : compare_reg_t;
+    allocate_d3  : allocate_reg_t;
+    version_d4   : version_reg_t;
+    state        : engine_state_t;
+    op_sweep     : boolean;
+    op_insert    : boolean;
+    op_row       : row_t;
+    set_data     : array [way_t] of entry_t;
+    hit_mask     : array [way_t] of boolean;
+    sweep_active : boolean;
+    wait_count   : 0..7;
+    force_shift  : 0..3;
     ready        : boolean;
   end;
 
@@ -84,20 +96,21 @@ var
 
   -- checker state
   live           : array [flow_t] of boolean;
+  touch_flow     : array [way_t] of flow_t;
   hit_after_read : array [way_t] of boolean;
   sweeps_since   : array [flow_t] of sweeps_t;
-  work_age       : 0..RMW_BOUND;
+  insert_age     : 0..INSERT_BOUND;
 
 -- ==========================================================================
 -- Helpers
 -- ==========================================================================
 
-function pend_count(s : bank_t) : 0..PENDING;
+function row_count(s : bank_t) : 0..PENDING;
 var n : 0..PENDING;
 begin
   n := 0;
-  for p : pend_t do
-    if s.pend[p].state != FREE then n := n + 1; end;
+  for p : row_t do
+    if s.rows[p].state != FREE then n := n + 1; end;
   end;
   return n;
 end;
@@ -110,25 +123,35 @@ begin
   return n;
 end;
 
-function in_flight(s : bank_t) : 0..2;
+function lookups_in_flight(s : bank_t) : 0..2;
 var n : 0..2;
 begin
   n := 0;
-  if s.req.valid then n := n + 1; end;
-  if s.cmp.valid then n := n + 1; end;
+  if s.request.valid then n := n + 1; end;
+  if s.compare.valid then n := n + 1; end;
   return n;
 end;
 
-function has_work(s : bank_t) : boolean;
+function insert_work(s : bank_t) : boolean;
 begin
-  return s.sweep_busy
-       | (exists p : pend_t do s.pend[p].state = READY end)
-       | (exists w : way_t do s.touch[w] > 0 end);
+  return exists p : row_t do s.rows[p].state = READY end;
+end;
+
+function touch_valid(s : bank_t) : boolean;
+begin
+  return exists w : way_t do s.touch[w] > 0 end;
+end;
+
+function work(s : bank_t) : boolean;
+begin
+  -- A sweep step waits while a row of its set has no version yet
+  return insert_work(s) | touch_valid(s)
+       | (s.sweep_active & !(exists p : row_t do s.rows[p].state = WAITING end));
 end;
 
 function claimed(s : bank_t; w : way_t) : boolean;
 begin
-  return exists p : pend_t do s.pend[p].state != FREE & s.pend[p].way = w end;
+  return exists p : row_t do s.rows[p].state != FREE & s.rows[p].way = w end;
 end;
 
 procedure clear_entry(var e : entry_t);
@@ -137,23 +160,28 @@ begin
   e.valid := false;
 end;
 
-procedure clear_pend(var e : pend_entry_t);
+procedure clear_row(var e : row_entry_t);
 begin
   undefine e;
   e.state := FREE;
 end;
 
-procedure clear_alloc(var a : alloc_t);
+procedure clear_operation(var s : bank_t);
 begin
-  undefine a;
-  a.valid := false;
+  s.state := IDLE;
+  undefine s.op_sweep;
+  undefine s.op_insert;
+  undefine s.op_row;
+  undefine s.set_data;
+  undefine s.hit_mask;
 end;
 
 -- ==========================================================================
 -- Reset
 -- ==========================================================================
 
-startstate "reset"
+-- The state after the clearing of all sets, when req_ready first rises
+startstate "cleared"
 begin
   undefine b;
   for w : way_t do
@@ -161,22 +189,22 @@ begin
     b.touch[w] := 0;
     hit_after_read[w] := false;
   end;
-  for p : pend_t do clear_pend(b.pend[p]); end;
-  b.req.valid := false;
-  b.cmp.valid := false;
-  clear_alloc(b.rsp);
-  clear_alloc(b.ver);
-  b.engine := IDLE;
-  b.engine_sweep := false;
-  b.sweep_busy := false;
-  b.wait := 0;
-  b.hold := 0;
+  for p : row_t do clear_row(b.rows[p]); end;
+  b.request.valid := false;
+  b.compare.valid := false;
+  b.allocate_d3.valid := false;
+  b.version_d4.valid := false;
+  clear_operation(b);
+  b.sweep_active := false;
+  b.wait_count := 0;
+  b.force_shift := 0;
   b.ready := true;
+  undefine touch_flow;
   for f : flow_t do
     live[f] := false;
     sweeps_since[f] := 0;
   end;
-  work_age := 0;
+  insert_age := 0;
 end;
 
 -- ==========================================================================
@@ -188,187 +216,245 @@ ruleset start : boolean do
 ruleset discard : boolean do
 rule "clock"
   (request = FLOWS | b.ready)
-  & (!start | !b.sweep_busy)
-  & (!discard | b.rsp.valid)
+  & (!start | !b.sweep_active)
+  & (!discard | b.allocate_d3.valid)
 ==>
 var
-  o         : bank_t;
-  merged    : entry_t;
-  do_write  : boolean;
-  do_read   : boolean;
-  blocked   : boolean;
-  flow      : flow_t;
-  hit       : boolean;
-  way       : way_t;
-  found     : boolean;
-  index     : pend_t;
+  o             : bank_t;
+  lookup_owns   : boolean;
+  insert_row    : row_t;
+  found         : boolean;
+  select_sweep  : boolean;
+  read_grant    : boolean;
+  write_grant   : boolean;
+  blocked_read  : boolean;
+  blocked_write : boolean;
+  blocked       : boolean;
+  force_trigger : boolean;
+  force_low     : boolean;
+  old           : entry_t;
+  live_way      : boolean;
+  insert_way    : boolean;
+  row           : row_entry_t;
+  flow          : flow_t;
+  way_hit       : array [way_t] of boolean;
+  table_hit     : boolean;
+  hit_way       : way_t;
+  pending_hit   : boolean;
+  hit_row       : row_t;
+  way           : way_t;
+  free_row      : row_t;
 begin
   o := b;
 
-  -- Maintenance write
-  -- The write needs a free macro edge and no lookup in the compare stage,
-  -- so that touches from that compare are already queued when it merges.
-  do_write := o.engine = MERGE & !o.req.valid & !o.cmp.valid;
-  do_read := o.engine = IDLE & !o.req.valid & has_work(o);
-
-  for p : pend_t do
-    if o.pend[p].state = WRITTEN then clear_pend(b.pend[p]); end;
+  -- Work selection
+  lookup_owns := o.request.valid;
+  found := false;
+  for p : row_t do
+    if !found & o.rows[p].state = READY then
+      found := true;
+      insert_row := p;
+    end;
   end;
+  select_sweep := !insert_work(o) & !touch_valid(o);
 
-  if do_write then
+  -- Macro grants
+  read_grant := o.state = IDLE & work(o) & !lookup_owns;
+  write_grant := o.state = WRITE & !lookup_owns
+               & !(o.op_sweep & o.compare.valid);
+
+  -- Forced slot
+  blocked_read := o.state = IDLE & work(o) & lookup_owns;
+  blocked_write := o.state = WRITE & !write_grant;
+  blocked := blocked_read | blocked_write;
+  force_trigger := blocked & o.force_shift = 0 & o.wait_count = FORCE_COUNT;
+  force_low := force_trigger | o.force_shift % 2 = 1;
+
+  -- Maintenance write
+  if write_grant then
+    cover o.op_sweep & o.hit_mask[0] "sweep write after a hit in its window";
+    cover !o.op_sweep & o.compare.valid "write with a lookup of the set in the compare stage";
+    if o.op_insert then
+      row := o.rows[o.op_row];
+      assert row.state = READY "write-back of an entry without version";
+      assert !o.set_data[row.way].valid "write-back over a valid way";
+    end;
+
     for w : way_t do
-      merged := o.engine_data[w];
-      -- A sweep step marks touched ways idle but keeps them, so an entry
-      -- touched just before the read still goes by the second sweep after.
-      if merged.valid then
-        if o.engine_sweep then
-          if merged.idle & o.touch[w] = 0 then
-            clear_entry(merged);
-          else
-            merged.idle := true;
-          end;
-        elsif o.touch[w] > 0 then
-          merged.idle := false;
+      old := o.set_data[w];
+      live_way := o.touch[w] > 0 | (o.op_sweep & o.hit_mask[w]);
+      insert_way := false;
+      if o.op_insert then insert_way := row.way = w; end;
+      if o.touch[w] > 0 then
+        assert old.valid "touch queued for an invalid way";
+        assert old.digest = touch_flow[w] "touch applied to another flow";
+      end;
+      if insert_way then
+        b.table[w].valid := true;
+        b.table[w].digest := row.digest;
+        b.table[w].version := row.version;
+        b.table[w].idle := false;
+      elsif old.valid then
+        if o.op_sweep & old.idle & !live_way then
+          cover true "sweep invalidates an entry";
+          live[old.digest] := false;
+          clear_entry(b.table[w]);
+        else
+          b.table[w] := old;
+          b.table[w].idle := o.op_sweep | (old.idle & !live_way);
         end;
       else
-        assert o.touch[w] = 0 "touch queued for an invalid way";
+        clear_entry(b.table[w]);
       end;
-      if o.touch[w] > 0 then
-        assert o.engine_data[w].digest = o.touch_digest[w] "touch applied to another flow";
+      if o.op_sweep & hit_after_read[w] then
+        assert b.table[w].valid "sweep invalidated an entry hit after its read";
       end;
-      if o.engine_sweep & hit_after_read[w] then
-        assert merged.valid "sweep invalidated an entry hit after its read";
-      end;
-      if o.engine_sweep & o.engine_data[w].valid & !merged.valid then
-        cover true "sweep invalidates an entry";
-        live[o.engine_data[w].digest] := false;
-      end;
-      b.table[w] := merged;
       b.touch[w] := 0;
-      undefine b.touch_digest[w];
     end;
 
-    for p : pend_t do
-      if o.pend[p].state = READY then
-        assert !b.table[o.pend[p].way].valid "write-back over a valid way";
-        b.table[o.pend[p].way].valid := true;
-        b.table[o.pend[p].way].digest := o.pend[p].digest;
-        b.table[o.pend[p].way].version := o.pend[p].version;
-        b.table[o.pend[p].way].idle := o.engine_sweep;
-        b.pend[p].state := WRITTEN;
-      end;
+    if o.op_insert then
+      clear_row(b.rows[o.op_row]);
     end;
 
-    if o.engine_sweep then
-      b.sweep_busy := false;
+    if o.op_sweep then
+      b.sweep_active := false;
       for f : flow_t do
-        if sweeps_since[f] = 2 then
-          assert !live[f] "entry outlived the second sweep after its last lookup";
+        if sweeps_since[f] = AGING_SWEEPS then
+          assert !live[f] "entry outlived AGING_SWEEPS sweeps after its last lookup";
         end;
       end;
     end;
 
-    b.engine := IDLE;
-    b.engine_sweep := false;
-    undefine b.engine_data;
+    clear_operation(b);
   end;
 
   -- Maintenance read
-  if do_read then
-    b.engine := READ;
-    b.engine_data := o.table;
-    b.engine_sweep := o.sweep_busy;
-    for w : way_t do hit_after_read[w] := false; end;
-  elsif o.engine = READ then
-    b.engine := MERGE;
-  end;
-
-  -- Forced slot
-  blocked := (o.engine = IDLE & has_work(o) & !do_read)
-           | (o.engine = MERGE & !do_write);
-  if o.hold > 0 then
-    b.hold := o.hold - 1;
-  end;
-  if do_write | !(has_work(o) | o.engine != IDLE) then
-    b.wait := 0;
-  elsif blocked then
-    if o.wait + 1 >= FORCE_WAIT then
-      cover true "forced slot";
-      b.wait := 0;
-      b.hold := FORCE_HOLD;
-    else
-      b.wait := o.wait + 1;
+  -- The set data register loads one edge after the read, but no write can
+  -- come between, so the model takes the table at the read.
+  if read_grant then
+    b.state := DATA;
+    b.op_sweep := select_sweep;
+    b.op_insert := insert_work(o);
+    if insert_work(o) then
+      b.op_row := insert_row;
     end;
+    b.set_data := o.table;
+    for w : way_t do
+      b.hit_mask[w] := false;
+      hit_after_read[w] := false;
+    end;
+  elsif o.state = DATA then
+    b.state := WRITE;
   end;
 
-  if do_write | !(has_work(o) | o.engine != IDLE) then
-    work_age := 0;
+  -- Forced slot registers
+  if force_trigger then
+    cover blocked_read "forced slot for a read";
+    cover blocked_write "forced slot for a write";
+    if blocked_read then b.force_shift := 2; else b.force_shift := 1; end;
   else
-    assert work_age < RMW_BOUND "maintenance write later than RMW_BOUND cycles";
-    work_age := work_age + 1;
+    b.force_shift := o.force_shift / 2;
+  end;
+  if !blocked | force_trigger then
+    b.wait_count := 0;
+  elsif o.force_shift = 0 & o.wait_count != 7 then
+    b.wait_count := o.wait_count + 1;
+  end;
+
+  -- Write-back latency
+  if (write_grant & o.op_insert) | !insert_work(o) then
+    insert_age := 0;
+  else
+    assert insert_age < INSERT_BOUND "write-back later than INSERT_BOUND edges";
+    insert_age := insert_age + 1;
   end;
 
   -- Version write, D+4
-  if o.ver.valid then
-    if o.ver.discard then
-      assert o.pend[o.ver.index].state = WAITING "discard for an entry not waiting";
+  if o.version_d4.valid then
+    assert o.rows[o.version_d4.row].state = WAITING "version for an entry not waiting";
+    if o.version_d4.discard then
       cover true "pending entry discarded";
-      live[o.pend[o.ver.index].digest] := false;
-      clear_pend(b.pend[o.ver.index]);
+      live[o.rows[o.version_d4.row].digest] := false;
+      clear_row(b.rows[o.version_d4.row]);
     else
-      assert o.pend[o.ver.index].state = WAITING "version for an entry not waiting";
-      b.pend[o.ver.index].version := o.ver.digest;
-      b.pend[o.ver.index].state := READY;
+      b.rows[o.version_d4.row].version := o.version_d4.value;
+      b.rows[o.version_d4.row].state := READY;
     end;
   end;
 
   -- Version input register, D+3
-  b.ver := o.rsp;
-  if o.rsp.valid then
-    b.ver.discard := discard;
+  b.version_d4.valid := o.allocate_d3.valid;
+  if o.allocate_d3.valid then
+    b.version_d4.row := o.allocate_d3.row;
+    b.version_d4.value := o.allocate_d3.flow;
+    b.version_d4.discard := discard;
+  else
+    undefine b.version_d4;
+    b.version_d4.valid := false;
   end;
 
   -- Compare and allocate, D+2
-  clear_alloc(b.rsp);
-  if o.cmp.valid then
-    flow := o.cmp.digest;
+  undefine b.allocate_d3;
+  b.allocate_d3.valid := false;
+  if o.compare.valid then
+    flow := o.compare.digest;
     sweeps_since[flow] := 0;
-    hit := false;
 
+    table_hit := false;
     for w : way_t do
-      if !hit & o.cmp.data[w].valid & o.cmp.data[w].digest = flow then
-        hit := true;
-        assert o.cmp.data[w].version = flow "hit returned another flow's version";
-        hit_after_read[w] := true;
-        if o.cmp.data[w].idle then
-          cover o.engine_sweep "touch while a sweep step is open";
-          assert o.touch[w] < TOUCHES "touch queue overflow";
-          b.touch[w] := o.touch[w] + 1;
-          b.touch_digest[w] := flow;
-        end;
+      way_hit[w] := o.compare.data[w].valid & o.compare.data[w].digest = flow;
+      if way_hit[w] then
+        assert !table_hit "two ways hit";
+        table_hit := true;
+        hit_way := w;
       end;
     end;
 
-    for p : pend_t do
-      if !hit & o.pend[p].state != FREE & o.pend[p].digest = flow then
-        hit := true;
-        -- rsp_pending when the version has not arrived, else rsp_version
-        if o.pend[p].state != WAITING then
-          assert o.pend[p].version = flow "pending hit returned another flow's version";
-          cover o.pend[p].state = READY "hit on a pending entry with its version";
-          cover o.pend[p].state = READY & o.engine = MERGE "hit on a pending entry during its write-back";
-        else
-          cover o.ver.valid & o.ver.index = p "hit on a pending entry, version in the input register";
-          cover o.rsp.valid & o.rsp.index = p "hit on a pending entry allocated one cycle earlier";
-        end;
+    pending_hit := false;
+    for p : row_t do
+      if o.rows[p].state != FREE & o.rows[p].digest = flow then
+        assert !pending_hit "two pending entries hit";
+        pending_hit := true;
+        hit_row := p;
       end;
     end;
 
-    if !hit then
+    -- The response ORs the two versions, which needs one hit at most
+    assert !(table_hit & pending_hit) "hit in the table and in a pending entry";
+
+    if o.state != IDLE & !write_grant then
+      for w : way_t do
+        b.hit_mask[w] := o.hit_mask[w] | way_hit[w];
+      end;
+    end;
+
+    if table_hit then
+      assert o.compare.data[hit_way].version = flow "hit returned another flow's version";
+      hit_after_read[hit_way] := true;
+      if o.compare.data[hit_way].idle then
+        cover o.state != IDLE & o.op_sweep "touch while a sweep step is open";
+        cover write_grant "touch posted on the edge of a write";
+        assert touch_count(o) < TOUCHES "touch queue overflow";
+        b.touch[hit_way] := b.touch[hit_way] + 1;
+        touch_flow[hit_way] := flow;
+      end;
+
+    elsif pending_hit then
+      -- rsp_pending while the version has not arrived, else rsp_version
+      if o.rows[hit_row].state = READY then
+        assert o.rows[hit_row].version = flow "pending hit returned another flow's version";
+        cover true "hit on a pending entry with its version";
+        cover write_grant & o.op_insert & o.op_row = hit_row "hit on an entry being written";
+      else
+        cover o.version_d4.valid & o.version_d4.row = hit_row "hit two edges after allocation";
+        cover o.allocate_d3.valid & o.allocate_d3.row = hit_row "hit one edge after allocation";
+      end;
+
+    else
       assert !live[flow] "lookup missed an entry allocated before it";
       found := false;
       for w : way_t do
-        if !found & !o.cmp.data[w].valid & !claimed(o, w) & o.touch[w] = 0 then
+        if !found & !o.compare.data[w].valid & !claimed(o, w) & o.touch[w] = 0 then
           found := true;
           way := w;
         end;
@@ -376,57 +462,59 @@ begin
       cover !found "insert refused";
       cover found & way = WAYS - 1 "miss takes a higher way";
       if found then
-        assert pend_count(o) < PENDING "miss found the pending buffer full";
+        assert row_count(o) < PENDING "miss found the pending buffer full";
         found := false;
-        for p : pend_t do
-          if !found & o.pend[p].state = FREE then
+        for p : row_t do
+          if !found & o.rows[p].state = FREE then
             found := true;
-            index := p;
+            free_row := p;
           end;
         end;
-        b.pend[index].state := WAITING;
-        b.pend[index].digest := flow;
-        b.pend[index].way := way;
-        undefine b.pend[index].version;
+        b.rows[free_row].state := WAITING;
+        b.rows[free_row].digest := flow;
+        b.rows[free_row].way := way;
         live[flow] := true;
-        b.rsp.valid := true;
-        b.rsp.index := index;
-        b.rsp.digest := flow;
+        b.allocate_d3.valid := true;
+        b.allocate_d3.row := free_row;
+        b.allocate_d3.flow := flow;
       end;
     end;
   end;
 
-  -- Macro read, D+1
-  if o.req.valid then
-    b.cmp.valid := true;
-    b.cmp.digest := o.req.digest;
-    b.cmp.data := o.table;
+  -- Macro read for the lookup, D+1
+  if o.request.valid then
+    b.compare.valid := true;
+    b.compare.digest := o.request.digest;
+    b.compare.data := o.table;
   else
-    undefine b.cmp;
-    b.cmp.valid := false;
+    undefine b.compare;
+    b.compare.valid := false;
   end;
 
   -- Request register, D
   if request = FLOWS then
-    undefine b.req;
-    b.req.valid := false;
+    undefine b.request;
+    b.request.valid := false;
   else
-    b.req.valid := true;
-    b.req.digest := request;
+    b.request.valid := true;
+    b.request.digest := request;
   end;
 
-  -- Sweep start
+  -- Sweep start. A sweep that starts on the edge of a lookup's compare does
+  -- not start after it, so it does not count for that flow.
   if start then
-    b.sweep_busy := true;
+    b.sweep_active := true;
     for f : flow_t do
-      if sweeps_since[f] < 2 then sweeps_since[f] := sweeps_since[f] + 1; end;
+      if sweeps_since[f] < AGING_SWEEPS & !(o.compare.valid & o.compare.digest = f) then
+        sweeps_since[f] := sweeps_since[f] + 1;
+      end;
     end;
   end;
 
   -- Ready, registered from the present counts
-  b.ready := pend_count(o) + in_flight(o) + 1 < PENDING
-           & touch_count(o) + in_flight(o) + 1 < TOUCHES
-           & b.hold = 0;
+  b.ready := !force_low
+           & row_count(o) + lookups_in_flight(o) + 1 < PENDING
+           & touch_count(o) + lookups_in_flight(o) + 1 < TOUCHES;
 end;
 end;
 end;
@@ -440,30 +528,28 @@ invariant "one entry per digest"
   forall f : flow_t do
     (forall w : way_t do
        (b.table[w].valid & b.table[w].digest = f)
-       -> !(exists p : pend_t do
-              (b.pend[p].state = WAITING | b.pend[p].state = READY)
-              & b.pend[p].digest = f end)
+       -> !(exists p : row_t do b.rows[p].state != FREE & b.rows[p].digest = f end)
      end)
     & (forall w1 : way_t do forall w2 : way_t do
          (w1 != w2 & b.table[w1].valid & b.table[w2].valid)
          -> b.table[w1].digest != b.table[w2].digest
        end end)
-    & (forall p1 : pend_t do forall p2 : pend_t do
-         (p1 != p2 & b.pend[p1].state != FREE & b.pend[p2].state != FREE)
-         -> b.pend[p1].digest != b.pend[p2].digest
+    & (forall p1 : row_t do forall p2 : row_t do
+         (p1 != p2 & b.rows[p1].state != FREE & b.rows[p2].state != FREE)
+         -> b.rows[p1].digest != b.rows[p2].digest
        end end)
   end;
 
 invariant "pending entry claims one free way"
-  forall p : pend_t do
-    (b.pend[p].state = WAITING | b.pend[p].state = READY)
-    -> (!b.table[b.pend[p].way].valid
-        & !(exists q : pend_t do q != p & b.pend[q].state != FREE
-                                 & b.pend[q].way = b.pend[p].way end))
+  forall p : row_t do
+    b.rows[p].state != FREE
+    -> (!b.table[b.rows[p].way].valid
+        & !(exists q : row_t do q != p & b.rows[q].state != FREE
+                                & b.rows[q].way = b.rows[p].way end))
   end;
 
 liveness "bank drains"
-  !b.req.valid & !b.cmp.valid & !b.rsp.valid & !b.ver.valid
-  & b.engine = IDLE & !b.sweep_busy
-  & (forall p : pend_t do b.pend[p].state = FREE end)
+  !b.request.valid & !b.compare.valid & !b.allocate_d3.valid & !b.version_d4.valid
+  & b.state = IDLE & !b.sweep_active
+  & (forall p : row_t do b.rows[p].state = FREE end)
   & (forall w : way_t do b.touch[w] = 0 end);

@@ -43,10 +43,24 @@ check version_protocol version_protocol.m
 
 # Bank pipeline
 # Two flows never fill two ways, so the refusal cover is dropped where the
-# set has two ways and checked in the one-way run.
-check bank_pipeline bank_pipeline.m '/"insert refused"/d'
+# set has two ways and checked in the one-way run. The drain run leaves out
+# the write-back counter, which multiplies the states that its liveness
+# check must visit.
+no_liveness='/^liveness/,$d'
+no_refusal='/"insert refused"/d'
+full_load='s/^  (request = FLOWS | b.ready)/  ((request = FLOWS) = !b.ready)/'
+check bank_pipeline bank_pipeline.m "$no_liveness; $no_refusal"
+check bank_drain bank_pipeline.m \
+    "$no_refusal; s/^    insert_age := insert_age + 1;/    insert_age := 0;/"
 check bank_small_buffers bank_pipeline.m \
-    's/^  PENDING    : 8;/  PENDING    : 3;/; s/^  TOUCHES    : 8;/  TOUCHES    : 3;/; /"insert refused"/d'
-check bank_one_way bank_pipeline.m 's/^  WAYS       : 2;/  WAYS       : 1;/'
+    "$no_refusal; /\"forced slot for a read\"/d; s/^  PENDING      : 8;/  PENDING      : 3;/; s/^  TOUCHES      : 8;/  TOUCHES      : 3;/"
+check bank_one_way bank_pipeline.m \
+    "s/^  WAYS         : 2;/  WAYS         : 1;/"
+
+# Write-back bounds with a lookup on every edge that req_ready allows
+check bank_full_load bank_pipeline.m \
+    "$no_liveness; $no_refusal; $full_load; s/^  INSERT_BOUND : 18;/  INSERT_BOUND : 15;/"
+check bank_inserts_only bank_pipeline.m \
+    "$no_liveness; /^ *cover /d; $full_load; s/^  & (!start | !b.sweep_active)/  \& !start/; s/^  INSERT_BOUND : 18;/  INSERT_BOUND : 7;/"
 
 exit $failed

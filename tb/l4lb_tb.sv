@@ -216,6 +216,7 @@ module l4lb_tb;
     bit                keep_on;
     int                keep_interval;
     pair_t             pairs [$];
+    int                poll_vip;
 
     function new(virtual l4lb_tb_if bus, engine_model scoreboard_model, int run_seed);
       vif           = bus;
@@ -225,6 +226,7 @@ module l4lb_tb;
       flow_number   = 0;
       keep_on       = 0;
       keep_interval = 150;
+      poll_vip      = 0;
     endfunction
 
     function void check(input bit condition, input string text);
@@ -299,7 +301,7 @@ module l4lb_tb;
                                output longint accept);
       logic [15:0]  tag;
       logic [159:0] result;
-      tag = send_config(STATUS_READ, 0, {21'h0, 3'(address_index), 6'h0, 2'(bank)});
+      tag = send_config(STATUS_READ, poll_vip, {21'h0, 3'(address_index), 6'h0, 2'(bank)});
       wait_result(tag, result);
       value  = result[31:0];
       accept = model.result_accept[int'(tag)];
@@ -400,7 +402,7 @@ module l4lb_tb;
       bit     running [4];
       longint accept [4];
       bit     busy;
-      config_now(AGING_SET, 0, 0, 0, 0);
+      config_now(AGING_SET, poll_vip, 0, 0, 0);
       do begin
         cycles(100);
         sweep_state(count, running, accept);
@@ -420,7 +422,7 @@ module l4lb_tb;
       sweep_state(base, running, accept);
       for (int bank = 0; bank < 4; bank++)
         check(!running[bank], $sformatf("bank %0d sweeping before the sweep was started", bank));
-      config_now(AGING_SET, 0, 2, 0, 0);
+      config_now(AGING_SET, poll_vip, 2, 0, 0);
       limit = model.cycle + 8000;
       do begin
         cycles(100);
@@ -433,7 +435,7 @@ module l4lb_tb;
           done = 1;
         end
       end while (!done);
-      config_now(AGING_SET, 0, 0, 0, 0);
+      config_now(AGING_SET, poll_vip, 0, 0, 0);
       sweep_state(count, running, accept);
       for (int bank = 0; bank < 4; bank++)
         check(count[bank] == base[bank] + 1 && !running[bank],
@@ -568,13 +570,27 @@ module l4lb_tb;
     while (desc_ready !== 1'b1) @(posedge clk);
   endtask
 
-  // Sweep count of each listed VIP. The first BEGIN after reset is
-  // accepted, the next is refused after one and two sweeps and accepted
-  // after the third. A core reset then follows with every row written, and
-  // the count must still be three after one more sweep.
-  task automatic sweep_count_check(input int vips [$]);
-    logic [15:0] tag;
-    b.update_pass(vips, 1);
+  // Sweep count, versions and state rows of each listed VIP. Versions 0, 63
+  // and 2 set and clear every bit of the current and old fields. The poll
+  // VIP is PENDING while the sweeps end, so that a row that took another
+  // row's fields on that edge is seen. The old-version hits after the first
+  // sweep of the last round must hold every count below three.
+  task automatic sweep_count_check(input int vips [$], input int poll);
+    logic [15:0]  tag;
+    logic [295:0] probes [$];
+
+    // Unconfigured rows
+    b.poll_vip = poll;
+    foreach (vips[i]) begin
+      tag = b.send_flow(b.new_flow(), vips[i]);
+      b.expect_flags(tag, b.bit_of(F_NO_BACKEND) | b.bit_of(F_SLOW_PATH),
+                     b.bit_of(F_NO_BACKEND) | b.bit_of(F_SLOW_PATH));
+    end
+    b.drain();
+
+    // Count after the first BEGIN
+    b.update_pass(vips, 63);
+    b.config_now(UPDATE_BEGIN, poll, 21, 0, 0);
     for (int sweep = 1; sweep <= 3; sweep++) begin
       b.one_sweep();
       if (sweep < 3) begin
@@ -585,10 +601,65 @@ module l4lb_tb;
         b.drain();
       end
     end
-    b.update_pass(vips, 2);
-    restart_core();
+    b.config_now(UPDATE_COMMIT, poll, 0, 0, 0);
+    b.config_now(UPDATE_END, poll, 0, 0, 0);
+    b.cycles(285);
+
+    // Old version 0 is refused
+    foreach (vips[i]) begin
+      tag = b.send_config(UPDATE_BEGIN, vips[i], 0);
+      b.expect_flags(tag, b.bit_of(F_REFUSED), b.bit_of(F_REFUSED));
+    end
+    b.drain();
+
+    // Second update, with a miss in PENDING that takes old version 63
+    foreach (vips[i]) begin
+      probes.push_back(b.new_flow());
+      tag = b.send_config(UPDATE_BEGIN, vips[i], 2);
+      b.expect_flags(tag, b.bit_of(F_REFUSED), 10'h0);
+      tag = b.send_flow(probes[i], vips[i]);
+      b.expect_flags(tag, b.bit_of(F_HIT) | b.bit_of(F_OLD_VERSION), b.bit_of(F_OLD_VERSION));
+      tag = b.send_config(UPDATE_COMMIT, vips[i], 0);
+      b.expect_flags(tag, b.bit_of(F_REFUSED), 10'h0);
+      tag = b.send_config(UPDATE_END, vips[i], 0);
+      b.expect_flags(tag, b.bit_of(F_REFUSED), 10'h0);
+      b.drain();
+      b.cycles(285);
+    end
+
+    // Old-version hits between sweeps
+    b.config_now(UPDATE_BEGIN, poll, 42, 0, 0);
     b.one_sweep();
-    b.update_pass(vips, 1);
+    foreach (vips[i]) begin
+      tag = b.send_flow(probes[i], vips[i]);
+      b.expect_flags(tag, b.bit_of(F_HIT) | b.bit_of(F_OLD_VERSION) | b.bit_of(F_STALE),
+                     b.bit_of(F_HIT) | b.bit_of(F_OLD_VERSION));
+    end
+    b.drain();
+    b.one_sweep();
+    b.one_sweep();
+    b.config_now(UPDATE_COMMIT, poll, 0, 0, 0);
+    b.config_now(UPDATE_END, poll, 0, 0, 0);
+    b.cycles(285);
+    foreach (vips[i]) begin
+      tag = b.send_config(UPDATE_BEGIN, vips[i], 1);
+      b.expect_flags(tag, b.bit_of(F_REFUSED), b.bit_of(F_REFUSED));
+      tag = b.send_config(UPDATE_COMMIT, vips[i], 0);
+      b.expect_flags(tag, b.bit_of(F_REFUSED), b.bit_of(F_REFUSED));
+    end
+    b.drain();
+
+    // Rows after a core reset, where old version 63 must be gone
+    restart_core();
+    foreach (vips[i]) begin
+      tag = b.send_flow(b.new_flow(), vips[i]);
+      b.expect_flags(tag, b.bit_of(F_NO_BACKEND) | b.bit_of(F_SLOW_PATH),
+                     b.bit_of(F_NO_BACKEND) | b.bit_of(F_SLOW_PATH));
+    end
+    b.drain();
+    b.one_sweep();
+    b.update_pass(vips, 63);
+    b.poll_vip = 0;
     $display("INFO: sweep count of %0d VIPs checked", vips.size());
   endtask
 
@@ -606,9 +677,9 @@ module l4lb_tb;
     int           occupied;
 
     b.write_members();
-    b.update_vip(1, 1, 400, 200);
-    b.update_vip(2, 1, 0, 0);
-    b.update_vip(3, 1, 10, 1);
+    b.update_vip(1, 21, 400, 200);
+    b.update_vip(2, 43, 0, 0);
+    b.update_vip(3, 63, 10, 1);
 
     // Inserts and hits across banks
     for (int i = 0; i < 400; i++) flows.push_back(b.new_flow());
@@ -763,7 +834,7 @@ module l4lb_tb;
     // Sweep count of the lowest VIPs, apart from the two used below
     for (int vip = 0; vip < 43; vip++)
       if (vip != 5 && vip != 6) vips.push_back(vip);
-    sweep_count_check(vips);
+    sweep_count_check(vips, 127);
 
     // A flow before its VIP is configured
     early = b.new_flow();
@@ -1046,7 +1117,7 @@ module l4lb_tb;
     // Entries of each bank
     //   set 40: ways 0-15, even ways touched
     //   set 140: ways 0-15, odd ways touched
-    //   set 150: ways 0-7, ways 0-3 touched, then four inserts
+    //   set 150: ways 0-7, ways 0-4 touched, then four inserts
     //   sets 1, 6, ... 156: one entry each, every other touched
     //   sets 200, 201: one entry each, hit while the second sweep runs
     for (int bank = 0; bank < 4; bank++) begin
@@ -1060,7 +1131,7 @@ module l4lb_tb;
           keep = i % 2 == 1;
         end else if (i < 2 * WAYS + 8) begin
           set  = 150;
-          keep = i < 2 * WAYS + 4;
+          keep = i < 2 * WAYS + 5;
         end else if (i < 2 * WAYS + 40) begin
           set  = 1 + 5 * (i - 2 * WAYS - 8);
           keep = i % 2 == 0;
@@ -1080,6 +1151,13 @@ module l4lb_tb;
     end
     b.drain();
     b.one_sweep();
+
+    // Way 4 of set 150 touched alone, from the first queue row
+    for (int bank = 0; bank < 4; bank++) begin
+      tag = b.send_flow(flows[bank * (2 * WAYS + 42) + 2 * WAYS + 4], 1);
+      b.expect_flags(tag, b.bit_of(F_HIT), b.bit_of(F_HIT));
+      b.drain();
+    end
 
     // One burst per bank, sets interleaved, with QUEUES read in the stream.
     // A read that shares the stream sees six touches at most.
@@ -1162,6 +1240,35 @@ module l4lb_tb;
     b.drain();
     b.keep_flows.delete();
     b.keep_vips.delete();
+    for (int bank = 0; bank < 4; bank++) claim_round(bank);
+  endtask
+
+  // ==========================================================================
+  // Way 0 freed under a pending entry of the first row
+  // ==========================================================================
+
+  // Unconfigured misses (VIP 100) claim way 0 and are dropped at D+4. Pairs
+  // fill ways 1-14 of set 77. Then a drop in set 78 holds row 0 for two
+  // cycles, so that the miss three slots later takes row 0 and way 15, and
+  // the miss behind it must still find way 0 free.
+  task automatic claim_round(input int bank);
+    logic [15:0] tag;
+
+    for (int way = 1; way < WAYS - 1; way++) begin
+      void'(b.send_flow(b.new_flow(bank, 77), 100));
+      tag = b.send_flow(b.new_flow(bank, 77), 1);
+      b.expect_flags(tag, b.bit_of(F_INSERTED), b.bit_of(F_INSERTED));
+      b.drain();
+    end
+
+    void'(b.send_flow(b.new_flow(bank, 78), 100));
+    void'(b.send_flow(b.new_flow(bank, 77), 100));
+    void'(b.send_config(STATUS_READ, 0, {21'h0, 3'(R_HITS), 6'h0, 2'((bank + 1) % 4)}));
+    for (int n = 0; n < 2; n++) begin
+      tag = b.send_flow(b.new_flow(bank, 77), 1);
+      b.expect_flags(tag, b.bit_of(F_INSERTED) | b.bit_of(F_SLOW_PATH), b.bit_of(F_INSERTED));
+    end
+    b.drain();
   endtask
 
   // ==========================================================================
@@ -1264,7 +1371,7 @@ module l4lb_tb;
 
     // Sweep count of the middle VIPs
     for (int vip = 43; vip < 86; vip++) vips.push_back(vip);
-    sweep_count_check(vips);
+    sweep_count_check(vips, 127);
 
     b.write_members();
     b.update_vip(1, 1, 0, 16);
@@ -1358,7 +1465,7 @@ module l4lb_tb;
     for (int vip = 86; vip < 128; vip++) vips.push_back(vip);
     vips.push_back(5);
     vips.push_back(6);
-    sweep_count_check(vips);
+    sweep_count_check(vips, 0);
   endtask
 
   // ==========================================================================

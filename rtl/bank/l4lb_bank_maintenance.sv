@@ -91,8 +91,21 @@ module l4lb_bank_maintenance
     end
   end
 
+  // A sweep step waits while a pending row of its set has no version yet.
+  // The step would otherwise miss that entry, whose write-back then leaves it
+  // one sweep longer than the aging rule allows. The version comes two cycles
+  // after the allocation, so the wait is short.
+  logic sweep_waits;
+
+  always_comb begin
+    sweep_waits = 1'b0;
+    for (int e = 0; e < PENDING; e++) begin
+      sweep_waits = sweep_waits || (entry_valid[e] && !entry_version_valid[e] && (entry_set[e] == sweep_set));
+    end
+  end
+
   // Inserts first, then touches, then sweep steps
-  assign work         = insert_work || touch_valid || sweep_active;
+  assign work         = insert_work || touch_valid || (sweep_active && !sweep_waits);
   assign select_sweep = !insert_work && !touch_valid;
   assign select_set   = insert_work ? insert_set
                       : touch_valid ? touch_set
