@@ -29,7 +29,11 @@ SYNTH_CMD     = SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRI
 # The stock flow runs on the router's binary. Four threads a run keep
 # results repeatable and leave room for a second run beside it.
 PNR_CORES      ?= 4
-PNR_FLOW_VARS   = OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_CORES)
+# The tree builder spends skew on setup unless it is bounded. 30 ps keeps
+# the registers on port paths near the mean arrival that port budgets
+# count from.
+PNR_CTS_MAX_SKEW ?= 30
+PNR_FLOW_VARS   = OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_CORES) CTS_MAX_SKEW=$(PNR_CTS_MAX_SKEW)
 PNR_SCRIPT_CMD  = $(PNR_EXE) -exit -no_init
 IMAGE_CMD       = QT_QPA_PLATFORM=offscreen $(IMAGE_EXE) -exit -no_init
 
