@@ -61,6 +61,7 @@ ABSTRACT_LIBS_slow    = $(call corner_libs,SS)
 ABSTRACT_LIBS_fast    = $(call corner_libs,FF)
 ABSTRACT_LIBS_typical = $(call corner_libs,TT)
 
+BLOCKS_l4lb_top      = $(PARTITIONS)
 BLOCK_LEFS_l4lb_top  = $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/$(p).lef)
 BLOCK_VIEWS_l4lb_top = $(BLOCK_LEFS_l4lb_top) \
                        $(foreach p,$(PARTITIONS),$(foreach c,$(ABSTRACT_CORNERS),$(BUILD)/$(p)/$(p)_$(c).lib))
@@ -170,15 +171,25 @@ $(BUILD_FLOW)/l4lb_top/outline.mk: $(call STAMPS,l4lb_top)/outline.sha1
 ORFS = $(MAKE) --no-print-directory -C $(BUILD_FLOW)/$(1) -f $(FLOW_HOME)/Makefile \
          DESIGN_CONFIG=$(abspath $(FLOW_DIR)/$(1)/config.mk) \
          WORK_HOME=$(abspath $(BUILD_FLOW)/$(1)) \
-         SDC_FILE=$(abspath $(FUNC_SDC_$(1))) \
+         SDC_FILE=$(abspath $(call FLOW_SDC,$(1))) \
+         FLOW_SDC=$(abspath $(call FLOW_SDC,$(1))) \
          $(PNR_FLOW_VARS)
 RESULTS = $(BUILD_FLOW)/$(1)/results/asap7/$(1)/base
+
+# The layout reads the functional constraints with scan_en left free, so
+# that the scan enable gets a buffer tree and the shift paths get hold
+# repair. Sign-off holds scan_en in each mode by case analysis.
+# A level's own flow/<level>/layout.sdc follows with exceptions that only
+# the free scan_en needs.
+FLOW_SDC       = $(BUILD_FLOW)/$(1)/flow.sdc
+LAYOUT_SDC     = $(wildcard $(FLOW_DIR)/$(1)/layout.sdc)
+write_flow_sdc = mkdir -p $(BUILD_FLOW)/$(1) && sed '/^ *set_case_analysis .*scan_en/d' $(FUNC_SDC_$(1)) $(call LAYOUT_SDC,$(1)) > $(call FLOW_SDC,$(1))
 REPORTS = $(BUILD_FLOW)/$(1)/reports/asap7/$(1)/base
 ORFS_NETLIST = -o $(abspath $(call RESULTS,$(1)))/1_2_yosys.v -o $(abspath $(call RESULTS,$(1)))/1_2_yosys.sdc
 
 PLACE_SCRIPTS = pin_place scan_swap macro_place partition_place pdn_partition pdn_top \
                 scan_stitch placed_report write_def image
-PLACE_INPUTS  = $(BUILD)/$(1)/synth.v $(FUNC_SDC_$(1)) $(BUILD_FLOW)/$(1)/outline.mk \
+PLACE_INPUTS  = $(BUILD)/$(1)/synth.v $(FUNC_SDC_$(1)) $(call LAYOUT_SDC,$(1)) $(BUILD_FLOW)/$(1)/outline.mk \
                 $(FLOW_DIR)/$(1)/config.mk $(foreach s,$(PLACE_SCRIPTS),$(FLOW_DIR)/common/$(s).tcl) \
                 $(PROJECT_DIR)/tools/tools.mk $(BLOCK_VIEWS_$(1))
 
@@ -188,7 +199,8 @@ define layout_rules
 $(call RESULTS,$(1))/1_2_yosys.v: $(BUILD)/$(1)/synth.v
 	mkdir -p $(call RESULTS,$(1))
 	cp $(BUILD)/$(1)/synth.v $$@
-	cp $(FUNC_SDC_$(1)) $(call RESULTS,$(1))/1_2_yosys.sdc
+	$(call write_flow_sdc,$(1))
+	cp $(call FLOW_SDC,$(1)) $(call RESULTS,$(1))/1_2_yosys.sdc
 
 floorplan-$(1): $(call RESULTS,$(1))/1_2_yosys.v $(BUILD_FLOW)/$(1)/outline.mk
 	rm -f $(call RESULTS,$(1))/1_synth.odb
@@ -202,7 +214,8 @@ place-$(1): $(BUILD)/$(1)/placed.def
 $(BUILD)/$(1)/placed.def: $(call STAMPS,$(1))/place.sha1
 	mkdir -p $(call RESULTS,$(1)) $(BUILD)/$(1)
 	cp $(BUILD)/$(1)/synth.v $(call RESULTS,$(1))/1_2_yosys.v
-	cp $(FUNC_SDC_$(1)) $(call RESULTS,$(1))/1_2_yosys.sdc
+	$(call write_flow_sdc,$(1))
+	cp $(call FLOW_SDC,$(1)) $(call RESULTS,$(1))/1_2_yosys.sdc
 	rm -f $(call RESULTS,$(1))/1_synth.odb
 	$(call ORFS,$(1)) $(ORFS_NETLIST) place > $(BUILD_FLOW)/$(1)/place_run.log 2>&1 || (tail -30 $(BUILD_FLOW)/$(1)/place_run.log; exit 1)
 	cd $(call RESULTS,$(1)) && $(PNR_SCRIPT_CMD) $(abspath $(FLOW_DIR))/common/write_def.tcl > write_def.log 2>&1
@@ -220,42 +233,118 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call layout_rules,$(level))))
 
 # ----------------------------------------------------------------------------
+# Clock tree and routing
+# ----------------------------------------------------------------------------
+# From the placed database through the clock tree, global and detailed
+# routing, filler cells and the final report. Every step runs again when the
+# stage's stamp changes. The routed database, its DEF (written before
+# extraction) and netlist are kept at build/<level>/final.*.
+ROUTE_SCRIPTS = parasitics cts_macro_clocks cts_repair report_stage route_report final_timing image
+ROUTE_INPUTS  = $(BUILD)/$(1)/placed.def $(FLOW_DIR)/$(1)/config.mk $(PROJECT_DIR)/tools/tools.mk $(call LAYOUT_SDC,$(1)) \
+                $(foreach s,$(ROUTE_SCRIPTS),$(FLOW_DIR)/common/$(s).tcl) $(BLOCK_VIEWS_$(1))
+
+define route_rules
+.PHONY: route-$(1) gds-$(1)
+
+$(eval $(call stamp_rule,$(call STAMPS,$(1))/route.sha1,$(ROUTE_INPUTS),$(PNR_FLOW_VARS) $(FLOW_HOME)))
+
+route-$(1): $(BUILD)/$(1)/final.def
+
+$(BUILD)/$(1)/final.def: $(call STAMPS,$(1))/route.sha1
+	rm -f $(call RESULTS,$(1))/4_* $(call RESULTS,$(1))/5_* $(call RESULTS,$(1))/6_* $(call RESULTS,$(1))/route.guide
+	rm -f $(BUILD)/$(1)/final.gds
+	$(call write_flow_sdc,$(1))
+	$(call ORFS,$(1)) do-cts do-route do-finish > $(BUILD_FLOW)/$(1)/route_run.log 2>&1 || (tail -30 $(BUILD_FLOW)/$(1)/route_run.log; exit 1)
+	test -f $(call RESULTS,$(1))/6_final.odb
+	for stage in 4_cts 5_1_grt 6_final; do echo "== $$$$stage"; sed -n "/^Startpoint/q;p" $(call REPORTS,$(1))/$$$${stage}_timing.rpt; done
+	cp $(call RESULTS,$(1))/6_final.odb $(BUILD)/$(1)/final.odb
+	cp $(call RESULTS,$(1))/6_final.v $(BUILD)/$(1)/final.v
+	cp $(call RESULTS,$(1))/6_final.def $$@
+
+# Stream out, with the cells', memories' and partitions' layouts merged in
+gds-$(1): $(BUILD)/$(1)/final.gds
+
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.def $(foreach p,$(BLOCKS_$(1)),$(BUILD)/$(p)/final.gds)
+	rm -f $(call RESULTS,$(1))/6_final.gds $(call RESULTS,$(1))/6_1_merged.gds
+	$(call ORFS,$(1)) do-gds > $(BUILD_FLOW)/$(1)/gds_run.log 2>&1 || (tail -30 $(BUILD_FLOW)/$(1)/gds_run.log; exit 1)
+	cd $(call RESULTS,$(1)) && LEVEL_LEFS="$(call LEVEL_LEFS,$(1))" IMAGE_DEF=6_final.def IMAGE_FILE=6_final.png IMAGE_SIZE=2000 \
+	  $(IMAGE_CMD) $(abspath $(FLOW_DIR))/common/image.tcl > image_final.log 2>&1
+	cp $(call RESULTS,$(1))/6_final.gds $$@
+endef
+$(foreach level,$(LEVELS),$(eval $(call route_rules,$(level))))
+
+# ----------------------------------------------------------------------------
 # Partition views
 # ----------------------------------------------------------------------------
-# LEF and Liberty at each corner of the placed partition, in build/<level>/.
-# Each corner has a session of its own, since a view written with several
-# corners loaded mixes them. The SDC loses its driving cells, which the view
-# would otherwise count into every arc.
-define abstract_rules
-$(eval $(call stamp_rule,$(call STAMPS,$(1))/abstract.sha1,$(BUILD)/$(1)/placed.def $(FUNC_SDC_$(1)) $(FLOW_DIR)/common/abstract.tcl,$(PNR_SCRIPT_CMD) $(foreach c,$(ABSTRACT_CORNERS),$(ABSTRACT_LIBS_$(c))) $(MACROS_$(1))))
+# LEF and Liberty at each corner of the routed partition, in build/<level>/,
+# timed with its extracted parasitics and propagated clock. Each corner has a
+# session of its own, since a view written with several corners loaded mixes
+# them. The SDC loses its driving cells, which the view would otherwise count
+# into every arc.
+define view_rules
+.PHONY: views-$(1) abstract-$(1)
 
-abstract-$(1): $(BUILD)/$(1)/$(1).lef
+$(eval $(call stamp_rule,$(call STAMPS,$(1))/views.sha1,$(BUILD)/$(1)/final.def $(FUNC_SDC_$(1)) $(call LAYOUT_SDC,$(1)) $(FLOW_DIR)/common/abstract.tcl $(FLOW_DIR)/common/parasitics.tcl,$(PNR_SCRIPT_CMD) $(foreach c,$(ABSTRACT_CORNERS),$(ABSTRACT_LIBS_$(c))) $(MACROS_$(1))))
 
-$(BUILD)/$(1)/$(1).lef: $(call STAMPS,$(1))/abstract.sha1
-	sed '/^ *set_driving_cell/d' $(FUNC_SDC_$(1)) > $(BUILD_FLOW)/$(1)/abstract.sdc
+views-$(1): $(BUILD)/$(1)/$(1).lef
+abstract-$(1): views-$(1)
+
+$(BUILD)/$(1)/$(1).lef: $(call STAMPS,$(1))/views.sha1
+	$(call write_flow_sdc,$(1))
+	sed '/^ *set_driving_cell/d' $(call FLOW_SDC,$(1)) > $(BUILD_FLOW)/$(1)/abstract.sdc
 	for corner in $(ABSTRACT_CORNERS); do \
 	  case $$$$corner in slow) libs="$(ABSTRACT_LIBS_slow)";; fast) libs="$(ABSTRACT_LIBS_fast)";; typical) libs="$(ABSTRACT_LIBS_typical)";; esac; \
 	  ABSTRACT_LIBS="$$$$libs $(foreach m,$(MACROS_$(1)),$(ASAP7)/lib/NLDM/$(m).lib)" \
-	  ABSTRACT_DB=$(call RESULTS,$(1))/3_place.odb ABSTRACT_SDC=$(BUILD_FLOW)/$(1)/abstract.sdc \
-	  ABSTRACT_RC=$(ASAP7)/setRC.tcl ABSTRACT_LIB=$(BUILD)/$(1)/$(1)_$$$$corner.lib \
+	  ABSTRACT_DB=$(call RESULTS,$(1))/6_final.odb ABSTRACT_SPEF=$(call RESULTS,$(1))/6_final.spef \
+	  ABSTRACT_SDC=$(BUILD_FLOW)/$(1)/abstract.sdc PLATFORM_DIR=$(ASAP7) \
+	  ABSTRACT_RC=$(abspath $(FLOW_DIR))/common/parasitics.tcl ABSTRACT_LIB=$(BUILD)/$(1)/$(1)_$$$$corner.lib \
 	  ABSTRACT_LEF=$$$$(test $$$$corner = slow && echo $(BUILD)/$(1)/$(1).lef.new) \
 	    $(PNR_SCRIPT_CMD) $(FLOW_DIR)/common/abstract.tcl > $(BUILD_FLOW)/$(1)/abstract_$$$$corner.log 2>&1 \
 	    || { tail -20 $(BUILD_FLOW)/$(1)/abstract_$$$$corner.log; exit 1; }; \
 	done
+	grep -h -A6 "max_clock_tree_path" $(BUILD)/$(1)/$(1)_slow.lib | grep -m1 values
 	mv $(BUILD)/$(1)/$(1).lef.new $$@
 
 $(foreach c,$(ABSTRACT_CORNERS),$(BUILD)/$(1)/$(1)_$(c).lib): $(BUILD)/$(1)/$(1).lef
 endef
-$(foreach level,$(PARTITIONS),$(eval $(call abstract_rules,$(level))))
+$(foreach level,$(PARTITIONS),$(eval $(call view_rules,$(level))))
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+# The whole sign-off of one level on its routed layout and GDS, one run at a
+# time. The top's levels check reads the partitions' own runs.
+SIGNOFF_CMD   ?= signoff
+SIGNOFF_FLAGS ?=
+SIGNOFF_OUT  = $(BUILD)/signoff/$(1).full
+
+define signoff_rules
+.PHONY: signoff-$(1)
+signoff-$(1): $(BUILD)/$(1)/final.gds $(BLOCK_VIEWS_$(1))
+	echo "# $(SIGNOFF_CMD) run signoff/$(1).toml --out $(patsubst $(PROJECT_DIR)/%,%,$(call SIGNOFF_OUT,$(1))) $(SIGNOFF_FLAGS)" > $(BUILD_FLOW)/$(1)/signoff_full.log
+	$(SIGNOFF_CMD) run signoff/$(1).toml --out $(call SIGNOFF_OUT,$(1)) $(SIGNOFF_FLAGS) >> $(BUILD_FLOW)/$(1)/signoff_full.log 2>&1; \
+	status=$$$$?; tail -1 $(BUILD_FLOW)/$(1)/signoff_full.log; exit $$$$status
+endef
+$(foreach level,$(LEVELS),$(eval $(call signoff_rules,$(level))))
 
 # ----------------------------------------------------------------------------
 # All levels
 # ----------------------------------------------------------------------------
-# Partitions first: the top reads their placed views
-.PHONY: synth-all place-all layout-all
+# Partitions first: the top reads their routed views
+.PHONY: synth-all place-all layout-all gds-all signoff-all
 synth-all: $(addprefix synth-,$(LEVELS))
 place-all: $(addprefix place-,$(LEVELS))
-layout-all: place-all $(addprefix abstract-,$(PARTITIONS))
+layout-all: $(addprefix views-,$(PARTITIONS)) place-all
+gds-all: $(addprefix gds-,$(LEVELS))
+
+# Every level to GDS, then their sign-off runs one after another. A level
+# that fails does not stop the next one, but the target fails at the end.
+signoff-all: gds-all
+	@failed=""; \
+	for level in $(LEVELS); do \
+	  $(MAKE) --no-print-directory -f $(FLOW_DIR)/flow.mk signoff-$$level || failed="$$failed $$level"; \
+	done; \
+	test -z "$$failed" || { echo "Sign-off did not pass:$$failed"; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -415,3 +504,19 @@ record-$(1): $(BUILD)/$(1)/placed.def
 	ls -l runs/$(1)_placed.png runs/$(1)_placed.txt
 endef
 $(foreach level,$(LEVELS),$(eval $(call record_rules,$(level))))
+
+# runs/<level>_routed.png from the routed picture, and the verdict lines of
+# the level's last whole sign-off run under a line naming the run and the
+# synthesis inputs
+define record_route_rules
+.PHONY: record-route-$(1)
+record-route-$(1): $(BUILD)/$(1)/final.gds
+	mkdir -p runs
+	convert $(call RESULTS,$(1))/6_final.png -resize $(RECORD_IMAGE_SIZE)x$(RECORD_IMAGE_SIZE) -colors 64 PNG8:runs/$(1)_routed.png
+	{ echo "$$$$(head -1 $(BUILD_FLOW)/$(1)/signoff_full.log | sed 's/ *$$$$//'): layout of the RTL and constraints whose synthesis stamp is $$$$(cut -c1-12 $(call STAMPS,$(1))/synth.sha1)"; \
+	  echo; \
+	  grep -E '^(PASS|FAIL|ERROR|N/A|OPEN|SIGNOFF|figures|  )' $(BUILD_FLOW)/$(1)/signoff_full.log | sed 's|$(abspath $(BUILD))/|build/|g; s|$(realpath $(BUILD))/|build/|g'; \
+	} > runs/$(1)_signoff.txt
+	ls -l runs/$(1)_routed.png runs/$(1)_signoff.txt
+endef
+$(foreach level,$(LEVELS),$(eval $(call record_route_rules,$(level))))

@@ -29,6 +29,14 @@ sdc  = ["constraints/l4lb_bank.shift.sdc"]
 [[macro]]
 name = "fakeram_256x128"
 
+# The bank is tested where it stands, in the top's testbench, whose pool
+# needs these memories' models
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram7_256x32"
+
 [[inserted]]
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]

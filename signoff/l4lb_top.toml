@@ -43,6 +43,25 @@ name = "fakeram_256x64"
 name = "fakeram7_256x32"
 
 # ----------------------------------------------------------------------------
+# Supply feed points
+# ----------------------------------------------------------------------------
+# One point for each rail every 50 um along its M9 straps, which stand
+# 50 um apart, as the package's bumps will
+[power]
+sources.VDD = [
+    ["M9", 13.2, 25.0], ["M9", 63.2, 25.0], ["M9", 113.2, 25.0], ["M9", 163.2, 25.0], ["M9", 213.2, 25.0], ["M9", 263.2, 25.0], ["M9", 313.2, 25.0], ["M9", 363.2, 25.0],
+    ["M9", 13.2, 75.0], ["M9", 63.2, 75.0], ["M9", 113.2, 75.0], ["M9", 163.2, 75.0], ["M9", 213.2, 75.0], ["M9", 263.2, 75.0], ["M9", 313.2, 75.0], ["M9", 363.2, 75.0],
+    ["M9", 13.2, 125.0], ["M9", 63.2, 125.0], ["M9", 113.2, 125.0], ["M9", 163.2, 125.0], ["M9", 213.2, 125.0], ["M9", 263.2, 125.0], ["M9", 313.2, 125.0], ["M9", 363.2, 125.0],
+    ["M9", 13.2, 175.0], ["M9", 63.2, 175.0], ["M9", 113.2, 175.0], ["M9", 163.2, 175.0], ["M9", 213.2, 175.0], ["M9", 263.2, 175.0], ["M9", 313.2, 175.0], ["M9", 363.2, 175.0],
+]
+sources.VSS = [
+    ["M9", 10.0, 25.0], ["M9", 60.0, 25.0], ["M9", 110.0, 25.0], ["M9", 160.0, 25.0], ["M9", 210.0, 25.0], ["M9", 260.0, 25.0], ["M9", 310.0, 25.0], ["M9", 360.0, 25.0],
+    ["M9", 10.0, 75.0], ["M9", 60.0, 75.0], ["M9", 110.0, 75.0], ["M9", 160.0, 75.0], ["M9", 210.0, 75.0], ["M9", 260.0, 75.0], ["M9", 310.0, 75.0], ["M9", 360.0, 75.0],
+    ["M9", 10.0, 125.0], ["M9", 60.0, 125.0], ["M9", 110.0, 125.0], ["M9", 160.0, 125.0], ["M9", 210.0, 125.0], ["M9", 260.0, 125.0], ["M9", 310.0, 125.0], ["M9", 360.0, 125.0],
+    ["M9", 10.0, 175.0], ["M9", 60.0, 175.0], ["M9", 110.0, 175.0], ["M9", 160.0, 175.0], ["M9", 210.0, 175.0], ["M9", 260.0, 175.0], ["M9", 310.0, 175.0], ["M9", 360.0, 175.0],
+]
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 [[inserted]]
@@ -63,3 +82,11 @@ reason = "outside resets, each sampled by a two-flop synchronizer in every domai
 scheme = "synchroniser"
 from   = ["u_aging_divider.toggle*", "u_aging_reset_sync.u_sync.stage2*"]
 reason = "the time-base toggle and the aging-domain reset enter the core through two-flop synchronizers"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["desc_data[319]", "desc_data[320]", "desc_data[321]", "desc_data[322]", "desc_data[323]", "desc_data[324]", "desc_data[325]", "desc_data[326]", "desc_data[327]", "desc_data[328]", "desc_data[329]", "desc_data[330]", "desc_data[331]", "desc_data[332]", "desc_data[333]", "desc_data[334]", "desc_data[335]", "desc_data[336]", "desc_data[337]", "desc_data[338]", "desc_data[339]", "desc_data[340]", "desc_data[341]", "desc_data[342]", "desc_data[343]", "desc_data[344]", "desc_data[345]", "desc_data[346]", "desc_data[347]", "desc_data[348]", "desc_data[349]", "desc_data[350]", "desc_data[351]", "desc_data[352]", "desc_data[353]", "desc_data[354]", "desc_data[355]", "desc_data[356]", "desc_data[357]", "desc_data[358]", "desc_data[359]", "desc_data[360]", "desc_data[361]", "desc_data[362]", "desc_data[363]", "desc_data[364]", "desc_data[365]", "desc_data[366]", "desc_data[367]", "desc_data[368]", "desc_data[369]", "desc_data[370]", "desc_data[371]", "desc_data[372]", "desc_data[373]", "desc_data[374]", "desc_data[375]", "desc_data[376]", "desc_data[377]", "desc_data[378]", "desc_data[379]"]
+reason = "reserved bits of the descriptor, which must be zero and are ignored"

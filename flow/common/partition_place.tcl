@@ -30,13 +30,16 @@ incr row_width [expr {([llength $partitions] - 1) * $channel}]
 set site [expr {round(0.054 * $dbu)}]
 set x [expr {([$die xMin] + [$die xMax] - $row_width) / 2 / $site * $site}]
 set y [expr {[$die yMin] + $spine}]
+# place_macro moves a partition by at most a track, so that its pins lie on
+# the top's routing tracks.
 foreach inst $partitions {
-  $inst setOrient R0
-  $inst setLocation $x $y
+  place_macro -macro_name [$inst getName] -orientation R0 \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
   $inst setPlacementStatus FIRM
+  set box [$inst getBBox]
   utl::info FLW 31 [format "%-10s %-10s at %.3f %.3f" [$inst getName] [[$inst getMaster] getName] \
-    [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-  set x [expr {$x + [[$inst getMaster] getWidth] + $channel}]
+    [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
+  set x [expr {[$box xMax] + $channel}]
 }
 
 # Every macro must have a place

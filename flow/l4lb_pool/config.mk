@@ -78,3 +78,41 @@ export SCAN_CHAINS           = {clk 0 4}
 export SCAN_SYNC_FIRST       = *stage1*
 
 export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/placed_report.tcl
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+export FLOW_COMMON_DIR       = $(COMMON_DIR)
+export LAYER_PARASITICS_FILE = $(COMMON_DIR)/parasitics.tcl
+
+# LVT buffers on the tree, BUFx12 at the root. Branches behind the clock
+# gates are balanced against the free ones.
+export CTS_ARGS = -sink_clustering_enable -balance_levels -repair_clock_nets \
+                  -root_buf BUFx12_ASAP7_75t_L \
+                  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+
+# The memories join the register tree after it is built. Port delays are
+# then read again against the tree, and timing is repaired at both corners.
+export PRE_CTS_TCL            = $(COMMON_DIR)/cts_macro_clocks.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(COMMON_DIR)/cts_repair.tcl
+
+# Each memory's clock pin gets its own buffer, aimed 50 ps before the
+# registers' mean arrival at the slow corner. Every memory input holds
+# 50 ps, and with the memories at the mean the write data took up to eight
+# hold buffers a bit. Earlier, the paths from the read data (the compare
+# stage among them) gain 50 ps, and those into the memories give up as
+# much, less the hold buffers saved.
+export MACRO_CLOCK_BUFFER = BUFx8_ASAP7_75t_L
+export MACRO_CLOCK_OFFSET = -50
+
+# Every fakeram input holds 50 ps at every corner by its own view. The
+# margin covers the difference between a block alone and timed flat.
+export HOLD_SLACK_MARGIN  = 15
+export SETUP_SLACK_MARGIN = 10
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+export POST_GLOBAL_ROUTE_TCL = $(COMMON_DIR)/route_report.tcl
+export POST_FINAL_REPORT_TCL = $(COMMON_DIR)/final_timing.tcl

@@ -82,3 +82,38 @@ export SCAN_CHAINS           = {clk 21 27} {aging_clk 28 28}
 export SCAN_SYNC_FIRST       = *stage1*
 
 export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/placed_report.tcl
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+export FLOW_COMMON_DIR       = $(COMMON_DIR)
+export LAYER_PARASITICS_FILE = $(COMMON_DIR)/parasitics.tcl
+
+# LVT buffers on the tree, BUFx12 at the root. Branches behind the clock
+# gates are balanced against the free ones.
+export CTS_ARGS = -sink_clustering_enable -balance_levels -repair_clock_nets \
+                  -root_buf BUFx12_ASAP7_75t_L \
+                  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+
+# The partitions join the register tree after it is built, each by a
+# buffer of its own, so early that their own latency (max_clock_tree_path
+# of the routed view) brings their registers to the top's mean arrival.
+export PRE_CTS_TCL            = $(COMMON_DIR)/cts_macro_clocks.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(COMMON_DIR)/cts_repair.tcl
+export MACRO_CLOCK_BUFFER     = BUFx8_ASAP7_75t_L
+export MACRO_CLOCK_OFFSET     = 0
+
+# A flat timing of the levels reads hold inside a partition a few ps worse
+# than its own view, so the margin is kept here too.
+export HOLD_SLACK_MARGIN  = 15
+export SETUP_SLACK_MARGIN = 10
+
+# ----------------------------------------------------------------------------
+# Routing and stream out
+# ----------------------------------------------------------------------------
+export POST_GLOBAL_ROUTE_TCL = $(COMMON_DIR)/route_report.tcl
+export POST_FINAL_REPORT_TCL = $(COMMON_DIR)/final_timing.tcl
+
+# The partitions' own layouts, with their memories as empty cells
+export ADDITIONAL_GDS = $(foreach p,$(PARTITIONS),$(WORK_HOME)/../../$(p)/final.gds)
