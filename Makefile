@@ -41,7 +41,7 @@ signoff-early: place-l4lb_bank place-l4lb_pool synth-l4lb_top
 
 # Every level to GDS, then the full sign-off of each. Routing, views and the
 # GDS stage are not in the flow yet, so this fails at the first missing file.
-signoff: layout-all
+signoff: signoff-all flat-timing check-targets
 	@for level in $(SIGNOFF_LEVELS); do \
 	  signoff run signoff/$$level.toml --out build/signoff/$$level || exit 1; \
 	done

@@ -321,7 +321,7 @@ SIGNOFF_OUT  = $(BUILD)/signoff/$(1).full
 define signoff_rules
 .PHONY: signoff-$(1)
 signoff-$(1): $(BUILD)/$(1)/final.gds $(BLOCK_VIEWS_$(1))
-	echo "# $(SIGNOFF_CMD) run signoff/$(1).toml --out $(patsubst $(PROJECT_DIR)/%,%,$(call SIGNOFF_OUT,$(1))) $(SIGNOFF_FLAGS)" > $(BUILD_FLOW)/$(1)/signoff_full.log
+	echo "# $(strip $(SIGNOFF_CMD) run signoff/$(1).toml --out $(patsubst $(PROJECT_DIR)/%,%,$(call SIGNOFF_OUT,$(1))) $(SIGNOFF_FLAGS)): layout of the RTL and constraints whose synthesis stamp is $$$$(cut -c1-12 $(call STAMPS,$(1))/synth.sha1)" > $(BUILD_FLOW)/$(1)/signoff_full.log
 	$(SIGNOFF_CMD) run signoff/$(1).toml --out $(call SIGNOFF_OUT,$(1)) $(SIGNOFF_FLAGS) >> $(BUILD_FLOW)/$(1)/signoff_full.log 2>&1; \
 	status=$$$$?; tail -1 $(BUILD_FLOW)/$(1)/signoff_full.log; exit $$$$status
 endef
@@ -506,14 +506,15 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call record_rules,$(level))))
 
 # runs/<level>_routed.png from the routed picture, and the verdict lines of
-# the level's last whole sign-off run under a line naming the run and the
-# synthesis inputs
+# the level's last whole sign-off run under its line naming the run and the
+# synthesis inputs. Nothing is rebuilt: the record is of the files as they
+# stand, so the picture and the run must be of the same layout.
 define record_route_rules
 .PHONY: record-route-$(1)
-record-route-$(1): $(BUILD)/$(1)/final.gds
+record-route-$(1):
 	mkdir -p runs
 	convert $(call RESULTS,$(1))/6_final.png -resize $(RECORD_IMAGE_SIZE)x$(RECORD_IMAGE_SIZE) -colors 64 PNG8:runs/$(1)_routed.png
-	{ echo "$$$$(head -1 $(BUILD_FLOW)/$(1)/signoff_full.log | sed 's/ *$$$$//'): layout of the RTL and constraints whose synthesis stamp is $$$$(cut -c1-12 $(call STAMPS,$(1))/synth.sha1)"; \
+	{ head -1 $(BUILD_FLOW)/$(1)/signoff_full.log; \
 	  echo; \
 	  grep -E '^(PASS|FAIL|ERROR|N/A|OPEN|SIGNOFF|figures|  )' $(BUILD_FLOW)/$(1)/signoff_full.log | sed 's|$(abspath $(BUILD))/|build/|g; s|$(realpath $(BUILD))/|build/|g'; \
 	} > runs/$(1)_signoff.txt

@@ -7,7 +7,10 @@ routing, fill and stream-out by ``make -f flow/flow.mk route-l4lb_bank
 gds-l4lb_bank views-l4lb_bank``, and judged by ``signoff run
 signoff/l4lb_bank.toml --out build/signoff/l4lb_bank.full --record``.
 Routing takes under two minutes, the views half a minute and the whole
-sign-off seven and a half.
+sign-off seven and a half. The maintenance engine changed after this run,
+and the flow's rebuild from it (synthesis stamp f5618ccb05a8: setup
++64.9 ps, hold +13.8 ps, compare stage +182.0 ps, 8,507 cells, no marker)
+has not been signed off.
 
 1. Memory clocks
 ----------------

@@ -1,12 +1,18 @@
 Top level: clock tree to sign-off
 ==================================
 
-The top (synthesis stamp 24d69497e67b, 12,456 cells after synthesis) was placed around the routed partitions'
-views and taken to GDS by ``make -f flow/flow.mk route-l4lb_top
-gds-l4lb_top``, then judged by ``signoff run signoff/l4lb_top.toml --out
-build/signoff/l4lb_top.full --record``. Routing takes two and a half
-minutes. ``l4lb_top.sv`` changed again while its sign-off ran, so the layout is one
-revision behind the RTL.
+The top (synthesis stamp 24d69497e67b, 12,456 cells after synthesis) was
+placed around the routed partitions' views and taken to GDS by ``make -f
+flow/flow.mk route-l4lb_top gds-l4lb_top``, then judged by ``signoff run
+signoff/l4lb_top.toml --out build/signoff/l4lb_top.full --record``. Routing
+takes two and a half minutes and the whole sign-off 47 minutes, 35 of them
+in drc on 156 windows.
+
+``l4lb_top.sv`` and the bank's maintenance engine changed while the
+sign-off ran. The flow has since rebuilt the top from them (synthesis stamp
+fc0f92f378fb: setup +100.7 ps, hold +6.2 ps, 20,763 cells, no marker),
+which ``runs/l4lb_top_routed.png`` shows. That layout has not been signed
+off.
 
 1. Cause and fix
 ----------------
