@@ -39,9 +39,12 @@ signoff-early: place-l4lb_bank place-l4lb_pool synth-l4lb_top
 	signoff run signoff/l4lb_pool.toml --early build/l4lb_pool/placed.def --out build/signoff/l4lb_pool.early
 	signoff run signoff/l4lb_top.toml --early build/l4lb_top/synth.v --out build/signoff/l4lb_top.early
 
-# Every level to GDS, then the full sign-off of each. Routing, views and the
-# GDS stage are not in the flow yet, so this fails at the first missing file.
-signoff: signoff-all flat-timing check-targets
-	@for level in $(SIGNOFF_LEVELS); do \
-	  signoff run signoff/$$level.toml --out build/signoff/$$level || exit 1; \
-	done
+# Every level to GDS and its full sign-off, then the project's own checks
+# of the signed-off layouts. Each step runs even when an earlier one fails,
+# and the target fails at the end if any did.
+signoff:
+	@failed=""; \
+	for step in signoff-all flat-timing check-targets xcheck; do \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	test -z "$$failed" || { echo "Not passed:$$failed"; exit 1; }
