@@ -304,6 +304,11 @@ engine at the lowest priority. ``age_busy`` falls when the step of set 255
 has been written. In an otherwise idle bank a step takes three cycles, so a
 sweep takes 768 cycles. Under load it waits for free edges.
 
+A step is not read while a pending row of its set waits for its version,
+which comes two cycles after the allocation. Read earlier, the step would
+miss the new entry, whose write-back then marks it busy, and the entry would
+outlive the two-sweep bound by one sweep (Protocol Models, section 4.7).
+
 3.7 Initialization
 ------------------
 
