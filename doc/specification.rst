@@ -306,7 +306,7 @@ sweep takes 768 cycles. Under load it waits for free edges.
 
 A step is not read while a pending row of its set waits for its version,
 which comes two cycles after the allocation. Read earlier, the step would
-miss the new entry, whose write-back then marks it busy, and the entry would
+miss the new entry, whose write-back then clears its idle bit, and the entry would
 outlive the two-sweep bound by one sweep (Protocol Models, section 4.7).
 
 3.7 Initialization
