@@ -46,3 +46,18 @@ test-check-targets:
 	  echo "MISS targets_over: passed"; exit 1; fi; \
 	missing=0; while read -r line; do grep -q -F "$$line" $(FLAT_REPORTS)_targets.log || { echo "MISS targets_over: no '$$line'"; missing=1; }; done < tests/cases/targets_over/expect; \
 	test $$missing -eq 0 && echo "OK   targets_over: $$(grep -c '^FAIL' $(FLAT_REPORTS)_targets.log) failures found"
+
+# The top's outline and channel checks on a spoilt placed DEF
+.PHONY: test-floorplan-check-top
+test-floorplan-check-top: $(BUILD)/l4lb_top/placed.def
+	@case=floorplan_top_wide_channel; dir=tests/cases/$$case; out=$(BUILD_FLOW)/tests/$$case; \
+	rm -rf $$out; mkdir -p $$out; \
+	EDIT_LEFS="$(call LEVEL_LEFS,l4lb_top)" EDIT_IN=$(BUILD)/l4lb_top/placed.def EDIT_OUT=$$out/spoilt.def \
+	  $(PNR_SCRIPT_CMD) $$dir/edit.tcl > $$out/edit.log 2>&1 || { echo "$$case: edit failed"; exit 1; }; \
+	if $(call check_floorplan,l4lb_top,$$out/spoilt.def) > $$out/result.txt 2>&1; then \
+	  echo "MISS $$case: the check passed a spoilt input"; exit 1; \
+	elif grep -q -F -f $$dir/expect $$out/result.txt; then \
+	  echo "OK   $$case: $$(grep -F -f $$dir/expect $$out/result.txt)"; \
+	else \
+	  echo "MISS $$case: failed without the expected line"; tail $$out/result.txt; exit 1; \
+	fi

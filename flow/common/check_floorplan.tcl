@@ -30,6 +30,11 @@ set targets {
 set utilization_tolerance 1.0
 set max_chain_length      1000
 
+# Top outline: a rectangle near 2:1, wider than tall, and at most 8 um of
+# channel between the partitions of its row
+set aspect_range  {1.8 2.2}
+set max_channel   8.0
+
 set level    $::env(CHECK_LEVEL)
 set target   [dict get $targets $level]
 set settings $::env(CHECK_SETTINGS)
@@ -445,5 +450,32 @@ foreach bterm [$block getBTerms] {
 }
 verdict layers [expr {[llength $faults] == 0}] \
   "signals up to $max_layer[expr {$supply_layer ne {} ? ", supply pins on $supply_layer" : {}}]" [lsort -unique $faults]
+
+# ----------------------------------------------------------------------------
+# Top outline and channels
+# ----------------------------------------------------------------------------
+if {$level eq "l4lb_top"} {
+  set width  [um [$die dx]]
+  set height [um [$die dy]]
+  set aspect [expr {$width / $height}]
+  lassign $aspect_range low high
+  verdict outline [expr {$aspect >= $low && $aspect <= $high}] \
+    [format "%.1f x %.1f um, %.2f:1, wanted %s to %s" $width $height $aspect $low $high]
+
+  # Partitions west to east, and the gap between each pair of neighbours
+  set partitions [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} \
+                    [lmap inst $macros {expr {[string match l4lb_* [[$inst getMaster] getName]] ? $inst : [continue]}}]]
+  set faults {}
+  set widest 0.0
+  foreach west [lrange $partitions 0 end-1] east [lrange $partitions 1 end] {
+    set gap [um [expr {[[$east getBBox] xMin] - [[$west getBBox] xMax]}]]
+    set widest [expr {max($widest, $gap)}]
+    if {$gap > $max_channel || $gap < 0} {
+      lappend faults [format "%s to %s: %.2f um" [$west getName] [$east getName] $gap]
+    }
+  }
+  verdict channels [expr {[llength $partitions] == 5 && [llength $faults] == 0}] \
+    [format "%d partitions in a row, widest channel %.2f um, at most %.1f" [llength $partitions] $widest $max_channel] $faults
+}
 
 exit $failed
