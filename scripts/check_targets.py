@@ -67,4 +67,8 @@ def main():
 
 
 if __name__ == "__main__":
-    sys.exit(main())
+    try:
+        sys.exit(main())
+    except (OSError, ValueError, KeyError) as error:
+        print(f"FAIL  cannot check the targets: {error}")
+        sys.exit(1)
