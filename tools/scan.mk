@@ -1,0 +1,96 @@
+# ============================================================================
+# scan.mk : scan shift runs on the signed-off netlists
+# ============================================================================
+
+SIM_EXE     ?= poppy
+SIM_THREADS ?= 4
+SCAN_BUILD  := build/scan
+SCAN_LEVELS := l4lb_bank l4lb_pool l4lb_top
+SCAN_KIT     = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+
+# ----------------------------------------------------------------------------
+# Cell models
+# ----------------------------------------------------------------------------
+# The kit models the RVT cells only. The LVT and SLVT cells share their
+# function, so run-time copies renamed to those flavours stand in for them.
+SCAN_KIT_RVT = $(sort $(wildcard $(SCAN_KIT)/asap7sc7p5t_*_RVT_*.v))
+
+$(SCAN_BUILD)/cells_L.v $(SCAN_BUILD)/cells_SL.v: $(SCAN_BUILD)/cells_%.v:
+	@mkdir -p $(@D)
+	@test -n "$(SCAN_KIT_RVT)" || { echo "no cell models in $(SCAN_KIT)"; exit 1; }
+	sed -e 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' $(SCAN_KIT_RVT) > $@
+
+# The kit's clock gate is used rather than the bench's own, so that the
+# netlist runs on the kit's view of every cell.
+SCAN_CELLS = $(SCAN_KIT_RVT) $(SCAN_BUILD)/cells_L.v $(SCAN_BUILD)/cells_SL.v $(sort $(wildcard tb/cells/fakeram*.sv))
+
+# ----------------------------------------------------------------------------
+# Netlists and chain lengths
+# ----------------------------------------------------------------------------
+SCAN_NETLIST = build/signoff/$(1).full/layout/final.v
+SCAN_REPORT  = build/flow/$(1)/reports/asap7/$(1)/base/scan_chains.rpt
+
+SCAN_NETLISTS_l4lb_bank = $(call SCAN_NETLIST,l4lb_bank)
+SCAN_NETLISTS_l4lb_pool = $(call SCAN_NETLIST,l4lb_pool)
+SCAN_NETLISTS_l4lb_top  = $(foreach level,$(SCAN_LEVELS),$(call SCAN_NETLIST,$(level)))
+
+SCAN_REPORTS_l4lb_bank = $(call SCAN_REPORT,l4lb_bank)
+SCAN_REPORTS_l4lb_pool = $(call SCAN_REPORT,l4lb_pool)
+SCAN_REPORTS_l4lb_top  = $(foreach level,$(SCAN_LEVELS),$(call SCAN_REPORT,$(level)))
+
+# $(call scan_lengths,REPORT,FIRST): one plusarg a chain, numbered from FIRST
+scan_lengths = awk -v first=$(2) '/^chain [0-9]+ clock/ { printf "+chain_length_%d=%d ", first + $$2, $$6 }' $(1)
+
+# Top chains 0 to 15 run through the four banks and 16 to 20 through the
+# pool, in the order of the partitions' own chains.
+SCAN_LENGTHS_l4lb_bank = $(call scan_lengths,$(call SCAN_REPORT,l4lb_bank),0)
+SCAN_LENGTHS_l4lb_pool = $(call scan_lengths,$(call SCAN_REPORT,l4lb_pool),0)
+SCAN_LENGTHS_l4lb_top  = for bank in 0 1 2 3; do $(call scan_lengths,$(call SCAN_REPORT,l4lb_bank),$$((bank * 4))); done; \
+                         $(call scan_lengths,$(call SCAN_REPORT,l4lb_pool),16); \
+                         $(call scan_lengths,$(call SCAN_REPORT,l4lb_top),0)
+
+SCAN_BENCH_l4lb_bank = l4lb_scan_bank_tb
+SCAN_BENCH_l4lb_pool = l4lb_scan_pool_tb
+SCAN_BENCH_l4lb_top  = l4lb_scan_top_tb
+
+# ----------------------------------------------------------------------------
+# Shift runs
+# ----------------------------------------------------------------------------
+# $(call scan_run,LEVEL,NETLISTS,LOG): a run passes on exit 0 with SCAN PASS
+# and no error line in its log
+scan_run = for file in $(2) $(SCAN_REPORTS_$(1)); do \
+             test -f $$file || { echo "missing $$file" > $(3); exit 1; }; \
+           done; \
+           lengths="$$($(SCAN_LENGTHS_$(1)))"; \
+           timeout 300 $(SIM_EXE) sim -nospecify $(SCAN_CELLS) $(2) tb/l4lb_scan_tb.sv \
+             --top $(SCAN_BENCH_$(1)) --seed 1 --threads $(SIM_THREADS) --cache $(SCAN_BUILD)/cache \
+             $$lengths > $(3) 2>&1 && grep -q '^SCAN PASS' $(3) && ! grep -q '^ERROR' $(3)
+
+.PHONY: scan-shift $(addprefix scan-shift-,$(SCAN_LEVELS)) test-scan-shift
+scan-shift: $(addprefix scan-shift-,$(SCAN_LEVELS))
+
+$(addprefix scan-shift-,$(SCAN_LEVELS)): scan-shift-%: $(SCAN_BUILD)/cells_L.v $(SCAN_BUILD)/cells_SL.v
+	@if ( $(call scan_run,$*,$(SCAN_NETLISTS_$*),$(SCAN_BUILD)/$*.log) ); then \
+	  grep '^SCAN' $(SCAN_BUILD)/$*.log; \
+	else \
+	  grep -E '^(SCAN|ERROR)' $(SCAN_BUILD)/$*.log | head -40 | grep . || tail -n 5 $(SCAN_BUILD)/$*.log; \
+	  echo "FAIL  scan shift of $*, see $(SCAN_BUILD)/$*.log"; exit 1; \
+	fi
+
+# ----------------------------------------------------------------------------
+# Spoilt netlist
+# ----------------------------------------------------------------------------
+# The bank's netlist edited by tests/cases/scan_broken_chain/edit.sed must
+# fail the shift with the line in its expect file.
+test-scan-shift: $(SCAN_BUILD)/cells_L.v $(SCAN_BUILD)/cells_SL.v
+	@case=scan_broken_chain; out=$(SCAN_BUILD)/tests/$$case; mkdir -p $$out; \
+	test -f $(call SCAN_NETLIST,l4lb_bank) || { echo "MISS $$case: no netlist $(call SCAN_NETLIST,l4lb_bank)"; exit 1; }; \
+	sed -f tests/cases/$$case/edit.sed $(call SCAN_NETLIST,l4lb_bank) > $$out/final.v; \
+	if cmp -s $$out/final.v $(call SCAN_NETLIST,l4lb_bank); then echo "MISS $$case: the edit changed nothing"; exit 1; fi; \
+	if ( $(call scan_run,l4lb_bank,$$out/final.v,$$out/shift.log) ); then \
+	  echo "MISS $$case: the spoilt netlist passed"; exit 1; \
+	elif grep -q -F -f tests/cases/$$case/expect $$out/shift.log; then \
+	  echo "OK   $$case: $$(grep -F -f tests/cases/$$case/expect $$out/shift.log | head -1)"; \
+	else \
+	  echo "MISS $$case: failed without the expected line"; tail $$out/shift.log; exit 1; \
+	fi
