@@ -1,18 +1,18 @@
 name,figure,value
 l4lb_bank,bench_latency_cycles,16
 l4lb_bank,bench_throughput_pct,99.95
-l4lb_bank,cell_area_um2,1179.04
+l4lb_bank,cell_area_um2,1179.07
 l4lb_bank,core_area_um2,1783.19
 l4lb_bank,die_area_um2,7887.66
 l4lb_bank,excepted_endpoints,0
 l4lb_bank,exceptions,2
-l4lb_bank,hold_slack_ns,0.013785
+l4lb_bank,hold_slack_ns,0.013071
 l4lb_bank,period_ns,1
-l4lb_bank,power_mw,29.0898
-l4lb_bank,setup_slack_ns,0.067249
-l4lb_bank,synth_cells,7015
+l4lb_bank,power_mw,29.0373
+l4lb_bank,setup_slack_ns,0.066584
+l4lb_bank,synth_cells,7093
 l4lb_bank,timed_endpoints,6616
-l4lb_bank,wire_length_um,72431.2
+l4lb_bank,wire_length_um,75770.3
 l4lb_pool,bench_latency_cycles,16
 l4lb_pool,bench_throughput_pct,99.95
 l4lb_pool,cell_area_um2,2777.42
@@ -29,16 +29,16 @@ l4lb_pool,timed_endpoints,17926
 l4lb_pool,wire_length_um,140382
 l4lb_top,bench_latency_cycles,16
 l4lb_top,bench_throughput_pct,99.95
-l4lb_top,cell_area_um2,3355.66
+l4lb_top,cell_area_um2,3312.49
 l4lb_top,core_area_um2,75162.8
 l4lb_top,die_area_um2,75582.7
 l4lb_top,excepted_endpoints,16
 l4lb_top,exceptions,10
-l4lb_top,hold_slack_ns,0.006097
+l4lb_top,hold_slack_ns,0.010878
 l4lb_top,max_delays_ns,11
 l4lb_top,period_ns,1
-l4lb_top,power_mw,159.703
-l4lb_top,setup_slack_ns,0.115548
+l4lb_top,power_mw,159.467
+l4lb_top,setup_slack_ns,0.121401
 l4lb_top,synth_cells,12456
 l4lb_top,timed_endpoints,18734
-l4lb_top,wire_length_um,259744
+l4lb_top,wire_length_um,265805

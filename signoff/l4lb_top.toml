@@ -45,20 +45,20 @@ name = "fakeram7_256x32"
 # ----------------------------------------------------------------------------
 # Supply feed points
 # ----------------------------------------------------------------------------
-# One point for each rail every 50 um along its M9 straps, which stand
-# 50 um apart, as the package's bumps will
+# One point for each rail every 50 um, as the package's bumps will stand,
+# each on the M9 strap of its rail nearest to the bump
 [power]
 sources.VDD = [
-    ["M9", 13.2, 25.0], ["M9", 63.2, 25.0], ["M9", 113.2, 25.0], ["M9", 163.2, 25.0], ["M9", 213.2, 25.0], ["M9", 263.2, 25.0], ["M9", 313.2, 25.0], ["M9", 363.2, 25.0],
-    ["M9", 13.2, 75.0], ["M9", 63.2, 75.0], ["M9", 113.2, 75.0], ["M9", 163.2, 75.0], ["M9", 213.2, 75.0], ["M9", 263.2, 75.0], ["M9", 313.2, 75.0], ["M9", 363.2, 75.0],
-    ["M9", 13.2, 125.0], ["M9", 63.2, 125.0], ["M9", 113.2, 125.0], ["M9", 163.2, 125.0], ["M9", 213.2, 125.0], ["M9", 263.2, 125.0], ["M9", 313.2, 125.0], ["M9", 363.2, 125.0],
-    ["M9", 13.2, 175.0], ["M9", 63.2, 175.0], ["M9", 113.2, 175.0], ["M9", 163.2, 175.0], ["M9", 213.2, 175.0], ["M9", 263.2, 175.0], ["M9", 313.2, 175.0], ["M9", 363.2, 175.0],
+    ["M9", 13.0, 25.0], ["M9", 61.0, 25.0], ["M9", 115.0, 25.0], ["M9", 163.0, 25.0], ["M9", 211.0, 25.0], ["M9", 265.0, 25.0], ["M9", 313.0, 25.0], ["M9", 361.0, 25.0],
+    ["M9", 13.0, 75.0], ["M9", 61.0, 75.0], ["M9", 115.0, 75.0], ["M9", 163.0, 75.0], ["M9", 211.0, 75.0], ["M9", 265.0, 75.0], ["M9", 313.0, 75.0], ["M9", 361.0, 75.0],
+    ["M9", 13.0, 125.0], ["M9", 61.0, 125.0], ["M9", 115.0, 125.0], ["M9", 163.0, 125.0], ["M9", 211.0, 125.0], ["M9", 265.0, 125.0], ["M9", 313.0, 125.0], ["M9", 361.0, 125.0],
+    ["M9", 13.0, 175.0], ["M9", 61.0, 175.0], ["M9", 115.0, 175.0], ["M9", 163.0, 175.0], ["M9", 211.0, 175.0], ["M9", 265.0, 175.0], ["M9", 313.0, 175.0], ["M9", 361.0, 175.0],
 ]
 sources.VSS = [
-    ["M9", 10.0, 25.0], ["M9", 60.0, 25.0], ["M9", 110.0, 25.0], ["M9", 160.0, 25.0], ["M9", 210.0, 25.0], ["M9", 260.0, 25.0], ["M9", 310.0, 25.0], ["M9", 360.0, 25.0],
-    ["M9", 10.0, 75.0], ["M9", 60.0, 75.0], ["M9", 110.0, 75.0], ["M9", 160.0, 75.0], ["M9", 210.0, 75.0], ["M9", 260.0, 75.0], ["M9", 310.0, 75.0], ["M9", 360.0, 75.0],
-    ["M9", 10.0, 125.0], ["M9", 60.0, 125.0], ["M9", 110.0, 125.0], ["M9", 160.0, 125.0], ["M9", 210.0, 125.0], ["M9", 260.0, 125.0], ["M9", 310.0, 125.0], ["M9", 360.0, 125.0],
-    ["M9", 10.0, 175.0], ["M9", 60.0, 175.0], ["M9", 110.0, 175.0], ["M9", 160.0, 175.0], ["M9", 210.0, 175.0], ["M9", 260.0, 175.0], ["M9", 310.0, 175.0], ["M9", 360.0, 175.0],
+    ["M9", 10.0, 25.0], ["M9", 58.0, 25.0], ["M9", 112.0, 25.0], ["M9", 160.0, 25.0], ["M9", 208.0, 25.0], ["M9", 262.0, 25.0], ["M9", 310.0, 25.0], ["M9", 358.0, 25.0],
+    ["M9", 10.0, 75.0], ["M9", 58.0, 75.0], ["M9", 112.0, 75.0], ["M9", 160.0, 75.0], ["M9", 208.0, 75.0], ["M9", 262.0, 75.0], ["M9", 310.0, 75.0], ["M9", 358.0, 75.0],
+    ["M9", 10.0, 125.0], ["M9", 58.0, 125.0], ["M9", 112.0, 125.0], ["M9", 160.0, 125.0], ["M9", 208.0, 125.0], ["M9", 262.0, 125.0], ["M9", 310.0, 125.0], ["M9", 358.0, 125.0],
+    ["M9", 10.0, 175.0], ["M9", 58.0, 175.0], ["M9", 112.0, 175.0], ["M9", 160.0, 175.0], ["M9", 208.0, 175.0], ["M9", 262.0, 175.0], ["M9", 310.0, 175.0], ["M9", 358.0, 175.0],
 ]
 
 # ----------------------------------------------------------------------------

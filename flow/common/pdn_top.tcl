@@ -16,7 +16,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ----------------------------------------------------------------------------
 # The top's own cells get the partitions' grid (rails, M5 and M6 straps).
 # M7 straps run over the partitions and reach their M6 supply pins. M8 and
-# M9 carry the supply from the feed points, one M9 pair every 50 um.
+# M9 carry the supply from the feed points.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -27,8 +27,14 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.40 -offset 1.380
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.40 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.480 -pitch 10.80 -offset 2.000
-add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 1.600 -pitch 25.00 -offset 5.000
-add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 1.600 -pitch 50.00 -offset 10.000
+
+# M8 and M9 carry nearly all of the partitions' current from the feed
+# points, so both are covered by 2 um straps at 6 um, the widest that the
+# layers allow. A single 1.6 um pair on each left 34 mV of static drop at
+# the middle banks. The straps are one set, because pdngen drops those of a
+# second set on the same layer that lie beside the first.
+add_pdn_stripe -grid core -layer M8 -width 2.000 -spacing 1.000 -pitch 6.00 -offset 5.000
+add_pdn_stripe -grid core -layer M9 -width 2.000 -spacing 1.000 -pitch 6.00 -offset 10.000
 
 # Cut pitches above M6 keep the via arrays within the spacing rules of V6
 # and V8, which the default arrays break.

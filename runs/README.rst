@@ -1,0 +1,71 @@
+..
+   ==========================================================================
+   README.rst : table of the layout runs and their records
+   ==========================================================================
+
+============
+Layout runs
+============
+
+Each row is one run of the flow at SS with 5% derate and 30 ps setup
+uncertainty, in the order they were made. Hold is at FF, and overflow and
+DRC count after global and detailed routing (overflow on the real tracks).
+A dash marks a figure that the stage reached does not give, or one that
+was not kept. Area is the standard-cell area after the stage. Rows of a
+sign-off run give the sign-off's own setup and hold slack, the router's
+overflow and the DRC deck's markers.
+
+1. Run table
+============
+
+The runs are listed below.
+
+=== ========= =============== ========= ========= ========= ======== ===== =========== ==========================================
+No. Level     Stage reached   WNS (ps)  TNS (ps)  Hold (ps) Overflow DRC   Area (um2)  Decided
+=== ========= =============== ========= ========= ========= ======== ===== =========== ==========================================
+1   bank      placement       -130      -47,600   -         -        -     -           maintenance write data 38 levels deep in a
+                                                                                        flat netlist, RTL restructured
+2   pool      placement       +93.5     0         -         -        -     -           4,681 flops need a fifth scan chain
+3   top       placement       -166.7    -166.7    -         -        -     -           scan_in of the aging_clk chain timed on
+                                                                                        clk, constraint fixed
+4   bank      placement       +71.8     0         -         -        -     1,091.6     compare stage +71.9 ps, short of 100 ps
+5   pool      placement       +24.5     0         -         -        -     -           five chains of about 814 flops
+6   top       placement       +13.3     0         -         -        -     -           aging_clk group positive
+7   bank      placement       +12.7     0         -         -        -     -           compare stage +30.3 ps, version mux
+                                                                                        behind the table hit
+8   bank      placement       +41.5     0         -         -        -     1,087.4     compare stage +186.0 ps
+9   bank      routed          +4.2      0         +14.0     0        0     -           memories clocked 20 ps after the mean:
+                                                                                       about 3,500 hold buffers at their write
+                                                                                       data
+10  pool      routed          +15.2     0         +13.7     -        3     -           M4 markers at abutted memories, columns
+                                                                                       now spaced
+11  bank      routed          +16.1     0         +14.1     0        0     -           memories clocked 50 ps before the mean:
+                                                                                       8,478 cells (was 11,382)
+12  pool      routed          +2.4      0         +14.0     0        0     -           1,075 hold endpoints are scan inputs
+13  top       routed          +73.9     0         +3.8      -        10    -           M4 markers at the west descriptor pins, M5
+                                                                                       straps moved in, partition latency misread
+14  bank      routed          +28.3     0         +14.6     -        0     -           free scan_en gave false paths, layout SDCs
+                                                                                       added
+15  pool      routed          -1.9      -         +12.6     -        0     -           scan_en clock-gating check only
+16  bank      sign-off        +67.2     0         +13.8     0        0     1,179.0     FAIL: gatesim (top RTL assertion), mutants
+                                                                                       60 %
+17  pool      sign-off        +50.6     0         +13.4     0        0     2,777.4     FAIL: structure, gatesim, mutants 76.7 %
+18  top       sign-off        +115.6    0         +6.1      0        0     3,355.7     FAIL: IR 4.86 % against 2 %, structure,
+                                                                                       levels
+19  bank      sign-off        +66.6     0         +13.1     0        0     1,179.1     PASS, bank RTL of f5618ccb05a8
+20  pool      sign-off        +50.6     0         +13.4     0        0     2,777.4     PASS, layout of run 17
+21  top       sign-off        +121.4    0         +10.9     0        0     3,312.5     PASS: IR 1.16 % with 2 um M8 and M9 straps
+                                                                                       at 6 um
+=== ========= =============== ========= ========= ========= ======== ===== =========== ==========================================
+
+2. Records
+==========
+
+The runs that decided something have a record of their own:
+
+- Bank compare stage at placement (runs 4, 7 and 8).
+- Placed timing excerpts and pictures of each level (``<level>_placed.txt``
+  and ``<level>_placed.png``), from the latest placement of each level.
+- Routing and sign-off of each level (``<level>_route.rst``), with the
+  verdict lines of its last sign-off run (``<level>_signoff.txt``) and a
+  picture of that routed layout (``<level>_routed.png``).
