@@ -11,7 +11,7 @@
 #   SYNTH_LEFS        technology and cell LEF, for wire estimates
 #   SYNTH_DONT_USE    barred cells
 #   SYNTH_SDC         functional constraints
-#   SYNTH_SDC_DIR     folder that the SDC sources its helper from
+#   SYNTH_SDC_DIR     folder that the SDC sources its procedures from
 #   SYNTH_OUT         folder for netlist and reports
 #   SYNTH_THREADS     threads
 #   SYNTH_LEAK_PRICE  extra weight of the leakier threshold twins
