@@ -187,11 +187,11 @@ module l4lb_tb;
   endfunction
 
   // ==========================================================================
-  // Stimulus helpers
+  // Stimulus routines
   // ==========================================================================
 
   // ==========================================================================
-  // Stimulus helpers
+  // Stimulus routines
   // ==========================================================================
 
   typedef struct {
@@ -200,7 +200,7 @@ module l4lb_tb;
     int          distance;
   } pair_t;
 
-  // Helpers are class methods, so that each is compiled once and not copied
+  // Routines are class methods, so that each is compiled once and not copied
   // into every test that calls it
   class bench;
 
