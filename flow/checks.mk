@@ -50,7 +50,7 @@ test-check-targets:
 # The top's outline and channel checks on a spoilt placed DEF
 .PHONY: test-floorplan-check-top
 test-floorplan-check-top: $(BUILD)/l4lb_top/placed.def
-	@case=floorplan_top_wide_channel; dir=tests/cases/$$case; out=$(BUILD_FLOW)/tests/$$case; \
+	@case=top_wide_channel; dir=tests/cases/$$case; out=$(BUILD_FLOW)/tests/$$case; \
 	rm -rf $$out; mkdir -p $$out; \
 	EDIT_LEFS="$(call LEVEL_LEFS,l4lb_top)" EDIT_IN=$(BUILD)/l4lb_top/placed.def EDIT_OUT=$$out/spoilt.def \
 	  $(PNR_SCRIPT_CMD) $$dir/edit.tcl > $$out/edit.log 2>&1 || { echo "$$case: edit failed"; exit 1; }; \
