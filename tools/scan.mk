@@ -56,15 +56,15 @@ SCAN_BENCH_l4lb_top  = l4lb_scan_top_tb
 # ----------------------------------------------------------------------------
 # Shift runs
 # ----------------------------------------------------------------------------
-# $(call scan_run,LEVEL,NETLISTS,LOG): a run passes on exit 0 with SCAN PASS
-# and no error line in its log
+# $(call scan_run,LEVEL,NETLISTS,LOG[,PLUSARGS]): a run passes on exit 0 with
+# SCAN PASS and no error line in its log
 scan_run = for file in $(2) $(SCAN_REPORTS_$(1)); do \
              test -f $$file || { echo "missing $$file" > $(3); exit 1; }; \
            done; \
            lengths="$$($(SCAN_LENGTHS_$(1)))"; \
            timeout 300 $(SIM_EXE) sim -nospecify $(SCAN_CELLS) $(2) tb/l4lb_scan_tb.sv \
              --top $(SCAN_BENCH_$(1)) --seed 1 --threads $(SIM_THREADS) --cache $(SCAN_BUILD)/cache \
-             $$lengths > $(3) 2>&1 && grep -q '^SCAN PASS' $(3) && ! grep -q '^ERROR' $(3)
+             $$lengths $(4) > $(3) 2>&1 && grep -q '^SCAN PASS' $(3) && ! grep -q '^ERROR' $(3)
 
 .PHONY: scan-shift $(addprefix scan-shift-,$(SCAN_LEVELS)) test-scan-shift
 scan-shift: $(addprefix scan-shift-,$(SCAN_LEVELS))
@@ -78,19 +78,37 @@ $(addprefix scan-shift-,$(SCAN_LEVELS)): scan-shift-%: $(SCAN_BUILD)/cells_L.v $
 	fi
 
 # ----------------------------------------------------------------------------
-# Spoilt netlist
+# Spoilt cases
 # ----------------------------------------------------------------------------
-# The bank's netlist edited by tests/cases/scan_broken_chain/edit.sed must
-# fail the shift with the line in its expect file.
+# Both run on the bank and must fail with the line in their expect file:
+# scan_broken_chain on the netlist edited by its edit.sed, scan_en_late on
+# the real netlist with scan_en changed too close to the clock edge. Each
+# case is reported, and the target fails if either is missed.
+
+# $(call scan_expect,CASE,RUN,LOG): OK or MISS for one case, missed=1 on a miss
+scan_expect = if ( $(2) ); then \
+                echo "MISS $(1): the run passed"; missed=1; \
+              elif grep -q -F -f tests/cases/$(1)/expect $(3); then \
+                echo "OK   $(1): $$(grep -F -f tests/cases/$(1)/expect $(3) | head -1)"; \
+              else \
+                echo "MISS $(1): failed without the expected line"; tail $(3); missed=1; \
+              fi
+
+SCAN_BANK_NETLIST = $(call SCAN_NETLIST,l4lb_bank)
+SCAN_BROKEN       = $(SCAN_BUILD)/tests/scan_broken_chain
+SCAN_LATE         = $(SCAN_BUILD)/tests/scan_en_late
+
 test-scan-shift: $(SCAN_BUILD)/cells_L.v $(SCAN_BUILD)/cells_SL.v
-	@case=scan_broken_chain; out=$(SCAN_BUILD)/tests/$$case; mkdir -p $$out; \
-	test -f $(call SCAN_NETLIST,l4lb_bank) || { echo "MISS $$case: no netlist $(call SCAN_NETLIST,l4lb_bank)"; exit 1; }; \
-	sed -f tests/cases/$$case/edit.sed $(call SCAN_NETLIST,l4lb_bank) > $$out/final.v; \
-	if cmp -s $$out/final.v $(call SCAN_NETLIST,l4lb_bank); then echo "MISS $$case: the edit changed nothing"; exit 1; fi; \
-	if ( $(call scan_run,l4lb_bank,$$out/final.v,$$out/shift.log) ); then \
-	  echo "MISS $$case: the spoilt netlist passed"; exit 1; \
-	elif grep -q -F -f tests/cases/$$case/expect $$out/shift.log; then \
-	  echo "OK   $$case: $$(grep -F -f tests/cases/$$case/expect $$out/shift.log | head -1)"; \
+	@missed=0; mkdir -p $(SCAN_BROKEN) $(SCAN_LATE); \
+	if ! test -f $(SCAN_BANK_NETLIST); then \
+	  echo "MISS scan_broken_chain: no netlist $(SCAN_BANK_NETLIST)"; missed=1; \
 	else \
-	  echo "MISS $$case: failed without the expected line"; tail $$out/shift.log; exit 1; \
-	fi
+	  sed -f tests/cases/scan_broken_chain/edit.sed $(SCAN_BANK_NETLIST) > $(SCAN_BROKEN)/final.v; \
+	  if cmp -s $(SCAN_BROKEN)/final.v $(SCAN_BANK_NETLIST); then \
+	    echo "MISS scan_broken_chain: the edit changed nothing"; missed=1; \
+	  else \
+	    $(call scan_expect,scan_broken_chain,$(call scan_run,l4lb_bank,$(SCAN_BROKEN)/final.v,$(SCAN_BROKEN)/shift.log),$(SCAN_BROKEN)/shift.log); \
+	  fi; \
+	fi; \
+	$(call scan_expect,scan_en_late,$(call scan_run,l4lb_bank,$(SCAN_BANK_NETLIST),$(SCAN_LATE)/shift.log,$$(cat tests/cases/scan_en_late/plusargs)),$(SCAN_LATE)/shift.log); \
+	test $$missed = 0
