@@ -136,6 +136,12 @@ shift  both at 100 MHz             high     every clock gate is open, and a
 
 ``scan_en`` must stay low in func mode.
 
+The layout times ``scan_en`` over two functional cycles, so each change of
+``scan_en`` must be made at least 2 ns before the next rising clock edge.
+The tester changes it with the clocks held low, one shift period before the
+next rising edge. The scan shift testbench (``make scan-shift``) asserts the
+2 ns limit on the routed netlist of every level.
+
 7. Throughput and latency
 =========================
 
