@@ -668,6 +668,33 @@ clock pins hang on the register tree of their level rather than on a tree of
 their own. ``aging_clk`` has a small tree for the divider, which is placed
 near its pin.
 
+A partition's own tree is about 250 ps long at SS, nearly as long as the
+top's, and the far banks' clock pins are about 100 um from the clock port.
+The top's tree therefore starts behind a chain of buffers at its root, as
+long as the latest partition needs, and each partition's clock pin is
+driven by a buffer of its own from the net of the chain or tree whose
+arrival, with the partition's latency from its view, brings its registers
+to the mean arrival of the top's registers. The targets of the trees are
+listed below, as late arrivals of the rising edge of ``clk`` at the
+register clock pins, at SS and at FF. Memory clock pins are not counted,
+since they are clocked 50 ps before a partition's registers on purpose, which
+saves hold buffers at their write data.
+
+=========================================== ========== =====================================
+Quantity                                    Target     Reason
+=========================================== ========== =====================================
+skew within one level (top or a partition)  50 ps      5% of the period
+partition insertion delay from its clk pin  300 ps     the view's latency with margin
+engine insertion delay from the clk port    450 ps     5% derates on both sides of an
+                                                       unshared tree cost at most 45 ps
+mean arrival of a partition against the     30 ps      as for port registers at sign-off
+top's registers
+skew over every register of the engine      100 ps     two offsets and one level's skew
+=========================================== ========== =====================================
+
+The targets are measured on the final netlists and parasitics of all three
+levels read flat (``make clock-tree``).
+
 7.2 Resets
 ----------
 

@@ -35,6 +35,30 @@ test-flat-timing:
 	  echo "MISS flat_timing_half_period: failed without the expected line"; tail $(FLAT_REPORTS)/spoilt.log; exit 1; \
 	fi
 
+# Skew and insertion delay of every level and across the hierarchy, in the
+# same flat reading. The targets are the specification's (clocks section).
+CLOCK_TARGETS = CLOCK_SKEW_MAX=50 CLOCK_INSERTION_MAX=300 CLOCK_OFFSET_MAX=30 \
+                CLOCK_FLAT_SKEW_MAX=100 CLOCK_FLAT_INSERTION_MAX=450
+clock_tree = $(CLOCK_TARGETS) $(subst flow/common/flat_timing.tcl,flow/common/clock_tree_report.tcl,$(call flat_timing,$(1),$(2),$(3)))
+
+.PHONY: clock-tree test-clock-tree
+clock-tree:
+	@mkdir -p $(FLAT_REPORTS)
+	@$(call clock_tree,SS,$(SS_LIBS),) > $(FLAT_REPORTS)/clock_SS.log 2>&1; s1=$$?; grep -E '^(clock|PASS|FAIL)' $(FLAT_REPORTS)/clock_SS.log; \
+	$(call clock_tree,FF,$(FF_LIBS),) > $(FLAT_REPORTS)/clock_FF.log 2>&1; s2=$$?; grep -E '^(clock|PASS|FAIL)' $(FLAT_REPORTS)/clock_FF.log; \
+	test $$s1 -eq 0 && test $$s2 -eq 0
+
+# Bank 0's clock buffers slowed by half must fail
+test-clock-tree:
+	@mkdir -p $(FLAT_REPORTS)
+	@if $(call clock_tree,SS,$(SS_LIBS),tests/cases/clock_slow_bank/extra.sdc) > $(FLAT_REPORTS)/clock_spoilt.log 2>&1; then \
+	  echo "MISS clock_slow_bank: passed"; exit 1; \
+	elif grep -q -F -f tests/cases/clock_slow_bank/expect $(FLAT_REPORTS)/clock_spoilt.log; then \
+	  echo "OK   clock_slow_bank: $$(grep -F -f tests/cases/clock_slow_bank/expect $(FLAT_REPORTS)/clock_spoilt.log | head -1)"; \
+	else \
+	  echo "MISS clock_slow_bank: failed without the expected line"; tail $(FLAT_REPORTS)/clock_spoilt.log; exit 1; \
+	fi
+
 # SLVT share and the IR-drop split, from the levels' sign-off runs
 .PHONY: check-targets test-check-targets
 check-targets:

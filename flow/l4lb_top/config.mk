@@ -102,7 +102,15 @@ export PRE_CTS_TCL            = $(COMMON_DIR)/cts_macro_clocks.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(COMMON_DIR)/cts_repair.tcl
 export MACRO_CLOCK_BUFFER     = BUFx8_ASAP7_75t_L
-export MACRO_CLOCK_OFFSET     = 0
+
+# The far banks' clock pins are reached about 100 ps after the port, so
+# buffers at the register tree's root delay the top's registers by as much
+# as the latest partition lacks. After routing, the top's registers came
+# 30 ps later than estimated here and the partitions' pins within 10 ps of
+# it, so the partitions aim 20 ps later.
+export CLOCK_ROOT_DELAY_BUFFER = BUFx4_ASAP7_75t_L
+export CLOCK_ROOT_DELAY_NET    = clk
+export MACRO_CLOCK_OFFSET      = 20
 
 # A flat timing of the levels reads hold inside a partition a few ps worse
 # than its own view, so the margin is kept here too.
