@@ -167,8 +167,10 @@ $(BUILD_FLOW)/l4lb_top/outline.mk: $(call STAMPS,l4lb_top)/outline.sha1
 # ----------------------------------------------------------------------------
 # The stock flow takes the synthesized netlist as its own synthesis result.
 # Its first database is removed before each run, so that every step runs
-# again with the current netlist and settings.
-ORFS = $(MAKE) --no-print-directory -C $(BUILD_FLOW)/$(1) -f $(FLOW_HOME)/Makefile \
+# again with the current netlist and settings. It always runs one step at a
+# time: in parallel, the floorplan's constraint copy is wanted before the
+# step that writes it exists.
+ORFS = $(MAKE) -j1 --no-print-directory -C $(BUILD_FLOW)/$(1) -f $(FLOW_HOME)/Makefile \
          DESIGN_CONFIG=$(abspath $(FLOW_DIR)/$(1)/config.mk) \
          WORK_HOME=$(abspath $(BUILD_FLOW)/$(1)) \
          SDC_FILE=$(abspath $(call FLOW_SDC,$(1))) \
