@@ -37,16 +37,20 @@ module l4lb_tb;
     if (!$value$plusargs("timeout=%d", timeout_cycles)) timeout_cycles = 400000;
   end
 
+  localparam real CLOCK_START_NS = 0.1;
+  localparam real AGING_HALF_NS  = 3.2;
+  localparam real TICK_NS        = 128.0 * AGING_HALF_NS;
+
   initial begin
     clk = 0;
-    #0.1;
+    #(CLOCK_START_NS);
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
   initial begin
     aging_clk = 0;
     #0.37;
-    forever #3.2 aging_clk = ~aging_clk;
+    forever #(AGING_HALF_NS) aging_clk = ~aging_clk;
   end
 
   // ==========================================================================
@@ -143,6 +147,7 @@ module l4lb_tb;
   int           divider;
   logic         toggle_model;
   longint       tick_cycles [$];
+  realtime      tick_times [$];
 
   initial begin
     aging_sync   = 0;
@@ -159,6 +164,7 @@ module l4lb_tb;
       divider      <= 0;
       toggle_model <= ~toggle_model;
       tick_cycles.push_back(b.model.cycle);
+      tick_times.push_back($realtime);
     end else begin
       divider <= divider + 1;
     end
@@ -414,15 +420,22 @@ module l4lb_tb;
     // next one can start (period 2 leaves some 800 cycles for the stop)
     task one_sweep();
       int     base [4];
+      bit     running [4];
+      longint accept [4];
+      sweep_state(base, running, accept);
+      for (int bank = 0; bank < 4; bank++)
+        check(!running[bank], $sformatf("bank %0d sweeping before the sweep was started", bank));
+      config_now(AGING_SET, poll_vip, 2, 0, 0);
+      end_sweep(base);
+    endtask
+
+    // Waits for one sweep past the given counts in every bank, then stops aging
+    task end_sweep(input int base [4]);
       int     count [4];
       bit     running [4];
       longint accept [4];
       bit     done;
       longint limit;
-      sweep_state(base, running, accept);
-      for (int bank = 0; bank < 4; bank++)
-        check(!running[bank], $sformatf("bank %0d sweeping before the sweep was started", bank));
-      config_now(AGING_SET, poll_vip, 2, 0, 0);
       limit = model.cycle + 8000;
       do begin
         cycles(100);
@@ -1386,6 +1399,232 @@ module l4lb_tb;
   endtask
 
   // ==========================================================================
+  // Test: set-0 inserts on the edges around a sweep start
+  // ==========================================================================
+
+  // New flows of set 0 are looked up, one bank each, on the cycles around the
+  // predicted start of a sweep, with SWEEP reads in the slots between them.
+  // The offset of a lookup is the sweep's first edge minus its allocation
+  // edge (D+2). At offsets 0 and 1 the write-back can fall after the set-0
+  // step of the sweep.
+  typedef struct {
+    logic [295:0] value;
+    int           round;
+    int           bank;
+    int           position;
+    int           sweeps;
+    longint       lookup_cycle;
+    logic [15:0]  lookup_tag;
+    logic [15:0]  probe_tag;
+    bit           probe_hit;
+  } race_flow_t;
+
+  typedef struct {
+    int           round;
+    int           position;
+    int           bank;
+    logic [15:0]  tag;
+    bit           running;
+  } race_read_t;
+
+  localparam int STREAM_FIRST = -8;
+  localparam int STREAM_LAST  = 6;
+
+  race_flow_t   race_flows [$];
+  race_read_t   race_reads [$];
+  int           race_aged [4][4];
+  int           race_sweeps [4];
+
+  // Scoreboard cycle count just after the given time
+  function automatic longint cycle_after(input realtime moment);
+    real first_edge;
+    first_edge = CLOCK_START_NS + period_ns / 2.0;
+    if (moment < first_edge) return 0;
+    return longint'($floor((moment - first_edge) / period_ns)) + 1;
+  endfunction
+
+  // Returns on a falling edge once the count has reached the given cycle, so
+  // that a packet queued there is accepted on the second rising edge after it
+  task automatic wait_for_cycle(input longint cycle);
+    do @(negedge clk); while (b.model.cycle < cycle);
+    check(b.model.cycle == cycle, $sformatf("stream due after cycle %0d, queued after %0d",
+                                            cycle, b.model.cycle));
+  endtask
+
+  // Positions count from the first clock edge after the second toggle flip
+  // that follows the AGING_SET. With the two synchronizer flops, the edge
+  // detector, the age_start register and the bank's own sweep flop, a read
+  // accepted on that edge is the first to see the sweep running. That chain
+  // is not visible at the ports, so the lookups span offsets -3 to 3 and
+  // still meet offsets 0 and 1 if the start comes up to two edges earlier or
+  // three later. The verdict takes the start from the reads.
+  task automatic race_round(input int round, input int positions [$], input int sweeps);
+    logic [31:0]  value;
+    logic [31:0]  aged_before [4];
+    logic [31:0]  aged_first;
+    longint       accept;
+    longint       tick;
+    int           base [4];
+    bit           running [4];
+    longint       reads [4];
+    int           first;
+    int           index;
+    race_flow_t   flow;
+    race_read_t   read;
+
+    race_sweeps[round] = sweeps;
+    restart_core();
+    b.update_vip(1, 1, 0, 32);
+    b.sweep_state(base, running, reads);
+    for (int bank = 0; bank < 4; bank++) b.status_read(bank, R_AGED, aged_before[bank], accept);
+
+    // Flows of set 0, one bank each
+    first = race_flows.size();
+    foreach (positions[i]) begin
+      flow.round      = round;
+      flow.bank       = (i + round) % 4;
+      flow.position   = positions[i];
+      flow.sweeps     = sweeps;
+      flow.value      = b.new_flow(flow.bank, 0);
+      flow.probe_hit  = 0;
+      race_flows.push_back(flow);
+    end
+
+    // Period of two ticks, set between ticks
+    wait_tick_gap();
+    b.config_now(AGING_SET, 0, 2, 0, 0);
+    tick = cycle_after(tick_times[$] + 2.0 * TICK_NS);
+
+    // One packet a cycle from STREAM_FIRST to STREAM_LAST
+    wait_for_cycle(tick + STREAM_FIRST - 1);
+    for (int position = STREAM_FIRST; position <= STREAM_LAST; position++) begin
+      index = -1;
+      for (int i = first; i < race_flows.size(); i++)
+        if (race_flows[i].position == position) index = i;
+      if (index >= 0) begin
+        race_flows[index].lookup_cycle = tick + position;
+        race_flows[index].lookup_tag   = b.send_flow(race_flows[index].value, 1);
+        b.expect_flags(race_flows[index].lookup_tag, b.bit_of(F_HIT) | b.bit_of(F_INSERTED),
+                       b.bit_of(F_INSERTED));
+      end else begin
+        read.round    = round;
+        read.position = position;
+        read.bank     = (position - STREAM_FIRST) % 4;
+        read.tag      = b.send_config(STATUS_READ, 0, {21'h0, 3'(R_SWEEP), 6'h0, 2'(read.bank)});
+        race_reads.push_back(read);
+      end
+    end
+    b.drain();
+
+    // Stream placement and the predicted tick
+    check(tick_after(tick - 20, 1) == tick,
+          $sformatf("round %0d: tick at %0d, predicted %0d", round, tick_after(tick - 20, 1), tick));
+    for (int i = first; i < race_flows.size(); i++)
+      check(b.model.result_accept[int'(race_flows[i].lookup_tag)] == race_flows[i].lookup_cycle,
+            $sformatf("round %0d: lookup at position %0d accepted at %0d, planned %0d", round,
+                      race_flows[i].position, b.model.result_accept[int'(race_flows[i].lookup_tag)],
+                      race_flows[i].lookup_cycle));
+    foreach (race_reads[i]) begin
+      if (race_reads[i].round != round) continue;
+      check(b.model.result_accept[int'(race_reads[i].tag)] == tick + race_reads[i].position,
+            $sformatf("round %0d: read at position %0d accepted at %0d", round,
+                      race_reads[i].position, b.model.result_accept[int'(race_reads[i].tag)]));
+      race_reads[i].running = b.model.result_data[int'(race_reads[i].tag)][31];
+    end
+
+    // No entry is lost in the sweep that met the lookups
+    b.end_sweep(base);
+    for (int bank = 0; bank < 4; bank++) begin
+      b.status_read(bank, R_AGED, value, accept);
+      aged_first = value - aged_before[bank];
+      check(aged_first == 0, $sformatf("round %0d: bank %0d aged %0d entries in the first sweep",
+                                       round, bank, aged_first));
+      aged_before[bank] = value;
+    end
+
+    // Probe after one or two sweeps
+    if (sweeps == 2) begin
+      b.one_sweep();
+      for (int bank = 0; bank < 4; bank++) begin
+        b.status_read(bank, R_AGED, value, accept);
+        race_aged[round][bank] = int'(value - aged_before[bank]);
+      end
+    end
+    for (int i = first; i < race_flows.size(); i++) begin
+      race_flows[i].probe_tag = b.send_flow(race_flows[i].value, 1);
+      if (sweeps == 1)
+        b.expect_flags(race_flows[i].probe_tag, b.bit_of(F_HIT), b.bit_of(F_HIT));
+    end
+    b.drain();
+    for (int i = first; i < race_flows.size(); i++)
+      race_flows[i].probe_hit = b.model.result_data[int'(race_flows[i].probe_tag)][150 + F_HIT];
+  endtask
+
+  // A sweep starts after a lookup when a SWEEP read in the lookup's slot
+  // would find it stopped, because both sample the bank in the same cycle.
+  // Such an entry must be gone after the second sweep, and any other entry
+  // must still hit after it.
+  task automatic race_verdict();
+    int  visible;
+    int  offset;
+    bit  after;
+    bit  covered [int];
+    int  aged_expected [4][4];
+
+    visible = STREAM_LAST + 1;
+    foreach (race_reads[i])
+      if (race_reads[i].running && race_reads[i].position < visible) visible = race_reads[i].position;
+    check(visible > STREAM_FIRST && visible <= STREAM_LAST, "sweep start not inside the stream");
+    foreach (race_reads[i])
+      check(race_reads[i].running == (race_reads[i].position >= visible),
+            $sformatf("round %0d: SWEEP of bank %0d at position %0d reads running %0d, start at %0d",
+                      race_reads[i].round, race_reads[i].bank, race_reads[i].position,
+                      race_reads[i].running, visible));
+    $display("INFO: sweep first seen at position %0d", visible);
+
+    for (int round = 0; round < 4; round++)
+      for (int bank = 0; bank < 4; bank++)
+        aged_expected[round][bank] = 0;
+    foreach (race_flows[i]) begin
+      if (race_flows[i].sweeps != 2) continue;
+      offset = visible - 1 - race_flows[i].position;
+      after  = offset >= 0;
+      covered[offset] = 1;
+      if (after) aged_expected[race_flows[i].round][race_flows[i].bank]++;
+      if (after)
+        check(!race_flows[i].probe_hit,
+              $sformatf("offset %0d, bank %0d, lookup at %0d: entry left after the second sweep that started after it",
+                        offset, race_flows[i].bank, race_flows[i].lookup_cycle));
+      else
+        check(race_flows[i].probe_hit,
+              $sformatf("offset %0d, bank %0d, lookup at %0d: entry gone after the first sweep that started after it",
+                        offset, race_flows[i].bank, race_flows[i].lookup_cycle));
+    end
+    for (int round = 0; round < 4; round++) begin
+      if (race_sweeps[round] != 2) continue;
+      for (int bank = 0; bank < 4; bank++)
+        check(race_aged[round][bank] == aged_expected[round][bank],
+              $sformatf("round %0d: bank %0d aged %0d entries in the second sweep, expected %0d",
+                        round, bank, race_aged[round][bank], aged_expected[round][bank]));
+    end
+    check(covered.exists(0) && covered.exists(1), "no lookup at offset 0 or 1");
+  endtask
+
+  task automatic test_aging_set0();
+    int even [$];
+    int odd [$];
+
+    b.write_members();
+    even = '{-4, -2, 0, 2};
+    odd  = '{-3, -1, 1};
+    race_round(0, even, 2);
+    race_round(1, odd, 2);
+    race_round(2, even, 1);
+    race_round(3, odd, 1);
+    race_verdict();
+  endtask
+
+  // ==========================================================================
   // Test: each reset alone in mid-traffic
   // ==========================================================================
 
@@ -1651,6 +1890,7 @@ module l4lb_tb;
       "onebank":     test_onebank();
       "aging":       test_aging();
       "aging_reset": test_aging_reset();
+      "aging_set0":  test_aging_set0();
       "reset":       test_reset();
       "backpressure": test_backpressure();
       "random":      test_random();
