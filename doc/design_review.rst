@@ -121,8 +121,8 @@ testbench.
        rises. A divider wrap on the edge where the reset applies is
        cancelled with the reset.
      - ``+test=aging_reset`` (``aging_rst_n`` pulsed in mid-traffic at both
-       toggle values, sweeps started at cycles 7,082 and 10,023 against
-       7,063 and 10,013 expected), ``+test=reset`` (aging reset alone in
+       toggle values, sweeps started at cycles 63,607 and 66,548 against
+       63,587 and 66,538 expected), ``+test=reset`` (aging reset alone in
        mid-traffic)
    * - R7
      - At SS in RVT, the macro's 240 ps, the 24-bit compares, the wire to
