@@ -81,7 +81,6 @@
       "+test=onebank",
       "+test=aging",
       "+test=aging_reset",
-      "+test=aging_set0",
       "+test=reset",
       "+test=backpressure",
       "+test=random +seed=1",

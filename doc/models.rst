@@ -377,8 +377,9 @@ gives. With both, every bank run passes with the two-sweep bound, the
 liveness run included. A rule that also held the step while a lookup of the
 set compared starved the sweep under a lookup of one set on every edge
 (bank_full_load lost every sweep cover point), and was dropped. The
-testbench run ``+test=aging_set0`` covers the case above, with allocations in
-set 0 from three edges before to three edges after the sweep start. With the
+testbench run ``+test=aging`` covers the case above in its last part (also
+run alone as ``+test=aging_set0``), with allocations in set 0 from three
+edges before to three edges after the sweep start. With the
 hold taken out of a scratch copy of the RTL, that run fails on the two entries
 allocated on the start edge and one edge before it, which are still valid
 after the second sweep.

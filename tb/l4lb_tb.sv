@@ -1888,7 +1888,10 @@ module l4lb_tb;
       "update":      test_update();
       "transit":     test_transit();
       "onebank":     test_onebank();
-      "aging":       test_aging();
+      "aging":       begin
+                       test_aging();
+                       test_aging_set0();
+                     end
       "aging_reset": test_aging_reset();
       "aging_set0":  test_aging_set0();
       "reset":       test_reset();
