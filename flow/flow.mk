@@ -276,17 +276,18 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call route_rules,$(level))))
 
 # ----------------------------------------------------------------------------
-# Partition views
+# Views
 # ----------------------------------------------------------------------------
-# LEF and Liberty at each corner of the routed partition, in build/<level>/,
+# LEF and Liberty at each corner of a routed level, in build/<level>/,
 # timed with its extracted parasitics and propagated clock. Each corner has a
 # session of its own, since a view written with several corners loaded mixes
 # them. The SDC loses its driving cells, which the view would otherwise count
-# into every arc.
+# into every arc. The top is timed through its partitions' views of the
+# same corner.
 define view_rules
 .PHONY: views-$(1) abstract-$(1)
 
-$(eval $(call stamp_rule,$(call STAMPS,$(1))/views.sha1,$(BUILD)/$(1)/final.def $(FUNC_SDC_$(1)) $(call LAYOUT_SDC,$(1)) $(FLOW_DIR)/common/abstract.tcl $(FLOW_DIR)/common/parasitics.tcl,$(PNR_SCRIPT_CMD) $(foreach c,$(ABSTRACT_CORNERS),$(ABSTRACT_LIBS_$(c))) $(MACROS_$(1))))
+$(eval $(call stamp_rule,$(call STAMPS,$(1))/views.sha1,$(BUILD)/$(1)/final.def $(FUNC_SDC_$(1)) $(call LAYOUT_SDC,$(1)) $(FLOW_DIR)/common/abstract.tcl $(FLOW_DIR)/common/parasitics.tcl $(BLOCK_VIEWS_$(1)),$(PNR_SCRIPT_CMD) $(foreach c,$(ABSTRACT_CORNERS),$(ABSTRACT_LIBS_$(c))) $(MACROS_$(1))))
 
 views-$(1): $(BUILD)/$(1)/$(1).lef
 abstract-$(1): views-$(1)
@@ -296,7 +297,7 @@ $(BUILD)/$(1)/$(1).lef: $(call STAMPS,$(1))/views.sha1
 	sed '/^ *set_driving_cell/d' $(call FLOW_SDC,$(1)) > $(BUILD_FLOW)/$(1)/abstract.sdc
 	for corner in $(ABSTRACT_CORNERS); do \
 	  case $$$$corner in slow) libs="$(ABSTRACT_LIBS_slow)";; fast) libs="$(ABSTRACT_LIBS_fast)";; typical) libs="$(ABSTRACT_LIBS_typical)";; esac; \
-	  ABSTRACT_LIBS="$$$$libs $(foreach m,$(MACROS_$(1)),$(ASAP7)/lib/NLDM/$(m).lib)" \
+	  ABSTRACT_LIBS="$$$$libs $(foreach m,$(MACROS_$(1)),$(ASAP7)/lib/NLDM/$(m).lib) $(foreach p,$(BLOCKS_$(1)),$(BUILD)/$(p)/$(p)_$$$$corner.lib)" \
 	  ABSTRACT_DB=$(call RESULTS,$(1))/6_final.odb ABSTRACT_SPEF=$(call RESULTS,$(1))/6_final.spef \
 	  ABSTRACT_SDC=$(BUILD_FLOW)/$(1)/abstract.sdc PLATFORM_DIR=$(ASAP7) \
 	  ABSTRACT_RC=$(abspath $(FLOW_DIR))/common/parasitics.tcl ABSTRACT_LIB=$(BUILD)/$(1)/$(1)_$$$$corner.lib \
@@ -309,7 +310,26 @@ $(BUILD)/$(1)/$(1).lef: $(call STAMPS,$(1))/views.sha1
 
 $(foreach c,$(ABSTRACT_CORNERS),$(BUILD)/$(1)/$(1)_$(c).lib): $(BUILD)/$(1)/$(1).lef
 endef
-$(foreach level,$(PARTITIONS),$(eval $(call view_rules,$(level))))
+$(foreach level,$(LEVELS),$(eval $(call view_rules,$(level))))
+
+# ----------------------------------------------------------------------------
+# Hand-off
+# ----------------------------------------------------------------------------
+# What chip integration takes of each level, in build/handoff/<level>/: GDS,
+# LEF, Liberty at each corner, the routed netlist, its parasitics and the
+# constraints of both modes.
+HANDOFF = $(BUILD)/handoff
+
+.PHONY: handoff
+handoff: gds-all $(addprefix views-,$(LEVELS))
+	for level in $(LEVELS); do \
+	  out=$(HANDOFF)/$$level; rm -rf $$out; mkdir -p $$out; \
+	  cp $(BUILD)/$$level/final.gds $(BUILD)/$$level/final.v $(BUILD)/$$level/$$level.lef $$out/; \
+	  cp $(BUILD)/$$level/$${level}_*.lib $$out/; \
+	  cp $(BUILD_FLOW)/$$level/results/asap7/$$level/base/6_final.spef $$out/final.spef; \
+	  cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $$out/; \
+	done
+	ls -l $(HANDOFF)/*
 
 # ----------------------------------------------------------------------------
 # Sign-off
