@@ -190,8 +190,10 @@ filter index 2 A[13:0] ^ B[31:18]                      14
 hash16         A[31:16] ^ B[15:0]                      16
 ============== ======================================= =====
 
-A filter index selects row index[13:6] and bit index[5:0] of its own filter
-macro.
+The three filter bits of a flow lie in one row of one filter macro: macro
+(index1[13:6] ^ index2[13:6]) mod 3, row index0[13:6], and bits
+index0[5:0], index1[5:0] and index2[5:0] of that row. A flow tests as set
+when all three bits are set.
 
 4.2 Connection table
 --------------------

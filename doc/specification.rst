@@ -411,18 +411,33 @@ packet.
 4.3 Transit filter
 ------------------
 
-The filter is three 256x64 macros, one for each filter index. Index i
-selects row index[13:6] of macro i and bit index[5:0] of that row. The
-filter is read at D+1 only by lookups of a VIP in TRANSIT, and it is written
-only while a VIP is PENDING, so reads and writes never compete.
+The filter is three 256x64 macros. A flow's three bits lie in one row of
+one macro, so that setting them takes one read and one write of a single
+macro. Macro m = (index1[13:6] ^ index2[13:6]) mod 3 and row index0[13:6]
+are chosen, and the bits are index0[5:0], index1[5:0] and index2[5:0] of
+that row. The filter is read at D+1 only by lookups of a VIP in TRANSIT,
+which read the row in all three macros and test the three bits in macro m
+at D+2. It is written only while a VIP is PENDING, so reads and writes
+never compete.
 
 Every miss of a configured VIP in PENDING, inserted or refused, queues a
-write of its three indices at D+4. The queue holds 16 writes. The filter
-engine reads the three rows of the oldest write at one edge, merges the bits
-into a register at the next, and writes the rows at the edge after. Two
-reads pair up around each write, so the engine sets one write's bits every
-two cycles. A read of a row whose write is still in the merge register takes
-its bits from there, so that no bit is lost.
+write of its macro, row and bits at D+4. The queue holds 16 writes and is
+served in order. Each macro has its own engine, which reads the row of a
+write at one edge, merges the bits into a register at the next, and writes
+the row at the edge after. At each edge only the write at the head of the
+queue can leave, and only when the engine of its macro does not write at
+that edge. An engine sets the bits of at most one write every two cycles.
+With the macros spread by the hash, a queue that never empties serves about
+0.75 writes per cycle, and 0.5 when every write falls in one macro. The row
+of a merge is compared at the merge edge with the row held in the engine's
+merge register, and on a match the register's content is merged in too, so
+that a read made before the previous write landed loses no bit.
+
+Because the three bits of a flow share one 64-bit row, a flow that was not
+seen in PENDING tests as set with a probability of about 7.7e-4 after 1,024
+PENDING misses, 1.5% after 4,096 and 26% after 16,384 (about 1.4 times the
+rate of three separate macros at 4,096). Such a flow keeps the old version
+for its whole life, so it still sees one version.
 
 ``lkp_ready`` is registered. It is high only while the sum below is at most
 16, so no write is ever lost to a full queue:
@@ -615,7 +630,7 @@ Use              Level Macro            Count Size (um)      Organisation       
 ================ ===== ================ ===== ============== =========================== ==========
 connection table bank  fakeram_256x128  4 x 4 16.72 x 84.00  set x 4 ways of 32 bits     D+1,
                                                                                          engine
-transit filter   pool  fakeram_256x64   3     16.72 x 42.00  one filter index each       D+1,
+transit filter   pool  fakeram_256x64   3     16.72 x 42.00  a third of the flows each   D+1,
                                                                                          engine
 pool table       pool  fakeram7_256x32  1     8.36 x 42.00   {vip, version[0]}: base 9,  D+4
                                                                  count 9
@@ -729,7 +744,7 @@ flops or crosses a clock domain, and each partition's chains begin and end
 at its own ports. The chains are stitched by location after global
 placement. In the RTL ``scan_in`` feeds nothing and ``scan_out`` is tied to
 zero. The top has 29 scan ports, assigned as listed below with the chain
-lengths of the placement runs of section 11.
+lengths of the release build (section 11).
 
 ================= ================= =========================================
 Top scan bits     Level             Chains
@@ -763,7 +778,7 @@ touch queue rows                    bank   8
 set read register                   bank   1
 VIP rows                            pool   128
 filter queue rows                   pool   16
-filter merge register               pool   1
+filter merge registers              pool   3
 MEMBER_WRITE register               pool   1
 result FIFO rows                    top    15
 result output register              top    1
@@ -788,14 +803,14 @@ the spine, west to east bank0, bank1, pool, bank2, bank3, with channels of
 to every bank in every slot.
 
 The partition outlines are set by the flow from the synthesized cell area at
-the utilization of section 9.7. The outlines of the runs of section 11 are
-listed below.
+the utilization of section 9.7, and are fixed at the RTL freeze (section
+12). They are listed below.
 
 ========= ================= ===============================================
 Level     Outline (um)      Derivation
 ========= ================= ===============================================
 bank      46.224 x 170.640  two macro columns of 16.72 um, two macros high,
-                            and a central logic column at 48.0%
+                            and a central logic column at 48.3%
 pool      58.320 x 170.640  the same form with a wider logic column at
                             53.9%
 top       388.800 x 194.400 row of partitions 260.5 um, west and east strips
@@ -962,8 +977,8 @@ A bank carries 16.0 mW of macro power and the pool 17.0 mW, 81.0 mW in all.
 
 The standard-cell utilization over the core less the macros is 48% in a
 bank and 54% in the pool. The flow sets each outline from the synthesized
-cell area at these values. For the runs of section 11 the bank holds
-1,042.4 um2 of cells at 48.0%, and the pool 2,457.9 um2 at 53.9%.
+cell area at these values. At the RTL freeze the bank holds 1,048.9 um2
+of cells at 48.3%, and the pool 2,457.9 um2 at 53.9% (section 12).
 
 9.8 Throughput
 --------------
@@ -978,11 +993,14 @@ At 25% new flows the four banks receive 0.25 inserts per cycle, which is
 the limit of a bank that receives every lookup. Touches and sweep steps
 share the same engine at lower priority.
 
-In PENDING, each miss of the updating VIP costs one read-modify-write of the
-filter, and the filter serves one every two cycles (section 4.3). With all
-traffic on the updating VIP, 25% new flows give 0.25 writes per cycle and
-the queue stays short. At 50% the load equals the capacity, the queue stays
-near full and ``lkp_ready`` falls often.
+In PENDING, each miss of the updating VIP, inserted or refused, costs one
+read-modify-write of a single filter macro (section 4.3). With all traffic
+on the updating VIP, 50% new flows give 0.5 writes per cycle against about
+0.75 that the queue serves, so the queue stays short. Acceptance stays at
+or above 99% up to about 0.72 misses per cycle, or, at 0.5 misses per cycle,
+until one macro receives about 95% of the writes (a queue model of section
+4.3). When every packet is new, the filter is the limit and about three
+packets in four are accepted.
 
 The testbench offers one packet per cycle and measures the share of cycles
 in which a packet is accepted. The figures of the sign-off run of the
@@ -995,20 +1013,20 @@ slightly.
 Run           Traffic                                   Sign-off  make bench Goal
 ============= ========================================= ========= ========== =====
 ``workload``  25% new flows over 8 VIPs, NORMAL         99.95%    99.88%     99%
-``workload``  50% new flows over 8 VIPs, NORMAL         99.53%    99.79%
-``workload``  50% new flows, one VIP in PENDING         80.67%    78.78%
+``workload``  50% new flows over 8 VIPs, NORMAL         99.53%    99.79%     99%
+``workload``  50% new flows, one VIP in PENDING         99.88%    99.85%     99%
 ``transit``   25% new flows, one VIP in NORMAL          99.80%    99.83%
 ``transit``   25% new flows, the VIP in PENDING         99.90%    99.73%
 ``transit``   25% new flows, the VIP in TRANSIT         99.87%    100.00%
-``transit``   100% new flows, the VIP in PENDING        50.40%    50.40%
+``transit``   100% new flows, the VIP in PENDING        75.67%    75.84%
 ``onebank``   every lookup to bank 0, one miss in eight 79.98%    79.98%
 ============= ========================================= ========= ========== =====
 
-The goal of 99% at 25% new flows is met. The 50% case with the busy VIP in
-PENDING stays below 99%, as the filter's capacity predicts, and is an open
-point of the design (Beihai-L4LB Design Review, case C5). In the one-bank
-run every insert costs the two withdrawn cycles of section 3.5, so eight
-packets take ten cycles.
+One insert per eight cycles in each of four banks is 50% new flows at one
+descriptor per cycle, so the 99% goal holds for both loads of the workload
+run, with the busy VIP in PENDING as well. The run fails when any of its
+three figures is below 99%. In the one-bank run every insert costs the two
+withdrawn cycles of section 3.5, so eight packets take ten cycles.
 
 10. Planned functional changes
 ==============================
@@ -1069,29 +1087,59 @@ connection table holds 16,384 entries. The measured engine is about half the
 plan's estimate of 114,000 cells, and every smaller WAYS would move the total
 further from it. No logic is added to reach a size.
 
-The cell counts are listed below with the plan's estimates and the planned
-size that the sign-off limits of each level record. The top is counted with
-the partitions as black boxes.
+The cell counts of the frozen RTL are listed below with the plan's estimates
+and the planned size that the sign-off limits of each level record. The top
+is counted with the partitions as black boxes. Placed and routed counts
+include the scan flops, the clock tree, timing and hold repair, and exclude
+taps and fillers.
 
-========= ============= ============= ============ ============
-Level     Plan estimate Planned size  Synthesis    Placement
+========= ============= ============= ============ ============ ============
+Level     Plan estimate Planned size  Synthesis    Placement    Routing
                         in the limits
-========= ============= ============= ============ ============
-top       16,000        32,000        12,341       14,718
-bank      20,000 each   40,000        7,015 each   7,684 each
-pool      18,000        36,000        14,087       15,384
-all       114,000       228,000       54,488       60,838
-========= ============= ============= ============ ============
+========= ============= ============= ============ ============ ============
+top       16,000        32,000        12,456       14,901       21,514
+bank      20,000 each   40,000        7,093 each   7,683 each   8,507 each
+pool      18,000        36,000        14,087       15,396       17,349
+all       114,000       228,000       54,915       61,029       72,891
+========= ============= ============= ============ ============ ============
 
-Each figure comes from one run of the flow. The bank's pair is the third run
-of the record Bank compare stage at placement. The pool's and the top's are
-the runs of their placement records, which also give the slacks at SS: the
-pool +24.5 ps and the top +13.3 ps on ``clk``, both without negative slack.
-The bank's own placement record still holds the first run of the compare
-record (7,664 cells).
+The figures come from the layout runs of the release build (``make
+signoff`` of an empty build folder). The top's routed count holds about
+4,300 hold buffers, most of them on the scan inputs of its own chains.
 
-The pool's count fell from 15,388 cells at synthesis to 14,087 when the
-MEMBER_WRITE data, piped from D to D+8 before, was held in one register
-(section 4.5). The top's RTL was changed in the result FIFO and at dispatch
-after its placement record was made. That RTL synthesizes to 12,456 cells,
-and its placement has not been recorded yet.
+12. RTL freeze
+==============
+
+The RTL is frozen at the revision whose last change to ``rtl/`` is commit
+``d89d871`` (the bank holds a sweep step while a pending row of its set has
+no version). From the freeze on, an RTL change needs a reason from a
+report, a review or a failing test, given in its commit, and the functional
+changes of section 10 are made as scripts on the routed databases.
+
+The outlines follow from the synthesized cell area of the frozen RTL at the
+utilization of section 9.7. Flops are counted at the size of the scan flop
+that replaces them. A partition's core is two macros high (168.48 um), so
+its width is the core area over that height, rounded to the nearest
+0.432 um step of the site and M5 grid. The die adds 1.08 um at the south and
+north edges. The figures are listed below.
+
+============================== ============ ============
+Quantity                       Bank         Pool
+============================== ============ ============
+standard cells at synthesis    7,093        14,087
+flops                          1,342        4,067
+standard-cell area (um2)       1,048.9      2,457.9
+macro area (um2)               5,617.9      5,266.8
+core area at the target (um2)  7,803.1      9,818.5
+core width (um)                46.224       58.320
+utilization less macros        48.3%        53.9%
+die (um)                       46.224 x     58.320 x
+                               170.640      170.640
+============================== ============ ============
+
+The top's row holds four banks and the pool with four channels of 4.32 um,
+260.496 um in all. The spine (21.6 um), the row (170.64 um) and a 2.16 um
+north margin give a height of 194.4 um, and the width is twice that,
+388.8 um, which leaves 128.3 um for the west and east strips. The frozen
+outlines are therefore 46.224 x 170.640 um for a bank, 58.320 x 170.640 um
+for the pool and 388.800 x 194.400 um for the top.

@@ -39,103 +39,118 @@ module l4lb_pool_filter
 );
 
   // --------------------------------------------------------------------------
+  // Macro of a flow
+  // --------------------------------------------------------------------------
+
+  function automatic logic [1:0] macro_of(input logic [INDEX_W-1:0] index1,
+                                          input logic [INDEX_W-1:0] index2);
+    logic [7:0] mixed;
+    mixed = index1[13:6] ^ index2[13:6];
+    return 2'(mixed % 8'd3);
+  endfunction
+
+  // --------------------------------------------------------------------------
   // Queue
   // --------------------------------------------------------------------------
 
-  logic [3*INDEX_W-1:0] head_data;
-  logic [LEVEL_W-1:0]   queue_level;
-  logic                 read_issue;
+  // An entry holds the macro, the row and the three bits of one flow
+  localparam int ENTRY_W = 2 + 8 + 3 * 6;
+
+  logic [ENTRY_W-1:0] head_data;
+  logic [LEVEL_W-1:0] queue_level;
+  logic [1:0]         head_macro;
+  logic [7:0]         head_row;
+  logic [17:0]        head_bits;
+  logic [2:0]         read_issue;
+  logic               pop;
 
   l4lb_pool_filter_queue #(
     .DEPTH   (DEPTH),
-    .WIDTH   (3 * INDEX_W),
+    .WIDTH   (ENTRY_W),
     .LEVEL_W (LEVEL_W)
   ) u_queue (
     .clk        (clk),
     .reset_n    (reset_n),
     .scan_en    (scan_en),
     .push       (enqueue),
-    .push_data  ({enqueue_index2, enqueue_index1, enqueue_index0}),
-    .pop        (read_issue),
+    .push_data  ({macro_of(enqueue_index1, enqueue_index2), enqueue_index0[13:6],
+                  enqueue_index2[5:0], enqueue_index1[5:0], enqueue_index0[5:0]}),
+    .pop        (pop),
     .head_data  (head_data),
     .level      (queue_level),
     .level_next (queue_level_next)
   );
 
+  assign {head_macro, head_row, head_bits} = head_data;
+  assign pop = |read_issue;
+
   // --------------------------------------------------------------------------
-  // Read-modify-write stages
+  // Read-modify-write engines, one for each macro
   // --------------------------------------------------------------------------
 
-  // A row is read at one edge, merged into the merge register at the next
-  // and written at the one after. Writes take priority, so two reads pair
-  // up and the engine reaches one bit set every two cycles.
-  logic [7:0]  head_row   [3];
-  logic [5:0]  head_bit   [3];
-  logic        read_valid;
-  logic [7:0]  read_row   [3];
-  logic [5:0]  read_bit   [3];
-  logic        merge_valid;
-  logic [7:0]  merge_row  [3];
-  logic [63:0] merge_data [3];
-  logic [63:0] read_data  [3];
+  // An engine reads a row at one edge, merges the bits into its merge
+  // register at the next and writes the row at the one after. Writes take
+  // priority, so two reads pair up and an engine sets one flow's bits every
+  // two cycles. The queue is served in order, each write by the engine of
+  // its macro.
+  logic        read_valid  [3];
+  logic [7:0]  read_row    [3];
+  logic [17:0] read_bits   [3];
+  logic        merge_valid [3];
+  logic [7:0]  merge_row   [3];
+  logic [63:0] merge_data  [3];
+  logic [63:0] read_data   [3];
 
-  for (genvar k = 0; k < 3; k++) begin : g_head
-    assign head_row[k] = head_data[k*INDEX_W+6 +: 8];
-    assign head_bit[k] = head_data[k*INDEX_W +: 6];
-  end
+  for (genvar k = 0; k < 3; k++) begin : g_engine
+    logic [63:0] bit_mask;
+    logic        merge_enable;
+    logic        merge_clk;
 
-  assign read_issue = (queue_level != '0) & ~merge_valid & ~clear_active;
+    assign read_issue[k] = (queue_level != '0) & (head_macro == 2'(k)) & ~merge_valid[k] & ~clear_active;
 
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      read_valid  <= 1'b0;
-      merge_valid <= 1'b0;
-      for (int k = 0; k < 3; k++) begin
-        read_row[k]  <= '0;
-        read_bit[k]  <= '0;
-        merge_row[k] <= '0;
-      end
-    end else begin
-      read_valid  <= read_issue;
-      merge_valid <= read_valid;
-      for (int k = 0; k < 3; k++) begin
-        if (read_issue) begin
-          read_row[k] <= head_row[k];
-          read_bit[k] <= head_bit[k];
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        read_valid[k]  <= 1'b0;
+        merge_valid[k] <= 1'b0;
+        read_row[k]    <= '0;
+        read_bits[k]   <= '0;
+        merge_row[k]   <= '0;
+      end else begin
+        read_valid[k]  <= read_issue[k];
+        merge_valid[k] <= read_valid[k];
+        if (read_issue[k]) begin
+          read_row[k]  <= head_row;
+          read_bits[k] <= head_bits;
         end
-        if (read_valid) begin
+        if (read_valid[k]) begin
           merge_row[k] <= read_row[k];
         end
       end
     end
-  end
 
-  // Merge register
-  logic merge_enable;
-  logic merge_clk;
+    assign bit_mask = (64'd1 << read_bits[k][5:0])
+                    | (64'd1 << read_bits[k][11:6])
+                    | (64'd1 << read_bits[k][17:12]);
 
-  assign merge_enable = ~reset_n | read_valid;
+    assign merge_enable = ~reset_n | read_valid[k];
 
-  l4lb_clock_gate u_merge_gate (
-    .clk       (clk),
-    .enable    (merge_enable),
-    .scan_en   (scan_en),
-    .gated_clk (merge_clk)
-  );
+    l4lb_clock_gate u_merge_gate (
+      .clk       (clk),
+      .enable    (merge_enable),
+      .scan_en   (scan_en),
+      .gated_clk (merge_clk)
+    );
 
-  // The row in the merge register is written one edge after this read, so
-  // its bits are forwarded when both address the same row. Bits are only
-  // ever set, so forwarding a row that has already landed does no harm.
-  always_ff @(posedge merge_clk) begin
-    if (!reset_n) begin
-      for (int k = 0; k < 3; k++) begin
+    // The row in the merge register is written one edge after this read, so
+    // its bits are forwarded when both address the same row. Bits are only
+    // ever set, so forwarding a row that has already landed does no harm.
+    always_ff @(posedge merge_clk) begin
+      if (!reset_n) begin
         merge_data[k] <= '0;
-      end
-    end else begin
-      for (int k = 0; k < 3; k++) begin
+      end else begin
         merge_data[k] <= read_data[k]
-                       | (64'd1 << read_bit[k])
-                       | ((merge_valid && merge_row[k] == read_row[k]) ? merge_data[k] : 64'd0);
+                       | bit_mask
+                       | ((merge_valid[k] && merge_row[k] == read_row[k]) ? merge_data[k] : 64'd0);
       end
     end
   end
@@ -145,12 +160,11 @@ module l4lb_pool_filter
   // --------------------------------------------------------------------------
 
   // Clear, bit sets and lookup reads belong to different update phases, so
-  // at most one of them drives the macros in any cycle.
-  logic [7:0] lookup_row [3];
+  // at most one of them drives a macro in any cycle. A lookup reads its row
+  // in all three macros.
+  logic [7:0] lookup_row;
 
-  assign lookup_row[0] = lookup_index0[13:6];
-  assign lookup_row[1] = lookup_index1[13:6];
-  assign lookup_row[2] = lookup_index2[13:6];
+  assign lookup_row = lookup_index0[13:6];
 
   for (genvar k = 0; k < 3; k++) begin : g_macro
     logic        macro_enable;
@@ -158,12 +172,12 @@ module l4lb_pool_filter
     logic [7:0]  macro_address;
     logic [63:0] macro_write_data;
 
-    assign macro_enable     = clear_active | merge_valid | read_issue | lookup_read;
-    assign macro_write      = clear_active | merge_valid;
-    assign macro_address    = clear_active ? clear_row
-                            : merge_valid  ? merge_row[k]
-                            : read_issue   ? head_row[k]
-                            :                lookup_row[k];
+    assign macro_enable     = clear_active | merge_valid[k] | read_issue[k] | lookup_read;
+    assign macro_write      = clear_active | merge_valid[k];
+    assign macro_address    = clear_active   ? clear_row
+                            : merge_valid[k] ? merge_row[k]
+                            : read_issue[k]  ? head_row
+                            :                  lookup_row;
     assign macro_write_data = clear_active ? 64'd0 : merge_data[k];
 
     l4lb_sram_256x64 u_sram (
@@ -180,20 +194,31 @@ module l4lb_pool_filter
   // Lookup test
   // --------------------------------------------------------------------------
 
-  logic lookup_read_q;
+  logic        lookup_read_q;
+  logic [1:0]  lookup_macro_q;
+  logic        engines_busy;
+  logic [63:0] lookup_word;
+
+  assign engines_busy = merge_valid[0] | merge_valid[1] | merge_valid[2] | pop;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      lookup_read_q <= 1'b0;
+      lookup_read_q  <= 1'b0;
+      lookup_macro_q <= '0;
     end else begin
-      lookup_read_q <= lookup_read & ~clear_active & ~merge_valid & ~read_issue;
+      lookup_read_q  <= lookup_read & ~clear_active & ~engines_busy;
+      lookup_macro_q <= macro_of(lookup_index1, lookup_index2);
     end
   end
 
+  assign lookup_word = (lookup_macro_q == 2'd0) ? read_data[0]
+                     : (lookup_macro_q == 2'd1) ? read_data[1]
+                     :                            read_data[2];
+
   assign filter_set = lookup_read_q
-                    & read_data[0][test_bit0]
-                    & read_data[1][test_bit1]
-                    & read_data[2][test_bit2];
+                    & lookup_word[test_bit0]
+                    & lookup_word[test_bit1]
+                    & lookup_word[test_bit2];
 
   // --------------------------------------------------------------------------
   // Idle
@@ -203,7 +228,7 @@ module l4lb_pool_filter
     if (!reset_n) begin
       idle <= 1'b1;
     end else begin
-      idle <= ~enqueue & ~read_issue & ~read_valid & (queue_level == '0);
+      idle <= ~enqueue & ~pop & ~read_valid[0] & ~read_valid[1] & ~read_valid[2] & (queue_level == '0);
     end
   end
 
