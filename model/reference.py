@@ -34,11 +34,12 @@ NORMAL  = 0
 PENDING = 1
 TRANSIT = 2
 
-WAYS        = 16
-SETS        = 256
-BANKS       = 4
-VIPS        = 128
-FILTER_BITS = 1 << 14
+WAYS          = 16
+SETS          = 256
+BANKS         = 4
+VIPS          = 128
+FILTER_MACROS = 3
+FILTER_ROWS   = 256
 
 CRC_A_POLY = 0x04C11DB7
 CRC_B_POLY = 0x1EDC6F41
@@ -82,6 +83,15 @@ def hash_fields(tuple_value):
         "index2": (a & 0x3FFF) ^ ((b >> 18) & 0x3FFF),
         "hash16": ((a >> 16) & 0xFFFF) ^ (b & 0xFFFF),
     }
+
+
+def filter_place(fields):
+    macro = ((fields["index1"] >> 6) ^ (fields["index2"] >> 6)) % FILTER_MACROS
+    row = fields["index0"] >> 6
+    mask = 0
+    for name in ("index0", "index1", "index2"):
+        mask |= 1 << (fields[name] & 0x3F)
+    return macro, row, mask
 
 
 def member_index(base, count, hash16):
@@ -167,7 +177,7 @@ class Engine:
         self.table = [[[None] * WAYS for _ in range(SETS)] for _ in range(BANKS)]
         self.pool = [(0, 0)] * 256
         self.vips = [Vip() for _ in range(VIPS)]
-        self.filter = [bytearray(FILTER_BITS) for _ in range(3)]
+        self.filter = [[0] * FILTER_ROWS for _ in range(FILTER_MACROS)]
         self.filter_clearing = False
         self.period = 0
         self.counters = [[0] * 8 for _ in range(BANKS)]
@@ -198,7 +208,7 @@ class Engine:
             vip.sweep_count = min(3, vip.sweep_count + 1)
 
     def filter_clear_done(self):
-        self.filter = [bytearray(FILTER_BITS) for _ in range(3)]
+        self.filter = [[0] * FILTER_ROWS for _ in range(FILTER_MACROS)]
         self.filter_clearing = False
 
     # ------------------------------------------------------------------
@@ -213,8 +223,8 @@ class Engine:
             return state.current
         if state.state == PENDING:
             return state.old
-        indices = (fields["index0"], fields["index1"], fields["index2"])
-        if all(self.filter[i][indices[i]] for i in range(3)):
+        macro, row, mask = filter_place(fields)
+        if (self.filter[macro][row] & mask) == mask:
             return state.old
         return state.current
 
@@ -264,9 +274,8 @@ class Engine:
                 ways[free[0]] = Entry(hashed["digest"], version)
                 self.counters[bank][2] += 1
             if state.configured and state.state == PENDING:
-                indices = (hashed["index0"], hashed["index1"], hashed["index2"])
-                for i in range(3):
-                    self.filter[i][indices[i]] = 1
+                macro, row, mask = filter_place(hashed)
+                self.filter[macro][row] |= mask
             if not state.configured:
                 flags |= NO_BACKEND | SLOW_PATH
 
@@ -380,6 +389,40 @@ def flows_in_set(engine_bank, engine_set, count, salt=0):
             found.append(value)
         number += 1
     return found
+
+
+# A target flow and the flows whose PENDING misses set its filter bits: all
+# three, or two of them with the third set in the same row of another macro
+# and in another row of its own macro. No flow is taken from the avoided
+# macro and row.
+def filter_case(places, two_of_three, avoid=None):
+    by_place = {}
+    for value, (macro, row, mask) in places.items():
+        by_place.setdefault((macro, row), []).append((value, mask))
+    for target, (macro, row, mask) in places.items():
+        if bin(mask).count("1") != 3 or (macro, row) == avoid:
+            continue
+        third = mask & -mask if two_of_three else 0
+        missing = mask & ~third
+        setters = []
+        for value, bits in by_place[(macro, row)]:
+            if value != target and bits & missing and not bits & third:
+                setters.append(value)
+                missing &= ~bits
+        if missing:
+            continue
+        if two_of_three:
+            other_macro = [value for m in range(FILTER_MACROS) if m != macro
+                           and (m, row) != avoid
+                           for value, bits in by_place.get((m, row), []) if bits & third]
+            other_row = [value for r in range(FILTER_ROWS) if r != row
+                         and (macro, r) != avoid
+                         for value, bits in by_place.get((macro, r), []) if bits & third]
+            if not other_macro or not other_row:
+                continue
+            setters += [other_macro[0], other_row[0]]
+        return target, setters, (macro, row)
+    return None
 
 
 class Checker:
@@ -545,6 +588,40 @@ def self_test():
     # Reserved kind
     result = run(engine, config_packet(9, 1, 106))
     check.expect("reserved kind", result["flags"], CONFIG | REFUSED | UNKNOWN)
+
+    # Filter placement of tuple 1 (CRCs 38d3a787 and a4e292f7)
+    check.expect("filter place", filter_place(hash_fields(flow(1))),
+                 (2, 211, (1 << 36) | (1 << 41) | (1 << 63)))
+
+    # Filter: other flows' bits in one macro row give a false positive, and
+    # two bits of three, with the third elsewhere, do not
+    places = {}
+    for number in range(4000):
+        value = flow(number, 7)
+        places[value] = filter_place(hash_fields(value))
+    positive = filter_case(places, False)
+    negative = filter_case(places, True, positive and positive[2])
+    check.expect("false positive built", positive is not None, True)
+    check.expect("two of three built", negative is not None, True)
+    if positive is not None and negative is not None:
+        engine = Engine()
+        run(engine, config_packet(UPDATE_BEGIN, 1, 200, 1))
+        run(engine, config_packet(UPDATE_COMMIT, 1, 201))
+        run(engine, config_packet(UPDATE_END, 1, 202))
+        engine.filter_clear_done()
+        for _ in range(3):
+            engine.sweep()
+        run(engine, config_packet(UPDATE_BEGIN, 1, 203, 2))
+        for number, value in enumerate(positive[1] + negative[1]):
+            result = run(engine, descriptor(value, 1, 210 + number))
+            check.expect(f"filter setter {number}", result["version"], 1)
+        run(engine, config_packet(UPDATE_COMMIT, 1, 204))
+        result = run(engine, descriptor(positive[0], 1, 220))
+        check.expect("false positive in TRANSIT",
+                     (result["version"], result["flags"] & OLD_VERSION), (1, OLD_VERSION))
+        result = run(engine, descriptor(negative[0], 1, 221))
+        check.expect("two of three in TRANSIT",
+                     (result["version"], result["flags"] & OLD_VERSION), (2, 0))
 
     print(f"{check.checks} checks, {check.failures} failures")
     return check.failures == 0

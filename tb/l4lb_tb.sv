@@ -28,7 +28,7 @@ module l4lb_tb;
   logic         res_valid;
   logic         res_ready;
   logic [159:0] res_data;
-  logic [27:0]  scan_out;
+  logic [28:0]  scan_out;
 
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.0;
@@ -69,7 +69,7 @@ module l4lb_tb;
     .res_ready   (res_ready),
     .res_data    (res_data),
     .scan_en     (1'b0),
-    .scan_in     (28'h0),
+    .scan_in     (29'h0),
     .scan_out    (scan_out)
   );
 
@@ -345,6 +345,72 @@ module l4lb_tb;
              && !model.flows.exists(flow_key(h));
       end
       return value;
+    endfunction
+
+    // A new target flow and the flows whose misses set its filter bits, all
+    // three or, with two_of_three, two of them and the third in the same row
+    // of another macro and in another row of the target's macro. Returns the
+    // target's macro x 256 + row, or -1. Candidates take a salt of their own,
+    // so the main flow stream is unchanged.
+    function int filter_case(input bit two_of_three, input int avoid, input int candidates,
+                             output logic [295:0] target, output logic [295:0] setters [$]);
+      logic [295:0] values [$];
+      logic [63:0]  masks [$];
+      int           places [$];
+      int           by_place [int][$];
+      logic [295:0] value;
+      hash_t        h;
+      logic [63:0]  third;
+      logic [63:0]  missing;
+      int           other_macro;
+      int           other_row;
+      int           bucket [$];
+
+      for (int number = 0; number < candidates; number++) begin
+        value = make_tuple(number, 32'h0F17_0000 + 32'(seed));
+        h = hash_tuple(value);
+        if (model.flows.exists(flow_key(h))) continue;
+        values.push_back(value);
+        masks.push_back(filter_mask(h));
+        places.push_back(filter_macro(h) * 256 + int'(h.index0[13:6]));
+        by_place[places[$]].push_back(values.size() - 1);
+      end
+
+      foreach (values[t]) begin
+        if ($countones(masks[t]) != 3 || places[t] == avoid) continue;
+        if ((model.filter[places[t] / 256][places[t] % 256] & masks[t]) != 0) continue;
+        third   = two_of_three ? (masks[t] & -masks[t]) : 64'd0;
+        missing = masks[t] & ~third;
+        setters.delete();
+        bucket = by_place[places[t]];
+        foreach (bucket[i]) begin
+          if (bucket[i] != t && (masks[bucket[i]] & missing) != 0 && (masks[bucket[i]] & third) == 0) begin
+            setters.push_back(values[bucket[i]]);
+            missing &= ~masks[bucket[i]];
+          end
+        end
+        if (missing != 0) continue;
+
+        if (two_of_three) begin
+          other_macro = -1;
+          other_row   = -1;
+          foreach (values[k]) begin
+            if ((masks[k] & third) == 0 || places[k] == avoid) continue;
+            if (other_macro < 0 && places[k] % 256 == places[t] % 256
+                && places[k] / 256 != places[t] / 256)
+              other_macro = k;
+            if (other_row < 0 && places[k] / 256 == places[t] / 256
+                && places[k] % 256 != places[t] % 256)
+              other_row = k;
+          end
+          if (other_macro < 0 || other_row < 0) continue;
+          setters.push_back(values[other_macro]);
+          setters.push_back(values[other_row]);
+        end
+        target = values[t];
+        return places[t];
+      end
+      return -1;
     endfunction
 
     task keep_pause();
@@ -941,6 +1007,13 @@ module l4lb_tb;
     logic [295:0] refused;
     logic [15:0]  tag;
     real          percent;
+    logic [295:0] positive;
+    logic [295:0] negative;
+    logic [295:0] positive_setters [$];
+    logic [295:0] negative_setters [$];
+    int           positive_place;
+    int           negative_place;
+    logic [159:0] result;
 
     b.write_members();
     b.update_vip(4, 1, 100, 50);
@@ -966,10 +1039,48 @@ module l4lb_tb;
     b.traffic(2000, 100, 4, 1, active, active_vip, percent);
     $display("MEASURE throughput_pending_new_flows %0.2f", percent);
 
+    // Filter bits of two new flows, set by misses of other flows
+    positive_place = b.filter_case(0, -1, 6000, positive, positive_setters);
+    check(positive_place >= 0, "filter: no flows found for the false positive");
+    negative_place = b.filter_case(1, positive_place, 6000, negative, negative_setters);
+    check(negative_place >= 0, "filter: no flows found for the two-of-three case");
+    $display("INFO: filter false positive in macro %0d row %0d from %0d flows",
+             positive_place / 256, positive_place % 256, positive_setters.size());
+    $display("INFO: filter two of three in macro %0d row %0d from %0d flows",
+             negative_place / 256, negative_place % 256, negative_setters.size());
+    foreach (positive_setters[i]) begin
+      tag = b.send_flow(positive_setters[i], 4);
+      b.expect_flags(tag, b.bit_of(F_HIT) | b.bit_of(F_OLD_VERSION), b.bit_of(F_OLD_VERSION));
+    end
+    foreach (negative_setters[i]) begin
+      tag = b.send_flow(negative_setters[i], 4);
+      b.expect_flags(tag, b.bit_of(F_HIT) | b.bit_of(F_OLD_VERSION), b.bit_of(F_OLD_VERSION));
+    end
+    b.drain();
+
     b.config_now(UPDATE_COMMIT, 4, 0, 0, 0);
     tag = b.send_flow(refused, 4);
     b.expect_flags(tag, b.bit_of(F_SLOW_PATH) | b.bit_of(F_OLD_VERSION),
                  b.bit_of(F_SLOW_PATH) | b.bit_of(F_OLD_VERSION));
+
+    // The first packets of both flows in TRANSIT
+    if (positive_place >= 0) begin
+      check(!b.model.flows.exists(flow_key(hash_tuple(positive))),
+            "filter: false positive flow seen before");
+      tag = b.send_flow(positive, 4);
+      b.wait_result(tag, result);
+      check(result[149:144] == 6'd1 && result[150 + F_OLD_VERSION] && !result[150 + F_HIT],
+            $sformatf("filter: new flow with its three bits set by others got version %0d flags %b, expected old version 1 with OLD_VERSION",
+                      result[149:144], result[159:150]));
+    end
+    if (negative_place >= 0) begin
+      tag = b.send_flow(negative, 4);
+      b.wait_result(tag, result);
+      check(result[149:144] == 6'd2 && !result[150 + F_OLD_VERSION] && !result[150 + F_HIT],
+            $sformatf("filter: new flow with two of its three bits set got version %0d flags %b, expected new version 2 without OLD_VERSION",
+                      result[149:144], result[159:150]));
+    end
+
     b.traffic(3000, 25, 4, 1, active, active_vip, percent);
     $display("MEASURE throughput_update_transit %0.2f", percent);
     tag = b.send_flow(refused, 4);
@@ -1836,12 +1947,15 @@ module l4lb_tb;
     b.model.clear_latency();
     b.traffic(20000, 25, 10, 8, active, active_vip, percent);
     $display("FIGURE throughput_pct %0.2f", percent);
+    check(percent >= 99.0, $sformatf("throughput_pct %0.2f%% below 99%%", percent));
     $display("FIGURE latency_cycles %0d", b.model.latency_max);
     $display("MEASURE latency_mean_cycles %0.2f",
              real'(b.model.latency_sum) / real'(b.model.latency_count));
 
+    // One insert per eight cycles in every bank
     b.traffic(10000, 50, 10, 8, active, active_vip, percent);
     $display("MEASURE throughput_50pct_normal %0.2f", percent);
+    check(percent >= 99.0, $sformatf("throughput_50pct_normal %0.2f%% below 99%%", percent));
 
     b.config_now(UPDATE_BEGIN, 10, 2, 0, 0);
     b.config_now(POOL_WRITE, 10, 2, (24 << 16) | 400, 0);
@@ -1849,6 +1963,7 @@ module l4lb_tb;
     active_vip.delete();
     b.traffic(10000, 50, 10, 1, active, active_vip, percent);
     $display("MEASURE throughput_50pct_pending %0.2f", percent);
+    check(percent >= 99.0, $sformatf("throughput_50pct_pending %0.2f%% below 99%%", percent));
     b.config_now(UPDATE_COMMIT, 10, 0, 0, 0);
     b.config_now(UPDATE_END, 10, 0, 0, 0);
   endtask

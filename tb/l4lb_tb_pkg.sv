@@ -122,6 +122,17 @@ package l4lb_tb_pkg;
     return h;
   endfunction
 
+  // Filter macro, row and bit mask of a flow
+  function automatic int filter_macro(input hash_t h);
+    logic [7:0] mixed;
+    mixed = h.index1[13:6] ^ h.index2[13:6];
+    return int'(mixed % 8'd3);
+  endfunction
+
+  function automatic logic [63:0] filter_mask(input hash_t h);
+    return (64'd1 << h.index0[5:0]) | (64'd1 << h.index1[5:0]) | (64'd1 << h.index2[5:0]);
+  endfunction
+
   function automatic logic [33:0] flow_key(input hash_t h);
     return {h.bank, h.set, h.digest};
   endfunction
@@ -202,7 +213,7 @@ package l4lb_tb_pkg;
     int           busy_vips;
 
     // Transit filter and its clear
-    bit           filter [3][16384];
+    logic [63:0]  filter [3][256];
     bit           end_seen;
     longint       end_accept;
     longint       end_result;
@@ -313,9 +324,9 @@ package l4lb_tb_pkg;
     endfunction
 
     function void clear_filter();
-      for (int i = 0; i < 3; i++)
-        for (int j = 0; j < 16384; j++)
-          filter[i][j] = 0;
+      for (int macro = 0; macro < 3; macro++)
+        for (int row = 0; row < 256; row++)
+          filter[macro][row] = '0;
     endfunction
 
     // Shortest time an entry is known to survive after its last hit
@@ -332,12 +343,21 @@ package l4lb_tb_pkg;
       return cycle - f.last_use > hold_cycles();
     endfunction
 
+    function bit filter_set(input hash_t h);
+      return (filter[filter_macro(h)][h.index0[13:6]] & filter_mask(h)) == filter_mask(h);
+    endfunction
+
+    function void filter_add(input hash_t h);
+      int macro;
+      macro = filter_macro(h);
+      filter[macro][h.index0[13:6]] = filter[macro][h.index0[13:6]] | filter_mask(h);
+    endfunction
+
     function logic [5:0] miss_version(input int vip, input hash_t h);
       if (!vip_configured[vip]) return vip_current[vip];
       if (vip_state[vip] == NORMAL) return vip_current[vip];
       if (vip_state[vip] == PENDING) return vip_old[vip];
-      if (filter[0][h.index0] && filter[1][h.index1] && filter[2][h.index2])
-        return vip_old[vip];
+      if (filter_set(h)) return vip_old[vip];
       return vip_current[vip];
     endfunction
 
@@ -580,9 +600,7 @@ package l4lb_tb_pkg;
           f.transient_until = result_cycle;
         end
         if (configured && vip_state[vip] == PENDING) begin
-          filter[0][h.index0] = 1;
-          filter[1][h.index1] = 1;
-          filter[2][h.index2] = 1;
+          filter_add(h);
         end
       end
       if (configured && version == vip_old[vip]) begin
