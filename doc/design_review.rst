@@ -13,7 +13,8 @@ mode changes, and the budgets. They worked concrete cases through the plan
 step by step, recomputed its budgets and reported only faults that they could
 show with a failing case. A fault found by more than one reviewer appears
 once. A second review read the plan and the requirements and added five
-cases. The plan was corrected after each review, and the corrections stand
+cases, and the filter change that answers C5 was reviewed the same way
+(section 2). The plan was corrected after each review, and the corrections stand
 in the Beihai-L4LB Design Specification and the Beihai-L4LB Interface
 Specification.
 
@@ -61,12 +62,15 @@ testbench.
        without bound.
      - high
      - The filter is read at lookup time only in TRANSIT. In PENDING each
-       miss queues a read-modify-write of its three rows, with forwarding
-       between rows in flight. The pool withdraws ``lkp_ready`` as the queue
+       miss queues a read-modify-write of its row (three rows before the fix
+       of C5), with forwarding between rows in flight. The pool withdraws ``lkp_ready`` as the queue
        fills, and UPDATE_COMMIT waits until it is empty.
      - ``+test=transit`` (all traffic on the updating VIP through a whole
        update, 99.77% to 99.90% taken in each phase at 25% new flows, a
-       refused-insert flow across UPDATE_COMMIT), protocol model
+       refused-insert flow across UPDATE_COMMIT, a new flow whose three
+       filter bits other flows' misses set, which takes the old version in
+       TRANSIT, and one with two of its bits set, which takes the new one),
+       protocol model
    * - R3
      - Bank 0 receives a lookup every cycle. The engine waited eight cycles
        and then got two withdrawn cycles, one read-modify-write in ten or
@@ -172,7 +176,7 @@ testbench.
        writes, lookups in flight and the packets that the registered ready
        can still admit would exceed it, so every dispatched lookup finds a
        place.
-     - ``+test=transit`` (100% new flows on the VIP in PENDING, 50.40%
+     - ``+test=transit`` (100% new flows on the VIP in PENDING, 75.67%
        taken, its flows then checked in TRANSIT)
    * - C4
      - Only the pool knows the current and old versions. With the same miss
@@ -190,20 +194,61 @@ testbench.
        VIP in PENDING the filter receives 0.5 read-modify-writes per cycle
        against a capacity of exactly 0.5, which no planned run would show.
      - medium
-     - The workload run measures 25% and 50% new flows, in NORMAL and with
-       the busy VIP in PENDING. The 99% goal applies at 25%. The 50%
-       PENDING case saturates the single-port filter and stays open at
-       80.67%.
-     - ``+test=workload`` (99.95% at 25%, 99.53% at 50% in NORMAL, 80.67%
+     - A flow's three filter bits lie in one row of one macro, and each macro
+       has its own engine (Beihai-L4LB Design Specification, section 4.3).
+       The workload run measures 25% and 50% new flows, in NORMAL and with
+       the busy VIP in PENDING, and fails when any of them is below 99%.
+     - ``+test=workload`` (99.95% at 25%, 99.53% at 50% in NORMAL, 99.88%
        at 50% in PENDING)
 
-2. Open points
+2. Review of the filter change
+==============================
+
+The change that answers C5 puts a flow's three filter bits in one row of one
+macro and gives each macro its own engine. It was given, with the
+requirements and the specification, to a reviewer who had no part in it,
+who worked cases through a cycle model of the queue and the engines and
+computed the false-positive rates. The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 44 10 38
+
+   * - Case
+     - Failing case or result
+     - Severity
+     - Fix
+   * - F1
+     - The plan said the three engines set up to three writes every two
+       cycles. An in-order queue that lets only its head leave serves about
+       0.75 writes per cycle (0.97 if up to three could leave at once), and
+       0.5 when every write falls in one macro.
+     - low
+     - Section 4.3 of the specification states the head-only rule and the
+       rates. At 0.5 misses per cycle the model accepts more than 99.99% of
+       the packets, and the queue peaks at 7 of 16.
+   * - F2
+     - The throughput section and the memory tables still described three
+       separate filter indices and one merge register.
+     - low
+     - Sections 6, 7.5 and 9.8 of the specification were corrected.
+   * - F3
+     - Because the three bits share one 64-bit row, false positives are more
+       frequent: 7.7e-4 against 2.2e-4 after 1,024 PENDING misses, 1.5%
+       against 1.1% after 4,096. A flow that tests as set keeps the old
+       version for its whole life and still sees one version.
+     - low
+     - Stated in section 4.3 of the specification. ``+test=transit`` builds
+       such a flow and checks that it takes the old version.
+
+No fault was found in the forwarding between a read and a write in flight
+to the same row, in writes to one row of different macros, in lookups during
+PENDING, in the clear after UPDATE_END, in an UPDATE_COMMIT with writes
+queued, or in the bias of a value mod 3 (86, 85 and 85 of 256 values).
+
+3. Open points
 ==============
 
-Every finding is closed by its fix and its runs, except the two below.
-
-- C5 is open. With all traffic on one VIP in PENDING at 50% new flows the
-  engine takes 80.67% of the offered packets, below the 99% that holds at
-  25%, because that load fills the filter's one write every two cycles.
-- R5 is covered only by the compare stage's reserve until the eviction
-  revision and its test exist.
+Every finding is closed by its fix and its runs, except R5, which is
+covered only by the compare stage's reserve until the eviction revision and
+its test exist.
