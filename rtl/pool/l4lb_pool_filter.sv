@@ -93,46 +93,50 @@ module l4lb_pool_filter
   // priority, so two reads pair up and an engine sets one flow's bits every
   // two cycles. The queue is served in order, each write by the engine of
   // its macro.
-  logic        read_valid  [3];
-  logic [7:0]  read_row    [3];
-  logic [17:0] read_bits   [3];
-  logic        merge_valid [3];
-  logic [7:0]  merge_row   [3];
-  logic [63:0] merge_data  [3];
-  logic [63:0] read_data   [3];
+  logic [2:0]       read_valid;
+  logic [2:0]       merge_valid;
+  logic [2:0][7:0]  merge_row;
+  logic [2:0][63:0] merge_data;
+  logic [2:0][63:0] read_data;
 
   for (genvar k = 0; k < 3; k++) begin : g_engine
+    logic        engine_read_valid;
+    logic [7:0]  engine_read_row;
+    logic [17:0] engine_read_bits;
+    logic        engine_merge_valid;
+    logic [7:0]  engine_merge_row;
+    logic [63:0] engine_merge_data;
     logic [63:0] bit_mask;
     logic        merge_enable;
     logic        merge_clk;
 
-    assign read_issue[k] = (queue_level != '0) & (head_macro == 2'(k)) & ~merge_valid[k] & ~clear_active;
+    assign read_issue[k] = (queue_level != '0) & (head_macro == 2'(k)) & ~engine_merge_valid & ~clear_active;
 
     always_ff @(posedge clk) begin
       if (!reset_n) begin
-        read_valid[k]  <= 1'b0;
-        merge_valid[k] <= 1'b0;
-        read_row[k]    <= '0;
-        read_bits[k]   <= '0;
-        merge_row[k]   <= '0;
+        engine_read_valid  <= 1'b0;
+        engine_merge_valid <= 1'b0;
+        engine_read_row    <= '0;
+        engine_read_bits   <= '0;
+        engine_merge_row   <= '0;
       end else begin
-        read_valid[k]  <= read_issue[k];
-        merge_valid[k] <= read_valid[k];
+        engine_read_valid  <= read_issue[k];
+        engine_merge_valid <= engine_read_valid;
         if (read_issue[k]) begin
-          read_row[k]  <= head_row;
-          read_bits[k] <= head_bits;
+          engine_read_row  <= head_row;
+          engine_read_bits <= head_bits;
         end
-        if (read_valid[k]) begin
-          merge_row[k] <= read_row[k];
+        if (engine_read_valid) begin
+          engine_merge_row <= engine_read_row;
         end
       end
     end
 
-    assign bit_mask = (64'd1 << read_bits[k][5:0])
-                    | (64'd1 << read_bits[k][11:6])
-                    | (64'd1 << read_bits[k][17:12]);
+    assign bit_mask = (64'd1 << engine_read_bits[5:0])
+                    | (64'd1 << engine_read_bits[11:6])
+                    | (64'd1 << engine_read_bits[17:12]);
 
-    assign merge_enable = ~reset_n | read_valid[k];
+    assign merge_enable = ~reset_n | engine_read_valid;
 
     l4lb_clock_gate u_merge_gate (
       .clk       (clk),
@@ -146,13 +150,18 @@ module l4lb_pool_filter
     // ever set, so forwarding a row that has already landed does no harm.
     always_ff @(posedge merge_clk) begin
       if (!reset_n) begin
-        merge_data[k] <= '0;
+        engine_merge_data <= '0;
       end else begin
-        merge_data[k] <= read_data[k]
-                       | bit_mask
-                       | ((merge_valid[k] && merge_row[k] == read_row[k]) ? merge_data[k] : 64'd0);
+        engine_merge_data <= read_data[k]
+                           | bit_mask
+                           | ((engine_merge_valid && engine_merge_row == engine_read_row) ? engine_merge_data : 64'd0);
       end
     end
+
+    assign read_valid[k]  = engine_read_valid;
+    assign merge_valid[k] = engine_merge_valid;
+    assign merge_row[k]   = engine_merge_row;
+    assign merge_data[k]  = engine_merge_data;
   end
 
   // --------------------------------------------------------------------------
@@ -199,7 +208,7 @@ module l4lb_pool_filter
   logic        engines_busy;
   logic [63:0] lookup_word;
 
-  assign engines_busy = merge_valid[0] | merge_valid[1] | merge_valid[2] | pop;
+  assign engines_busy = (|merge_valid) | pop;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -228,7 +237,7 @@ module l4lb_pool_filter
     if (!reset_n) begin
       idle <= 1'b1;
     end else begin
-      idle <= ~enqueue & ~pop & ~read_valid[0] & ~read_valid[1] & ~read_valid[2] & (queue_level == '0);
+      idle <= ~enqueue & ~pop & ~(|read_valid) & (queue_level == '0);
     end
   end
 
