@@ -751,14 +751,14 @@ Top scan bits     Level             Chains
 ================= ================= =========================================
 4i+3 to 4i        bank i (0 to 3)   4 chains of about 336 flops (1,342 in
                                     all)
-20 to 16          pool              5 chains, four of 814 flops and one of
-                                    811 (4,067 in all)
+20 to 16          pool              5 chains of 777 flops (3,885 in all)
 27 to 21          top               7 chains on ``clk`` of about 622 flops
 28                top               1 chain on ``aging_clk`` of 9 flops
 ================= ================= =========================================
 
-The pool needs five chains because its 4,067 flops would leave four chains
-above the limit.
+The pool has five chains because its first scan insertion, with 4,067
+flops, would have left four chains above the limit. The ports stay fixed
+since then.
 
 7.5 Clock gates
 ---------------
@@ -811,10 +811,10 @@ Level     Outline (um)      Derivation
 ========= ================= ===============================================
 bank      46.224 x 170.640  two macro columns of 16.72 um, two macros high,
                             and a central logic column at 48.3%
-pool      58.320 x 170.640  the same form with a wider logic column at
-                            53.9%
-top       388.800 x 194.400 row of partitions 260.5 um, west and east strips
-                            128.3 um, spine 21.6 um
+pool      57.888 x 170.640  the same form with a wider logic column at
+                            54.4%
+top       388.800 x 194.400 row of partitions 260.1 um, west and east strips
+                            128.7 um, spine 21.6 um
 ========= ================= ===============================================
 
 8.2 Partitions
@@ -978,7 +978,7 @@ A bank carries 16.0 mW of macro power and the pool 17.0 mW, 81.0 mW in all.
 The standard-cell utilization over the core less the macros is 48% in a
 bank and 54% in the pool. The flow sets each outline from the synthesized
 cell area at these values. At the RTL freeze the bank holds 1,048.9 um2
-of cells at 48.3%, and the pool 2,457.9 um2 at 53.9% (section 12).
+of cells at 48.3%, and the pool 2,440.5 um2 at 54.4% (section 12).
 
 9.8 Throughput
 --------------
@@ -1097,24 +1097,25 @@ taps and fillers.
 Level     Plan estimate Planned size  Synthesis    Placement    Routing
                         in the limits
 ========= ============= ============= ============ ============ ============
-top       16,000        32,000        12,456       14,901       21,514
+top       16,000        32,000        12,456       14,915       21,449
 bank      20,000 each   40,000        7,093 each   7,683 each   8,507 each
-pool      18,000        36,000        14,087       15,396       17,349
-all       114,000       228,000       54,915       61,029       72,891
+pool      18,000        36,000        14,399       15,646       17,139
+all       114,000       228,000       55,227       61,293       72,616
 ========= ============= ============= ============ ============ ============
 
 The figures come from the layout runs of the release build (``make
 signoff`` of an empty build folder). The top's routed count holds about
-4,300 hold buffers, most of them on the scan inputs of its own chains.
+4,000 hold buffers (2,971 after the clock tree and 985 after global
+routing), most of them on the scan inputs of its own chains.
 
 12. RTL freeze
 ==============
 
 The RTL is frozen at the revision whose last change to ``rtl/`` is commit
-``d89d871`` (the bank holds a sweep step while a pending row of its set has
-no version). From the freeze on, an RTL change needs a reason from a
-report, a review or a failing test, given in its commit, and the functional
-changes of section 10 are made as scripts on the routed databases.
+``3af8d98`` (the filter engines of section 4.3 keep their registers
+apart). From the freeze on, an RTL change needs a reason from a report, a
+review or a failing test, given in its commit, and the functional changes
+of section 10 are made as scripts on the routed databases.
 
 The outlines follow from the synthesized cell area of the frozen RTL at the
 utilization of section 9.7. Flops are counted at the size of the scan flop
@@ -1126,20 +1127,20 @@ north edges. The figures are listed below.
 ============================== ============ ============
 Quantity                       Bank         Pool
 ============================== ============ ============
-standard cells at synthesis    7,093        14,087
-flops                          1,342        4,067
-standard-cell area (um2)       1,048.9      2,457.9
+standard cells at synthesis    7,093        14,399
+flops                          1,342        3,885
+standard-cell area (um2)       1,048.9      2,440.5
 macro area (um2)               5,617.9      5,266.8
-core area at the target (um2)  7,803.1      9,818.5
-core width (um)                46.224       58.320
-utilization less macros        48.3%        53.9%
-die (um)                       46.224 x     58.320 x
+core area at the target (um2)  7,803.1      9,786.2
+core width (um)                46.224       57.888
+utilization less macros        48.3%        54.4%
+die (um)                       46.224 x     57.888 x
                                170.640      170.640
 ============================== ============ ============
 
 The top's row holds four banks and the pool with four channels of 4.32 um,
-260.496 um in all. The spine (21.6 um), the row (170.64 um) and a 2.16 um
+260.064 um in all. The spine (21.6 um), the row (170.64 um) and a 2.16 um
 north margin give a height of 194.4 um, and the width is twice that,
-388.8 um, which leaves 128.3 um for the west and east strips. The frozen
-outlines are therefore 46.224 x 170.640 um for a bank, 58.320 x 170.640 um
+388.8 um, which leaves 128.7 um for the west and east strips. The frozen
+outlines are therefore 46.224 x 170.640 um for a bank, 57.888 x 170.640 um
 for the pool and 388.800 x 194.400 um for the top.
