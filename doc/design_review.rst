@@ -69,8 +69,11 @@ testbench.
        update, 99.77% to 99.90% taken in each phase at 25% new flows, a
        refused-insert flow across UPDATE_COMMIT, a new flow whose three
        filter bits other flows' misses set, which takes the old version in
-       TRANSIT, and one with two of its bits set, which takes the new one),
-       protocol model
+       TRANSIT, and one with two of its bits set, which takes the new one,
+       24 refused-insert flows whose rows three back-to-back writes of their
+       macro reach later, which keep the old version, and new flows in rows
+       1 and 2 set before each of two clears an odd number of cycles apart,
+       which take the new version), protocol model
    * - R3
      - Bank 0 receives a lookup every cycle. The engine waited eight cycles
        and then got two withdrawn cycles, one read-modify-write in ten or

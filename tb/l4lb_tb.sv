@@ -413,6 +413,172 @@ module l4lb_tb;
       return -1;
     endfunction
 
+    // Refused-insert flows of one full set, per_macro in each macro and each
+    // in a row of its own, and for each a run of eight writes that must leave
+    // its bits in place. Five writes to the next macro hold the queue, so the
+    // last three, two to other rows of the flow's macro and one to its row,
+    // wait behind them and would leave on consecutive edges if the engine did
+    // not wait for its own write. The third read would then return the first
+    // row, which lacks a bit of the refused flow that the last write does not
+    // set.
+    function int refused_rows(input int bank, input int set, input int per_macro,
+                              input int avoid [$], output logic [295:0] refused [$],
+                              output logic [295:0] writes [$]);
+      logic [295:0] values [$];
+      logic [63:0]  masks [$];
+      int           places [$];
+      int           by_place [int][$];
+      int           by_macro [int][$];
+      int           targets [$];
+      int           lasts [$];
+      int           bucket [$];
+      int           run [$];
+      bit           used [int];
+      bit           kept [int];
+      bit           keys [logic [33:0]];
+      logic [295:0] value;
+      hash_t        h;
+      int           place;
+      int           macro;
+      int           row;
+      int           found [3];
+      logic [63:0]  need;
+
+      refused.delete();
+      writes.delete();
+      foreach (avoid[i]) kept[avoid[i]] = 1;
+
+      // Candidates, and flows of the full set until each macro has a few spare
+      for (int number = 0; number < 400000; number++) begin
+        if (values.size() - targets.size() >= 12000
+            && found[0] > per_macro + 2 && found[1] > per_macro + 2 && found[2] > per_macro + 2)
+          break;
+        value = make_tuple(number, 32'h0E5D_0000 + 32'(seed));
+        h = hash_tuple(value);
+        if (model.flows.exists(flow_key(h)) || keys.exists(flow_key(h))) continue;
+        if ((int'(h.bank) != bank || int'(h.set) != set) && values.size() - targets.size() >= 12000)
+          continue;
+        if (int'(h.bank) == bank && int'(h.set) == set) found[filter_macro(h)]++;
+        keys[flow_key(h)] = 1;
+        values.push_back(value);
+        masks.push_back(filter_mask(h));
+        places.push_back(filter_macro(h) * 256 + int'(h.index0[13:6]));
+        if (int'(h.bank) == bank && int'(h.set) == set) begin
+          targets.push_back(values.size() - 1);
+        end else begin
+          by_place[places[$]].push_back(values.size() - 1);
+          by_macro[places[$] / 256].push_back(values.size() - 1);
+        end
+      end
+
+      // Refused flows, each with a last write to its row
+      found = '{0, 0, 0};
+      foreach (targets[t]) begin
+        int last;
+        place = places[targets[t]];
+        macro = place / 256;
+        need  = masks[targets[t]];
+        if (found[macro] >= per_macro || kept.exists(place)) continue;
+        if ((model.filter[macro][place % 256] & need) == need || !by_place.exists(place)) continue;
+        bucket = by_place[place];
+        last   = -1;
+        foreach (bucket[i])
+          if (last < 0 && (masks[bucket[i]] & need) != need) last = bucket[i];
+        if (last < 0) continue;
+        found[macro]++;
+        kept[place] = 1;
+        used[last]  = 1;
+        refused.push_back(values[targets[t]]);
+        lasts.push_back(last);
+      end
+
+      // Runs
+      foreach (lasts[i]) begin
+        h     = hash_tuple(refused[i]);
+        macro = filter_macro(h);
+        row   = int'(h.index0[13:6]);
+        need  = filter_mask(h) & ~masks[lasts[i]];
+        run.delete();
+        bucket = by_macro[(macro + 1) % 3];
+        foreach (bucket[k])
+          if (run.size() < 5 && !used.exists(bucket[k]) && !kept.exists(places[bucket[k]]))
+            run.push_back(bucket[k]);
+        bucket = by_macro[macro];
+        foreach (bucket[k])
+          if (run.size() >= 5 && run.size() < 7 && !used.exists(bucket[k])
+              && !kept.exists(places[bucket[k]]) && places[bucket[k]] % 256 != row
+              && ((model.filter[macro][places[bucket[k]] % 256] | masks[bucket[k]]) & need) != need)
+            run.push_back(bucket[k]);
+        if (run.size() < 7) return -1;
+        run.push_back(lasts[i]);
+        foreach (run[k]) begin
+          used[run[k]] = 1;
+          kept[places[run[k]]] = 1;
+          writes.push_back(values[run[k]]);
+        end
+      end
+      return refused.size();
+    endfunction
+
+    // A new flow in each listed place whose three bits the misses of other
+    // new flows in that place set
+    function bit cover_cases(input int wanted [$], output logic [295:0] targets [$],
+                             output logic [295:0] setters [$]);
+      logic [295:0] values [$];
+      logic [63:0]  masks [$];
+      int           by_place [int][$];
+      int           bucket [$];
+      int           chosen [$];
+      bit           keys [logic [33:0]];
+      logic [295:0] value;
+      hash_t        h;
+      int           place;
+      int           full;
+      logic [63:0]  missing;
+      bit           found;
+
+      targets.delete();
+      setters.delete();
+      foreach (wanted[i]) by_place[wanted[i]] = {};
+
+      // Candidates, about 24 a place
+      full = 0;
+      for (int number = 0; number < 200000 && full < wanted.size(); number++) begin
+        value = make_tuple(number, 32'h5A1E_0000 + 32'(seed));
+        h     = hash_tuple(value);
+        place = filter_macro(h) * 256 + int'(h.index0[13:6]);
+        if (!by_place.exists(place) || model.flows.exists(flow_key(h)) || keys.exists(flow_key(h)))
+          continue;
+        keys[flow_key(h)] = 1;
+        values.push_back(value);
+        masks.push_back(filter_mask(h));
+        by_place[place].push_back(values.size() - 1);
+        if (by_place[place].size() == 24) full++;
+      end
+
+      // Target and setters of each place
+      foreach (wanted[w]) begin
+        bucket = by_place[wanted[w]];
+        found  = 0;
+        foreach (bucket[t]) begin
+          if (found || $countones(masks[bucket[t]]) != 3) continue;
+          missing = masks[bucket[t]];
+          chosen.delete();
+          foreach (bucket[k])
+            if (k != t && (masks[bucket[k]] & missing) != 0) begin
+              chosen.push_back(bucket[k]);
+              missing &= ~masks[bucket[k]];
+            end
+          if (missing != 0) continue;
+          found = 1;
+          targets.push_back(values[bucket[t]]);
+          foreach (chosen[k]) setters.push_back(values[chosen[k]]);
+        end
+        if (!found) return 0;
+      end
+      return 1;
+    endfunction
+
     task keep_pause();
       keep_on = 0;
       drain();
@@ -1014,9 +1180,23 @@ module l4lb_tb;
     int           positive_place;
     int           negative_place;
     logic [159:0] result;
+    logic [295:0] held [$];
+    logic [295:0] held_writes [$];
+    int           held_count;
+    logic [295:0] first_probes [$];
+    logic [295:0] first_setters [$];
+    logic [295:0] second_probes [$];
+    logic [295:0] second_setters [$];
+    int           first_macro;
+    int           second_macro;
+    longint       end_first;
+    longint       push;
+    longint       delay;
 
     b.write_members();
     b.update_vip(4, 1, 100, 50);
+    b.update_vip(5, 1, 150, 20);
+    b.update_vip(6, 1, 200, 20);
     b.settle_sweeps();
 
     // A full set and a flow that it refuses
@@ -1058,10 +1238,39 @@ module l4lb_tb;
     end
     b.drain();
 
+    // Refused-insert flows in the full set, then writes that pass their rows
+    held_count = b.refused_rows(1, 99, 8, '{positive_place, negative_place}, held, held_writes);
+    check(held_count == 24, $sformatf("filter: %0d refused-insert flows with their writes found, expected 24",
+                                      held_count));
+    foreach (held[i]) begin
+      tag = b.send_flow(held[i], 4);
+      b.expect_flags(tag, b.bit_of(F_SLOW_PATH) | b.bit_of(F_OLD_VERSION),
+                   b.bit_of(F_SLOW_PATH) | b.bit_of(F_OLD_VERSION));
+    end
+    b.drain();
+    foreach (held_writes[i]) void'(b.send_flow(held_writes[i], 4));
+    b.drain();
+    $display("INFO: %0d refused-insert flows, %0d writes over their rows", held.size(),
+             held_writes.size());
+
+    // Rows 1 and 2 of two macros other than the two-of-three case's, the
+    // first pair set now and tested after this update's clear
+    first_macro  = (negative_place / 256 + 1) % 3;
+    second_macro = (negative_place / 256 + 2) % 3;
+    check(b.cover_cases('{first_macro * 256 + 1, first_macro * 256 + 2}, first_probes, first_setters),
+          "filter: no flows found for rows 1 and 2 of the first clear");
+    foreach (first_setters[i]) void'(b.send_flow(first_setters[i], 4));
+    b.drain();
+
     b.config_now(UPDATE_COMMIT, 4, 0, 0, 0);
     tag = b.send_flow(refused, 4);
     b.expect_flags(tag, b.bit_of(F_SLOW_PATH) | b.bit_of(F_OLD_VERSION),
                  b.bit_of(F_SLOW_PATH) | b.bit_of(F_OLD_VERSION));
+    foreach (held[i]) begin
+      tag = b.send_flow(held[i], 4);
+      b.expect_flags(tag, b.bit_of(F_SLOW_PATH) | b.bit_of(F_OLD_VERSION),
+                   b.bit_of(F_SLOW_PATH) | b.bit_of(F_OLD_VERSION));
+    end
 
     // The first packets of both flows in TRANSIT
     if (positive_place >= 0) begin
@@ -1086,11 +1295,63 @@ module l4lb_tb;
     tag = b.send_flow(refused, 4);
     b.expect_flags(tag, b.bit_of(F_OLD_VERSION), b.bit_of(F_OLD_VERSION));
 
+    b.drain();
     b.config_now(UPDATE_END, 4, 0, 0, 0);
+    end_first = b.model.end_accept;
     tag = b.send_flow(refused, 4);
     b.expect_flags(tag, b.bit_of(F_SLOW_PATH) | b.bit_of(F_OLD_VERSION), b.bit_of(F_SLOW_PATH));
     b.traffic(3000, 25, 4, 1, active, active_vip, percent);
     $display("MEASURE throughput_update_after %0.2f", percent);
+
+    // Second update, on VIP 5. Its TRANSIT tests the first pair of rows, and
+    // its PENDING sets the second pair.
+    b.drain();
+    push = b.model.cycle;
+    tag  = b.send_config(UPDATE_BEGIN, 5, 2);
+    b.expect_flags(tag, b.bit_of(F_REFUSED), 10'h0);
+    b.wait_result(tag, result);
+    delay = b.model.result_accept[int'(tag)] - push;
+    check(b.cover_cases('{second_macro * 256 + 1, second_macro * 256 + 2}, second_probes, second_setters),
+          "filter: no flows found for rows 1 and 2 of the second clear");
+    foreach (second_setters[i]) void'(b.send_flow(second_setters[i], 5));
+    b.drain();
+    b.config_now(UPDATE_COMMIT, 5, 0, 0, 0);
+    foreach (first_probes[i]) begin
+      check(!b.model.flows.exists(flow_key(hash_tuple(first_probes[i]))),
+            "filter: flow for the first clear seen before");
+      tag = b.send_flow(first_probes[i], 5);
+      b.wait_result(tag, result);
+      check(result[149:144] == 6'd2 && !result[150 + F_OLD_VERSION] && !result[150 + F_HIT],
+            $sformatf("filter: new flow in row %0d of macro %0d, set before the last clear, got version %0d flags %b, expected new version 2 without OLD_VERSION",
+                      i + 1, first_macro, result[149:144], result[159:150]));
+    end
+
+    // A counter fault can depend on the parity of the cycle in which a clear
+    // starts, so the second UPDATE_END is accepted an odd number of cycles
+    // after the first
+    b.drain();
+    if ((b.model.cycle + delay - end_first) % 2 == 0) b.cycles(1);
+    b.config_now(UPDATE_END, 5, 0, 0, 0);
+    check((b.model.end_accept - end_first) % 2 == 1,
+          $sformatf("filter: UPDATE_END accepted at %0d and %0d, expected an odd distance",
+                    end_first, b.model.end_accept));
+    b.cycles(300);
+
+    // Third update, on VIP 6, tests the second pair of rows
+    b.config_now(UPDATE_BEGIN, 6, 2, 0, 0);
+    b.config_now(UPDATE_COMMIT, 6, 0, 0, 0);
+    foreach (second_probes[i]) begin
+      check(!b.model.flows.exists(flow_key(hash_tuple(second_probes[i]))),
+            "filter: flow for the second clear seen before");
+      tag = b.send_flow(second_probes[i], 6);
+      b.wait_result(tag, result);
+      check(result[149:144] == 6'd2 && !result[150 + F_OLD_VERSION] && !result[150 + F_HIT],
+            $sformatf("filter: new flow in row %0d of macro %0d, set before the last clear, got version %0d flags %b, expected new version 2 without OLD_VERSION",
+                      i + 1, second_macro, result[149:144], result[159:150]));
+    end
+    b.config_now(UPDATE_END, 6, 0, 0, 0);
+    b.cycles(300);
+    $display("INFO: rows 1 and 2 tested after clears %0d cycles apart", b.model.end_accept - end_first);
     $display("INFO: %0d refused inserts", b.model.refused_inserts);
   endtask
 
