@@ -920,6 +920,7 @@ module l4lb_tb;
     longint       accept;
     logic [295:0] single;
     int           occupied;
+    int           fill_banks [2] = '{2, 0};
 
     b.write_members();
     b.update_vip(1, 21, 400, 200);
@@ -932,19 +933,22 @@ module l4lb_tb;
     foreach (flows[i]) void'(b.send_flow(flows[i], 1 + i % 3, i % 2));
     b.drain();
 
-    // Sixteen ways, then refusals
-    occupied = b.model.set_occupancy(2, 17);
-    for (int i = occupied; i < WAYS + 3; i++) full.push_back(b.new_flow(2, 17));
-    for (int i = occupied; i < WAYS; i++) begin
-      tag = b.send_flow(full[i - occupied], 1);
-      b.expect_flags(tag, b.bit_of(F_INSERTED) | b.bit_of(F_HIT), b.bit_of(F_INSERTED));
+    // Sixteen ways, then refusals, in bank 2 and in bank 0
+    foreach (fill_banks[n]) begin
+      full.delete();
+      occupied = b.model.set_occupancy(fill_banks[n], 17);
+      for (int i = occupied; i < WAYS + 3; i++) full.push_back(b.new_flow(fill_banks[n], 17));
+      for (int i = occupied; i < WAYS; i++) begin
+        tag = b.send_flow(full[i - occupied], 1);
+        b.expect_flags(tag, b.bit_of(F_INSERTED) | b.bit_of(F_HIT), b.bit_of(F_INSERTED));
+      end
+      for (int i = WAYS - occupied; i < full.size(); i++) begin
+        tag = b.send_flow(full[i], 1);
+        b.expect_flags(tag, b.bit_of(F_SLOW_PATH) | b.bit_of(F_INSERTED), b.bit_of(F_SLOW_PATH));
+      end
+      foreach (full[i]) void'(b.send_flow(full[i], 1, i % 4));
+      b.drain();
     end
-    for (int i = WAYS - occupied; i < full.size(); i++) begin
-      tag = b.send_flow(full[i], 1);
-      b.expect_flags(tag, b.bit_of(F_SLOW_PATH) | b.bit_of(F_INSERTED), b.bit_of(F_SLOW_PATH));
-    end
-    foreach (full[i]) void'(b.send_flow(full[i], 1, i % 4));
-    b.drain();
 
     // A second set filled with gaps, then hit at random
     full.delete();
@@ -1466,6 +1470,7 @@ module l4lb_tb;
         b.status_read(bank, address_index, value, accept);
 
     touch_round();
+    held_sweep_round();
   endtask
 
   // ==========================================================================
@@ -1626,6 +1631,43 @@ module l4lb_tb;
     b.keep_flows.delete();
     b.keep_vips.delete();
     for (int bank = 0; bank < 4; bank++) claim_round(bank);
+  endtask
+
+  // ==========================================================================
+  // Sweep writes of a set that every lookup addresses
+  // ==========================================================================
+
+  // Back-to-back hits on four entries of bank 0 set 9 hold each sweep write
+  // of that set at the compare, so only the forced slot of a held write lets
+  // the sweep pass the set. Two whole sweeps must end while the stream runs.
+  task automatic held_sweep_round();
+    logic [295:0] flows [$];
+    int           base [4];
+    int           count [4];
+    bit           running [4];
+    longint       accept [4];
+    longint       start;
+    logic [15:0]  tag;
+
+    for (int i = 0; i < 4; i++) begin
+      flows.push_back(b.new_flow(0, 9));
+      tag = b.send_flow(flows[i], 1);
+      b.expect_flags(tag, b.bit_of(F_HIT) | b.bit_of(F_INSERTED), b.bit_of(F_INSERTED));
+    end
+    b.drain();
+
+    b.config_now(AGING_SET, 0, 2, 0, 0);
+    b.sweep_state(base, running, accept);
+    start = b.model.cycle;
+    for (int i = 0; i < 9000; i++) void'(b.send_flow(flows[i % 4], 1));
+    b.wait_sent();
+    b.sweep_state(count, running, accept);
+    $display("MEASURE held_sweep_stream_cycles %0d sweeps %0d", b.model.cycle - start,
+             count[0] - base[0]);
+    check(count[0] >= base[0] + 2,
+          $sformatf("bank 0 ended %0d sweeps under a stream to one set, expected two",
+                    count[0] - base[0]));
+    b.stop_aging();
   endtask
 
   // ==========================================================================
