@@ -1471,6 +1471,7 @@ module l4lb_tb;
 
     touch_round();
     held_sweep_round();
+    late_touch_round();
   endtask
 
   // ==========================================================================
@@ -1668,6 +1669,57 @@ module l4lb_tb;
           $sformatf("bank 0 ended %0d sweeps under a stream to one set, expected two",
                     count[0] - base[0]));
     b.stop_aging();
+  endtask
+
+  // ==========================================================================
+  // A touch row that once held way 7 of another set
+  // ==========================================================================
+
+  // A burst of idle hits on way 7 of bank 0 set 60 fills the touch queue past
+  // its sixth row, so rows that the burst reaches keep way 7 in their fields
+  // after the touch write empties them. An empty set filled with sixteen new
+  // flows must then take every one of them, way 7 included.
+  task automatic late_touch_round();
+    logic [295:0] owners [$];
+    logic [295:0] fill [$];
+    logic [31:0]  value;
+    longint       accept;
+    logic [15:0]  tag;
+
+    check(b.model.set_occupancy(0, 60) == 0 && b.model.set_occupancy(0, 62) == 0,
+          "bank 0 sets 60 and 62 are not empty");
+
+    // Ways 0-7 of set 60, made idle
+    for (int way = 0; way < 8; way++) begin
+      owners.push_back(b.new_flow(0, 60));
+      tag = b.send_flow(owners[way], 1);
+      b.expect_flags(tag, b.bit_of(F_HIT) | b.bit_of(F_INSERTED), b.bit_of(F_INSERTED));
+    end
+    b.drain();
+    b.one_sweep();
+
+    // Idle hits on way 7, back to back
+    for (int n = 0; n < 12; n++) begin
+      tag = b.send_flow(owners[7], 1);
+      b.expect_flags(tag, b.bit_of(F_HIT), b.bit_of(F_HIT));
+    end
+    b.drain();
+    b.status_read(0, R_QUEUES, value, accept);
+    check(value[11:8] == 0, $sformatf("bank 0 QUEUES %h after the way 7 burst", value));
+
+    // Sixteen new flows in set 62
+    for (int way = 0; way < WAYS; way++) begin
+      fill.push_back(b.new_flow(0, 62));
+      tag = b.send_flow(fill[way], 1);
+      b.expect_flags(tag, b.bit_of(F_HIT) | b.bit_of(F_INSERTED) | b.bit_of(F_SLOW_PATH),
+                     b.bit_of(F_INSERTED));
+    end
+    b.drain();
+    foreach (fill[i]) begin
+      tag = b.send_flow(fill[i], 1);
+      b.expect_flags(tag, b.bit_of(F_HIT), b.bit_of(F_HIT));
+    end
+    b.drain();
   endtask
 
   // ==========================================================================
