@@ -56,6 +56,15 @@ No. Level     Stage reached   WNS (ps)  TNS (ps)  Hold (ps) Overflow DRC   Area 
 20  pool      sign-off        +50.6     0         +13.4     0        0     2,777.4     PASS, layout of run 17
 21  top       sign-off        +121.4    0         +10.9     0        0     3,312.5     PASS: IR 1.16 % with 2 um M8 and M9 straps
                                                                                        at 6 um
+22  top       routed          +115.2    0         +3.6      -        0     3,337.6     clock root delay: partitions within 16.5 ps
+                                                                                       of the top's registers (was +78.0 ps)
+23  bank      sign-off        +66.6     0         +13.1     0        0     1,179.1     PASS, first build of an empty folder
+24  pool      sign-off        +35.7     0         +13.6     0        0     2,709.6     FAIL: mutants 76.7 %, rtl (filter engines
+                                                                                       read as a memory), registers kept apart
+25  bank      sign-off        +66.6     0         +13.1     0        0     1,179.1     PASS, release build of 8021f48
+26  pool      sign-off        +46.9     0         +12.5     0        0     2,717.9     PASS, release build, blocked filter
+27  top       sign-off        +119.2    0         +11.3     0        0     3,330.6     PASS, release build: clock check, flat timing
+                                                                                       and every own check pass
 === ========= =============== ========= ========= ========= ======== ===== =========== ==========================================
 
 2. Records
@@ -68,4 +77,10 @@ The runs that decided something have a record of their own:
   and ``<level>_placed.png``), from the latest placement of each level.
 - Routing and sign-off of each level (``<level>_route.rst``), with the
   verdict lines of its last sign-off run (``<level>_signoff.txt``) and a
-  picture of that routed layout (``<level>_routed.png``).
+  picture of that routed layout (``<level>_routed.png``). The verdict lines,
+  pictures and ``signoff.csv`` are now those of the release build (runs 25
+  to 27).
+- Clock alignment across the hierarchy (run 22 and the release build).
+- Transit filter bandwidth at 50% new flows (bench runs before and after the
+  blocked filter, laid out in runs 24 and 26).
+- The project's own checks of the release build (``own_checks.txt``).

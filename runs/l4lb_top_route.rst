@@ -115,7 +115,7 @@ The run of fc0f92f378fb passed every check, ``levels`` included, which
 found both partitions signed off. The worst drop is now 8.13 mV on VDD at
 ``u_bank1`` and 7.45 mV on VSS at ``u_pool``. With the worst partition
 (the pool, 0.35 %) the rail loses 1.51 %, against 3 % for the whole chain
-(``make check-targets``, ``runs/flat_timing.txt``). Current density is not
+(``make check-targets``, ``runs/own_checks.txt``). Current density is not
 judged, the drop is static, and the partitions count with the power of
 their own runs.
 
