@@ -1097,15 +1097,15 @@ taps and fillers.
 Level     Plan estimate Planned size  Synthesis    Placement    Routing
                         in the limits
 ========= ============= ============= ============ ============ ============
-top       16,000        32,000        12,456       14,915       21,449
+top       16,000        32,000        12,456       14,959       21,393
 bank      20,000 each   40,000        7,093 each   7,683 each   8,507 each
-pool      18,000        36,000        14,399       15,646       17,139
-all       114,000       228,000       55,227       61,293       72,616
+pool      18,000        36,000        14,399       15,638       17,016
+all       114,000       228,000       55,227       61,329       72,437
 ========= ============= ============= ============ ============ ============
 
-The figures come from the layout runs of the release build (``make
-signoff`` of an empty build folder). The top's routed count holds about
-4,000 hold buffers (2,971 after the clock tree and 985 after global
+The figures come from the flow's reports in the release build (``make
+signoff`` of commit 8021f48 in an empty build folder). The top's routed count holds about
+4,100 hold buffers (2,726 after the clock tree and 1,381 after global
 routing), most of them on the scan inputs of its own chains.
 
 12. RTL freeze
