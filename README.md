@@ -9,65 +9,85 @@ built in ASAP7 at 1.0 GHz as three sign-off levels: the top `l4lb_top`, four
 hardened connection banks `l4lb_bank` and one hardened pool partition
 `l4lb_pool`, with 22 SRAM macros.
 
-![Placed top level](runs/l4lb_top_placed.png)
+![Routed top level](runs/l4lb_top_routed.png)
 
-Every level gives SIGNOFF PASS, but the engine is **not yet signed off** as
-this project defines it (section Status). Figures below come from commit
-`f8aea43` and the runs named in the last column.
+The engine is signed off as this project defines it: one `make signoff` run
+of commit `8021f48` in an empty build folder rebuilt every level to GDS,
+gave SIGNOFF PASS at every level in both modes (func and shift), and
+passed every own check of the project (section Status). The RTL is frozen
+(Beihai-L4LB Design Specification, section 12). Later commits add
+testbench checks and documents only.
 
 ## Targets and results
 
-Figures come from the sign-off runs recorded under `runs/` (`*_signoff.txt`,
-`signoff.csv`), the bench's workload run and the project's own checks,
-as named in the last column.
+Figures come from the release build: `make signoff` of commit `8021f48`
+in an empty build folder, whose sign-off reports are excerpted under `runs/`
+(`*_signoff.txt`, `signoff.csv`, `own_checks.txt`), unless the last column
+names another run.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup at SS (5% OCV, 30 ps uncertainty), 1.0 GHz | >= 0 | bank +66.6 ps, pool +50.6 ps, top +121.4 ps | sign-off `slack` |
-| Hold at FF (10 ps uncertainty) | >= 0 | bank +13.1 ps, pool +13.4 ps, top +10.9 ps | sign-off `slack` |
-| Flat timing across the hierarchy | >= 0 | setup +60.8 ps at SS, hold +11.6 ps at FF | `make flat-timing` |
-| Bank compare-stage slack at SS | >= 100 ps | +186 ps placed, +139 ps routed | runs/bank_compare_stage.rst, runs/l4lb_bank_route.rst |
+| Setup at SS (5% OCV, 30 ps uncertainty), 1.0 GHz | >= 0 | bank +66.6 ps, pool +46.9 ps, top +119.2 ps | sign-off `slack` |
+| Hold at FF (10 ps uncertainty) | >= 0 | bank +13.1 ps, pool +12.5 ps, top +11.3 ps | sign-off `slack` |
+| Flat timing across the hierarchy | >= 0 | setup +68.7 ps at SS, hold +11.3 ps at FF | `make flat-timing` |
+| Skew within a level, SS | <= 50 ps | banks 43.7 ps, pool 22.4 ps, top 23.5 ps | `make clock-tree` |
+| Partition insertion delay, SS | <= 300 ps | 251.1 to 298.9 ps | `make clock-tree` |
+| Partition mean arrival against the top's registers, SS | within 30 ps | -20.7 to +1.5 ps (FF -5.5 to +3.1 ps) | `make clock-tree` |
+| Engine skew and insertion delay, SS | <= 100 ps, <= 450 ps | 62.8 ps, 407.4 ps | `make clock-tree` |
+| Bank compare-stage slack at SS | >= 100 ps | +182.0 ps routed (flow's own report) | `runs/l4lb_bank_route.rst` |
 | Throughput, 25% new flows | >= 99% | 99.95% | bench `+test=workload` |
-| Throughput, 50% new flows, NORMAL | (second review) | 99.53% | bench `+test=workload` |
-| Throughput, 50% new flows, busy VIP PENDING | (second review) | 80.7%, open | bench `+test=workload` |
+| Throughput, 50% new flows (one insert per eight cycles per bank) | >= 99% | 99.53% in NORMAL, 99.88% with the busy VIP in PENDING | bench `+test=workload` |
 | Latency, accept to result | <= 16 cycles | 16 worst, 14 mean | bench `+test=workload` |
 | Bank utilization | 48% | 48.3% | `make check-floorplan-l4lb_bank` |
-| Pool utilization | 54% | 53.9% | `make check-floorplan-l4lb_pool` |
+| Pool utilization | 54% | 54.4% | `make check-floorplan-l4lb_pool` |
 | Top outline | near 2:1, channels <= 8 um | 388.8 x 194.4 um (2.00:1), 4.32 um | `make check-floorplan-l4lb_top` |
-| SLVT share | <= 35% | 1.7% to 3.5% by level | `make check-targets` |
-| Static IR drop | top 2%, partition 1%, 3% per rail | top 1.16%, bank 0.28%, pool 0.35%, rail 1.51% | sign-off `ir`, `make check-targets` |
+| SLVT share | <= 35% | 2.2% to 3.5% by level | `make check-targets` |
+| Static IR drop | top 2%, partition 1%, 3% per rail | top 1.22%, bank 0.28%, pool 0.39%, rail 1.61% | sign-off `ir`, `make check-targets` |
 | DRC, LVS, routing | clean | clean at every level | sign-off `drc`, `lvs`, `routing` |
-| Coverage, mutants (engine) | 90% lines and branches, 85% / 70% | 99.8% / 99.7%, 96.7% / 95% | sign-off `coverage`, `mutants` |
-| Cells | about 114,000 planned | 54,880 logic cells at synthesis, 72,630 placed | sign-off `levels`, `placement` |
+| Coverage (engine) | 90% lines and branches | 99.8% / 99.7% | sign-off `coverage` |
+| Mutants caught | 85% all, 70% control | engine 96.7% / 95%, bank 86.7% / 90%, pool 93.3% / 95% | sign-off `mutants` |
+| Scan | full, chains <= 1,000 flops | 29 chains, longest 777, every chain shifts | `make scan-shift`, floorplan checks |
+| Cells | about 114,000 planned | 55,192 logic cells, 72,469 placed | sign-off `levels`, `placement` |
 
 ## Status
 
-Closed in this revision:
+Closed:
 
 - The whole engine at full size: RTL of the top, four banks (WAYS = 16) and
   the pool with 22 macros, the testbench (12 runs, also in four states),
   the reference model and the two Murphi models, which all pass.
-- Every level is routed, streamed to GDS and gives SIGNOFF PASS in both
-  modes (func and shift), with the top reading the partitions' own views and
-  passing runs.
-- The project's own checks pass: flat timing, scan shift through all 29
-  chains, the four-state reset check, SLVT share and IR-drop split, and the
-  floorplan and scan targets. Each was seen to fail on its spoilt case under
-  `tests/cases/`.
+- Every level routed, streamed to GDS and signed off in the release build,
+  with the top reading the partitions' own views and passing runs, and the
+  hand-off views of every level (`make handoff`).
+- The project's own checks pass, each also failing on its spoilt case under
+  `tests/cases/` in the same run: flat timing, skew and insertion delay
+  across the hierarchy, SLVT share and IR-drop split, the four-state reset
+  check, the scan shift through all 29 chains with its `scan_en` timing
+  assertion, and the floorplan and scan targets (`runs/own_checks.txt`).
+- Every finding of the design reviews is closed except R5, which waits for
+  the eviction revision. The 50% new-flow case of the second review (C5)
+  was fixed by placing a flow's three filter bits in one row of one macro
+  (`runs/filter_bandwidth.rst`), and the partitions' clocks now line up
+  with the top's registers (`runs/clock_alignment.rst`).
 
-Open, each listed in `signoff/pending` with its figure:
+Open, or with a caveat:
 
-- No own script measures clock skew and insertion delay across the
-  hierarchy yet. Banks 0, 2 and 3 take their clock about 75 ps after the
-  top's registers.
-- Throughput with 50% new flows on a VIP in PENDING is 80.7%, below 99%.
-- The layout-only multicycle on `scan_en` has no assertion yet, and the
-  bench has no case for the set-0 aging race that the bank model found.
-- The locked planned sizes add up to 228,000 cells, twice the requirements'
-  114,000; the engine measures 54,880 at synthesis.
-- RTL freeze is not declared, and the two functional revisions have not
-  started. The figures above come from stage-by-stage runs, not from one
-  `make signoff` run of a clean checkout.
+- `signoff/pending` lists one item: the locked planned sizes add up to
+  228,000 cells, twice the requirements' 114,000, while the engine measures
+  55,192 logic cells with WAYS at its maximum. No logic is added to reach a
+  size.
+- Surviving mutants. In the release run's draws, bank 6, 11, 22 and 27,
+  pool 2, 20 and 91, and engine 32 and 91 survived. Tests added since
+  (commits `17cdaa4`, `94a94c3`) catch bank 22 and two control mutants, as
+  runs of `signoff run ... --only bench,mutants` on later commits showed.
+  Bank 6 needs over 6.5 million cycles. For bank 27, pool 2, 20 and 91 and
+  engine 91, formal comparisons made outside the repository found no
+  difference at the top's ports; bank 27's failing variant was not seen to
+  fail, and bank 11 is argued only. Engine 32 has not been analysed.
+- Bank 3's insertion delay from its own clock pin is 1.1 ps under its
+  300 ps target.
+- The two functional revisions of the specification (section 10:
+  eviction, refused-insert telemetry) have not started.
 
 ## Repository
 
@@ -75,11 +95,11 @@ Open, each listed in `signoff/pending` with its figure:
 |---|---|
 | `doc/` | specification, interface specification, design review, models, integration notes |
 | `rtl/` | SystemVerilog RTL: `common/` (package, macro and clock-gate wrappers, synchronizers), `bank/`, `pool/`, `top/` |
-| `tb/` | self-checking top-level testbench, and simulation models of the macros and clock gate |
+| `tb/` | self-checking top-level testbench, scan shift and four-state benches, and simulation models of the macros and clock gate |
 | `model/` | Python reference model and the Murphi models (`make model`) |
 | `constraints/` | SDC of each level in the functional and scan shift modes |
-| `flow/` | floorplan, pin, macro, power grid, scan, clock tree, routing and check scripts, and per-level settings |
-| `tools/` | everything that names a tool: synthesis script, make include, equivalence script, and which tool runs each step |
+| `flow/` | floorplan, pin, macro, power grid, scan, clock tree, routing, view and check scripts, and per-level settings |
+| `tools/` | everything that names a tool: synthesis script, make includes, equivalence script, and which tool runs each step |
 | `signoff/` | sign-off configuration of each level, the specification's limits, and the pending list |
 | `designs/` | design descriptions of the hardened partitions |
 | `tests/cases/` | spoilt inputs on which the project's own checks must fail |
@@ -104,7 +124,8 @@ and each of the project's own checks on a spoilt input. Other targets:
 | `make bench` | every testbench run in the four-state simulator |
 | `make model` | the Murphi models (installs rumur) |
 | `make layout-all` | synthesis and placement of every level, and the partitions' views |
-| `make signoff` | every level to GDS and the full sign-off |
+| `make signoff` | every level to GDS, its full sign-off, and the project's own checks (flat timing, clock tree, targets, four-state reset, scan shift, floorplan), each with its spoilt case |
+| `make handoff` | GDS, LEF, Liberty at SS, FF and TT, routed netlist, parasitics and constraints of each level under `build/handoff/` |
 
 `build/` is made by the flow; every result in it is rebuilt from committed
 files, and a stage reruns only when the content of its inputs changes.
