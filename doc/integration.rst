@@ -31,6 +31,12 @@ aging_clk   156.25 MHz  south  the switch time base
 In shift mode both clocks run at 100 MHz. The engine has no divided clock
 and no generated clock at its ports.
 
+The clock tree inside the engine reaches the registers of ``clk`` at a mean
+of 387 ps after the port at SS and 225 ps at FF, with 63 ps and 34 ps
+between the earliest and the latest register (release build, ``make
+clock-tree``). The port budgets count from that mean arrival, and the top's
+Liberty view carries the latency.
+
 2. Resets
 =========
 
@@ -84,7 +90,8 @@ from the east edge.
 =================
 
 The project's Makefile builds the views below for every level, from the
-routed database of each level. The chip uses the top's views, and the
+routed database of each level, and ``make handoff`` collects them under
+``build/handoff/<level>/``. The chip uses the top's views, and the
 partitions' views are given for reference and for flat timing.
 
 =========== ==================================================================
@@ -93,7 +100,8 @@ View        Contents
 GDS         the layout, with the partitions merged into the top
 LEF         the abstract, with signal pins on M4 and M5, obstructions on
             M1 to M8 and the supply pins on the M9 straps
-Liberty     timing at SS (0.63 V, 100 C) and at FF (0.77 V, 0 C)
+Liberty     timing at SS (0.63 V, 100 C), FF (0.77 V, 0 C) and TT, each
+            written in a session of its own
 netlist     the routed netlist, hierarchical at the top
 SPEF        the extracted parasitics of each level
 SDC         the constraints of each mode, func and shift
@@ -162,7 +170,7 @@ UPDATE_BEGIN, UPDATE_COMMIT or UPDATE_END           about 11 cycles each, more w
 one bank receives every lookup, with maintenance    2 cycles for each insert, 2 of every 10
                                                     cycles at one miss in eight lookups
 a VIP in PENDING with many new flows                while its filter write queue is nearly full,
-                                                    often at 50% new flows on that VIP
+                                                    above about 0.72 new flows per cycle
 MEMBER_WRITE after MEMBER_WRITE                     up to 8 cycles, because consecutive ones
                                                     leave dispatch at least 9 cycles apart
 result stream held                                  after 20 packets, 16 results waiting or in
@@ -170,8 +178,8 @@ result stream held                                  after 20 packets, 16 results
 =================================================== =============================================
 
 The testbench's measured throughput is given in the Beihai-L4LB Design
-Specification, section 9.8. The goal of 99% at 25% new flows is met, while
-50% new flows on one VIP in PENDING stays near 80%.
+Specification, section 9.8. The goal of 99% is met at 25% and at 50% new
+flows, also with all traffic on one VIP in PENDING.
 
 8. Result stream
 ================
