@@ -83,4 +83,6 @@ The runs that decided something have a record of their own:
 - Clock alignment across the hierarchy (run 22 and the release build).
 - Transit filter bandwidth at 50% new flows (bench runs before and after the
   blocked filter, laid out in runs 24 and 26).
-- The project's own checks of the release build (``own_checks.txt``).
+- The project's own checks of the release build (``own_checks.txt``), and
+  the head of each level's final timing report from its flow
+  (``release_flow_reports.txt``).

@@ -34,7 +34,7 @@ names another run.
 | Partition insertion delay, SS | <= 300 ps | 251.1 to 298.9 ps | `make clock-tree` |
 | Partition mean arrival against the top's registers, SS | within 30 ps | -20.7 to +1.5 ps (FF -5.5 to +3.1 ps) | `make clock-tree` |
 | Engine skew and insertion delay, SS | <= 100 ps, <= 450 ps | 62.8 ps, 407.4 ps | `make clock-tree` |
-| Bank compare-stage slack at SS | >= 100 ps | +182.0 ps routed (flow's own report) | `runs/l4lb_bank_route.rst` |
+| Bank compare-stage slack at SS | >= 100 ps | +182.0 ps routed | `runs/release_flow_reports.txt` |
 | Throughput, 25% new flows | >= 99% | 99.95% | bench `+test=workload` |
 | Throughput, 50% new flows (one insert per eight cycles per bank) | >= 99% | 99.53% in NORMAL, 99.88% with the busy VIP in PENDING | bench `+test=workload` |
 | Latency, accept to result | <= 16 cycles | 16 worst, 14 mean | bench `+test=workload` |
