@@ -49,6 +49,21 @@ names another run.
 | Scan | full, chains <= 1,000 flops | 29 chains, longest 777, every chain shifts | `make scan-shift`, floorplan checks |
 | Cells | about 114,000 planned | 55,192 logic cells, 72,469 placed | sign-off `levels`, `placement` |
 
+## RTL freeze
+
+The RTL is frozen at commit `3af8d98`, its last change to `rtl/`. The
+outlines follow from the synthesized cell area at the specification's
+utilization (Beihai-L4LB Design Specification, section 12).
+
+| Level | Cells at synthesis | Utilization less macros | Outline (um) |
+|---|---|---|---|
+| `l4lb_bank` | 7,093 | 48.3% (target 48%) | 46.224 x 170.640 |
+| `l4lb_pool` | 14,399 | 54.4% (target 54%) | 57.888 x 170.640 |
+| `l4lb_top` | 12,456, partitions as black boxes | none | 388.800 x 194.400 (2.00:1), channels 4.32 |
+
+From the freeze on, an RTL change needs a reason from a report, a review or
+a failing test, given in its commit.
+
 ## Status
 
 Closed:
