@@ -98,7 +98,11 @@ Open, or with a caveat:
   Bank 6 needs over 6.5 million cycles. For bank 27, pool 2, 20 and 91 and
   engine 91, formal comparisons made outside the repository found no
   difference at the top's ports; bank 27's failing variant was not seen to
-  fail, and bank 11 is argued only. Engine 32 has not been analysed.
+  fail, and bank 11 is argued only. Engine 32 removes a term that the
+  allocation does not need until the eviction revision (a queued touch
+  always names a valid way); a bounded formal check of about 10 cycles found
+  no difference and failed on two visible variants, and the unbounded proof
+  did not finish.
 - Bank 3's insertion delay from its own clock pin is 1.1 ps under its
   300 ps target.
 - The two functional revisions of the specification (section 10:
