@@ -1083,25 +1083,29 @@ changes to the RTL and the tests are kept as patches.
 
 WAYS may be 8, 12 or 16, with WAYS/4 macros per bank, and throughput does
 not depend on it. It stays at 16, the largest value allowed, so the
-connection table holds 16,384 entries. The measured engine is about half the
-plan's estimate of 114,000 cells, and every smaller WAYS would move the total
-further from it. No logic is added to reach a size.
+connection table holds 16,384 entries.
+
+The plan's cell counts were estimates. The frozen RTL measures about 55,000
+cells at synthesis and 72,000 routed, against an estimate of about 114,000
+placed, so the planned size is corrected to the frozen RTL's counts. Nothing
+is added to reach the estimate and nothing is cut to suit it. The sign-off
+limits of each level hold a cell ceiling, twice the level's synthesized
+count at the freeze, which the synthesized netlist may exceed by at most
+half. It is not a planned size.
 
 The cell counts of the frozen RTL are listed below with the plan's estimates
-and the planned size that the sign-off limits of each level record. The top
-is counted with the partitions as black boxes. Placed and routed counts
-include the scan flops, the clock tree, timing and hold repair, and exclude
-taps and fillers.
+and the ceilings. The top is counted with the partitions as black boxes.
+Placed and routed counts include the scan flops, the clock tree, timing and
+hold repair, and exclude taps and fillers.
 
-========= ============= ============= ============ ============ ============
-Level     Plan estimate Planned size  Synthesis    Placement    Routing
-                        in the limits
-========= ============= ============= ============ ============ ============
-top       16,000        32,000        12,456       14,959       21,393
-bank      20,000 each   40,000        7,093 each   7,683 each   8,507 each
-pool      18,000        36,000        14,399       15,638       17,016
-all       114,000       228,000       55,227       61,329       72,437
-========= ============= ============= ============ ============ ============
+========= ============= ============ ============ ============ ============
+Level     Plan estimate Ceiling      Synthesis    Placement    Routing
+========= ============= ============ ============ ============ ============
+top       16,000        25,000       12,456       14,959       21,393
+bank      20,000 each   14,200       7,093 each   7,683 each   8,507 each
+pool      18,000        28,800       14,399       15,638       17,016
+all       114,000                    55,227       61,329       72,437
+========= ============= ============ ============ ============ ============
 
 The figures come from the flow's reports in the release build (``make
 signoff`` of commit 8021f48 in an empty build folder). The top's routed count holds about

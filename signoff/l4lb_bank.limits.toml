@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 40000
+cells = 14200
 
 [limits]
 ir_drop_pct = 1.0
@@ -23,3 +23,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.030]
+
+# Outline frozen at RTL freeze: 46.224 x 170.640 um
+[[goal]]
+figure = "die_area_um2"
+max = 7887.67

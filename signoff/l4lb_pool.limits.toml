@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 36000
+cells = 28800
 
 [limits]
 ir_drop_pct = 1.0
@@ -25,3 +25,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.030]
+
+# Outline frozen at RTL freeze: 57.888 x 170.640 um
+[[goal]]
+figure = "die_area_um2"
+max = 9878.01

@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 32000
+cells = 25000
 
 [limits]
 ir_drop_pct = 2.0
@@ -57,3 +57,8 @@ min = 99.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 16
+
+# Outline frozen at RTL freeze: 388.800 x 194.400 um
+[[goal]]
+figure = "die_area_um2"
+max = 75582.73
