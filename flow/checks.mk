@@ -85,3 +85,27 @@ test-floorplan-check-top: $(BUILD)/l4lb_top/placed.def
 	else \
 	  echo "MISS $$case: failed without the expected line"; tail $$out/result.txt; exit 1; \
 	fi
+
+# Hold buffers of each level sorted by the endpoints that they serve, at FF.
+# HOLD_RUNS may point at another build's sign-off runs, whose partition
+# views stand beside them.
+HOLD_RUNS    ?= $(SIGNOFF_OUT)
+HOLD_VIEWS   ?= $(HOLD_RUNS)/..
+HOLD_REPORTS ?= build/hold_classes
+
+hold_classes = HOLD_LEVEL=$(1) \
+  HOLD_NETLIST=$(HOLD_RUNS)/$(1).full/layout/final.v HOLD_SPEF=$(HOLD_RUNS)/$(1).full/parasitics/FF.spef \
+  HOLD_LIBS="$(FF_LIBS) $(foreach m,$(MACROS_$(1)),$(ASAP7)/lib/NLDM/$(m).lib) $(foreach p,$(BLOCKS_$(1)),$(HOLD_VIEWS)/$(p)/$(p)_fast.lib)" \
+  HOLD_SDC=constraints/$(1).func.sdc HOLD_SHIFT_SDC=constraints/$(1).shift.sdc HOLD_REPORT=$(HOLD_REPORTS)/$(1).rpt \
+  $(PNR_SCRIPT_CMD) flow/common/hold_classes.tcl
+
+HOLD_TARGETS := $(addprefix hold-classes-,$(LEVELS))
+
+.PHONY: hold-classes $(HOLD_TARGETS)
+hold-classes: $(HOLD_TARGETS)
+
+$(HOLD_TARGETS): hold-classes-%:
+	@mkdir -p $(HOLD_REPORTS)
+	@$(call hold_classes,$*) > $(HOLD_REPORTS)/$*.log 2>&1; status=$$?; \
+	grep -E '^(hold-classes|FAIL)' $(HOLD_REPORTS)/$*.log; \
+	test $$status -eq 0 || { tail -3 $(HOLD_REPORTS)/$*.log; exit 1; }
