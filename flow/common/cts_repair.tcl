@@ -286,6 +286,9 @@ if {[info exists ::env(CLOCK_ROOT_DELAY_BUFFER)] && $late > 0} {
     incr index
   }
 }
+if {[info exists ::env(SCAN_CHAINS)]} {
+  source $::env(FLOW_COMMON_DIR)/scan_restitch.tcl
+}
 global_connect
 
 # ----------------------------------------------------------------------------

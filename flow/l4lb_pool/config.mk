@@ -107,8 +107,9 @@ export MACRO_CLOCK_BUFFER = BUFx8_ASAP7_75t_L
 export MACRO_CLOCK_OFFSET = -50
 
 # Every fakeram input holds 50 ps at every corner by its own view. The
-# margin covers the difference between a block alone and timed flat.
-export HOLD_SLACK_MARGIN  = 15
+# margin covers hold read 4 to 6 ps worse when the levels are timed flat,
+# and up to 2 ps lost from global to detailed routing (release build).
+export HOLD_SLACK_MARGIN  = 8
 export SETUP_SLACK_MARGIN = 10
 
 # ----------------------------------------------------------------------------

@@ -112,9 +112,9 @@ export CLOCK_ROOT_DELAY_BUFFER = BUFx4_ASAP7_75t_L
 export CLOCK_ROOT_DELAY_NET    = clk
 export MACRO_CLOCK_OFFSET      = 20
 
-# A flat timing of the levels reads hold inside a partition a few ps worse
-# than its own view, so the margin is kept here too.
-export HOLD_SLACK_MARGIN  = 15
+# Hold at the fast corner fell 4.7 ps from global to detailed routing in
+# the release build, so the margin covers that.
+export HOLD_SLACK_MARGIN  = 8
 export SETUP_SLACK_MARGIN = 10
 
 # ----------------------------------------------------------------------------
