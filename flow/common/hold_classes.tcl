@@ -192,7 +192,7 @@ proc add_end {end through} {
     if {![$end is_top_level_port]} {
       set cell "[get_property [$end instance] ref_name]/[$end port_name]"
     }
-    dict set ::endpoints $name [dict create kind [pin_kind $end] slack [pin_slack $end] cell $cell]
+    dict set ::endpoints $name [dict create kind [pin_kind $end] slack [pin_slack $end] cell $cell pin $end]
   }
   if {$through} {
     dict set ::via_logic $name 1
@@ -245,6 +245,7 @@ proc served_by {buffer} {
 # A buffer that serves several kinds is counted under the kind of its worst
 # endpoint.
 set kinds {si se d macro port other}
+set owned [dict create]
 foreach kind $kinds {
   dict set buffer_count $kind 0
   dict set mixed_count $kind 0
@@ -258,6 +259,7 @@ foreach buffer $hold_buffers {
   set worst [lindex [lsort -real -index 0 [lsort -integer -index 1 $ranked]] 0 2]
   set kind [dict get $endpoints $worst kind]
   dict incr buffer_count $kind
+  dict incr owned $worst
   if {[llength [lsort -unique [lmap end $ends { dict get $endpoints $end kind }]]] > 1} {
     dict incr mixed_count $kind
   }
@@ -394,6 +396,162 @@ foreach {group members} [list served $si_group all $all_links] {
 }
 
 # ----------------------------------------------------------------------------
+# Causes at D and macro pins
+# ----------------------------------------------------------------------------
+# Each endpoint is read off its worst hold path with the hold buffers in
+# place. The data delay runs from the launch clock pin, or from the input
+# port, and leaves out the cell delays of the hold buffers on the path.
+set clock_gates [dict create]
+
+proc is_clock_gate {ref} {
+  if {![dict exists $::clock_gates $ref]} {
+    set lib_cell [lindex [get_lib_cells -quiet */$ref] 0]
+    dict set ::clock_gates $ref [expr {$lib_cell ne "" && [get_property $lib_cell is_clock_gate]}]
+  }
+  return [dict get $::clock_gates $ref]
+}
+
+proc passes_gate {pins} {
+  foreach pin $pins {
+    if {![$pin is_top_level_port] && [is_clock_gate [get_property [$pin instance] ref_name]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# An input port launches at the clock arrival of its delay's reference
+# pin, which the path does not carry, so it is read from the expanded
+# report. That pin only stands for the mean arrival, so a port launch has
+# no clock path of its own for the leaf and gate columns.
+proc port_launch_arrival {end_pin} {
+  with_output_to_variable text [list report_checks -path_delay min -to $end_pin \
+    -format full_clock_expanded -digits 3]
+  if {[regexp -line {^\s*([-0-9.]+)\s+([-0-9.]+)\s+\S*\s*input external delay} $text -> delay time]} {
+    return [expr {$time - $delay}]
+  }
+  return ""
+}
+
+# Bit and generate indices go, and so does the type suffix from synthesis
+proc name_group {name} {
+  regsub {\$.*$} $name {} name
+  return [regsub -all {\[[^\]]*\]} $name {}]
+}
+
+set causes [dict create]
+dict for {end info} $endpoints {
+  if {[dict get $info kind] ni {d macro}} continue
+  set pin [dict get $info pin]
+  set path_ends [lmap path_end [find_timing_paths -to $pin -path_delay min \
+    -group_path_count 1 -endpoint_path_count 1] { list [$path_end slack] $path_end }]
+  if {![llength $path_ends]} {
+    fail "no hold path to $end"
+  }
+  set path_end [lindex [lsort -real -index 0 $path_ends] 0 1]
+  set points [$path_end points]
+  set start [[lindex $points 0] pin]
+  set capture_path [$path_end target_clk_path]
+  if {$capture_path eq "NULL"} {
+    fail "no capture clock path at $end"
+  }
+  set capture_clock_pin [$capture_path pin]
+
+  # Launch clock pin, next to the start pin on the same cell
+  set launch_pins [[lindex $points 0] pins]
+  set launch_clock_pin ""
+  set launch_early ""
+  if {[$start is_top_level_port]} {
+    set launch [get_full_name $start]
+    set launch_early [port_launch_arrival $pin]
+    set launch_gated 0
+  } else {
+    set launch [get_full_name [$start instance]]
+    set candidate [lindex $launch_pins 1]
+    if {$candidate ne "" && ![$candidate is_top_level_port]
+        && [get_full_name [$candidate instance]] eq $launch} {
+      set launch_clock_pin $candidate
+      set arrival [clock_arrival $candidate]
+      if {[llength $arrival]} {
+        set launch_early [lindex $arrival 1]
+      }
+    }
+    if {[cell_kind [$start instance]] eq "block"} {
+      set launch [get_full_name $start]
+    }
+    set launch_gated [passes_gate [lrange $launch_pins 1 end]]
+  }
+
+  set check_skew ""
+  set same 0
+  if {$launch_early ne ""} {
+    set check_skew [expr {([$path_end target_clk_arrival] + [$path_end crpr]) * 1e12 - $launch_early}]
+  }
+  if {$launch_clock_pin ne ""} {
+    set same [expr {[get_full_name [$launch_clock_pin net]] eq [get_full_name [$capture_clock_pin net]]}]
+  }
+  set capture_gated [passes_gate [$capture_path pins]]
+
+  # Data delay less the hold buffers
+  set data_delay ""
+  if {$launch_early ne ""} {
+    set data_delay [expr {[$path_end data_arrival_time] * 1e12 - $launch_early}]
+    set previous ""
+    foreach point $points {
+      set point_pin [$point pin]
+      if {$previous ne "" && ![$point_pin is_top_level_port]
+          && [is_hold_buffer [$point_pin instance]] && [sta::pin_direction $point_pin] eq "output"} {
+        set data_delay [expr {$data_delay - ([$point arrival] - [$previous arrival]) * 1e12}]
+      }
+      set previous $point
+    }
+  }
+
+  set capture [get_full_name [$pin instance]]
+  dict set causes $end [dict create launch $launch capture $capture group [name_group $capture] \
+    buffers [expr {[dict exists $owned $end] ? [dict get $owned $end] : 0}] \
+    slack [expr {[$path_end slack] * 1e12}] hold [expr {[$path_end margin] * 1e12}] check_skew $check_skew same $same \
+    gated [expr {$launch_gated || $capture_gated}] launch_gated $launch_gated capture_gated $capture_gated \
+    data_delay $data_delay]
+}
+
+# Register groups, by buffers
+proc cause_row {label members} {
+  set buffers 0
+  set same 0
+  set gated 0
+  set skews {}
+  set delays {}
+  set holds {}
+  foreach end $members {
+    set cause [dict get $::causes $end]
+    incr buffers [dict get $cause buffers]
+    incr same [dict get $cause same]
+    incr gated [dict get $cause gated]
+    lappend holds [dict get $cause hold]
+    if {[dict get $cause check_skew] ne ""} {
+      lappend skews [dict get $cause check_skew]
+    }
+    if {[dict get $cause data_delay] ne ""} {
+      lappend delays [dict get $cause data_delay]
+    }
+  }
+  set count [llength $members]
+  return [list $label $count $buffers \
+    [expr {[llength $skews] ? [format %.1f [median $skews]] : "-"}] \
+    [expr {100.0 * $same / $count}] [expr {100.0 * $gated / $count}] \
+    [expr {[llength $delays] ? [format %.1f [median $delays]] : "-"}] [median $holds]]
+}
+
+set group_members [dict create]
+dict for {end cause} $causes {
+  dict lappend group_members [dict get $cause group] $end
+}
+set cause_rows [lsort -integer -decreasing -index 2 [lsort -integer -decreasing -index 1 \
+  [lmap {group members} $group_members { cause_row $group $members }]]]
+set cause_total [expr {[dict size $causes] ? [cause_row total [dict keys $causes]] : ""}]
+
+# ----------------------------------------------------------------------------
 # Shift mode
 # ----------------------------------------------------------------------------
 # The first mode takes the place of the default one and drops its
@@ -467,6 +625,55 @@ foreach row $link_rows {
 }
 puts $out ""
 puts $out [format "SI pins served %d, scan links with a hold buffer %d" [llength $si_group] [llength $buffered_links]]
+
+puts $out ""
+puts $out "Endpoints at D and macro pins, by the register group that captures (bit"
+puts $out "and generate indices dropped), the 15 groups with the most buffers. Each"
+puts $out "endpoint is read off its worst hold path with the buffers in place. Check"
+puts $out "skew as above, from the reference pin of the delay where a port launches."
+puts $out "Same leaf: launch and capture on one clock leaf net. Gated: either clock"
+puts $out "path passes a clock gate, the capture alone where a port launches. Data"
+puts $out "delay runs from the launch clock arrival and leaves out the hold buffers."
+puts $out "A partition launches at its clock pin, so its own clock tree counts in"
+puts $out "the data delay. Hold is the library hold time. Medians in ps, shares in %."
+puts $out ""
+set width 24
+foreach row [lrange $cause_rows 0 14] {
+  set width [expr {max($width, [string length [lindex $row 0]])}]
+}
+puts $out [format "%-*s %9s %8s %10s %9s %7s %10s %7s" $width group endpoints buffers "check skew" "same leaf" gated "data delay" hold]
+foreach row [lrange $cause_rows 0 14] {
+  puts $out [format "%-*s %9d %8d %10s %9.0f %7.0f %10s %7.1f" $width {*}$row]
+}
+if {$cause_total ne ""} {
+  lset cause_total 0 "total, [llength $cause_rows] groups"
+  puts $out [format "%-*s %9d %8d %10s %9.0f %7.0f %10s %7.1f" $width {*}$cause_total]
+}
+
+puts $out ""
+puts $out "Endpoints at D and macro pins, by group: launch, buffers, worst hold slack,"
+puts $out "check skew, data delay and hold in ps, and flags: same leaf (s), gated"
+puts $out "launch (l) and gated capture (c)"
+foreach row $cause_rows {
+  set group [lindex $row 0]
+  puts $out ""
+  puts $out $group
+  set members [lsort -integer -decreasing -index 1 [lmap end [dict get $group_members $group] {
+    list $end [dict get $causes $end buffers]
+  }]]
+  foreach member $members {
+    set end [lindex $member 0]
+    set cause [dict get $causes $end]
+    set flags [string cat [expr {[dict get $cause same] ? "s" : "-"}] \
+      [expr {[dict get $cause launch_gated] ? "l" : "-"}] [expr {[dict get $cause capture_gated] ? "c" : "-"}]]
+    set check_skew [dict get $cause check_skew]
+    set data_delay [dict get $cause data_delay]
+    puts $out [format "  %-44s %-44s %3d %7.1f %7s %7s %7.1f %s" $end [dict get $cause launch] \
+      [dict get $cause buffers] [dict get $cause slack] \
+      [expr {$check_skew ne "" ? [format %.1f $check_skew] : "-"}] \
+      [expr {$data_delay ne "" ? [format %.1f $data_delay] : "-"}] [dict get $cause hold] $flags]
+  }
+}
 close $out
 
 # ----------------------------------------------------------------------------
