@@ -46,7 +46,8 @@ signoff-early: place-l4lb_bank place-l4lb_pool synth-l4lb_top
 signoff:
 	@failed=""; \
 	for step in signoff-all flat-timing test-flat-timing clock-tree test-clock-tree check-targets test-check-targets \
-	            xcheck test-xcheck scan-shift test-scan-shift check-floorplan-l4lb_bank check-floorplan-l4lb_pool check-floorplan-l4lb_top test-floorplan-check-top; do \
+	            xcheck test-xcheck scan-shift test-scan-shift check-floorplan-l4lb_bank check-floorplan-l4lb_pool check-floorplan-l4lb_top test-floorplan-check-top \
+	            hold-classes; do \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
 	test -z "$$failed" || { echo "Not passed:$$failed"; exit 1; }
