@@ -254,8 +254,15 @@ Address Name             Contents
 4       AGED             entries invalidated by sweeps
 5       SWEEP            bit 31 sweep running, bits 15:0 sweeps completed
 6       QUEUES           bits 3:0 pending entries, bits 11:8 queued touches
-7       reserved         reads zero
+7       REFUSED          reads zero in the base revision and revision 1. In
+                         revision 2, bits 7:0 count refused inserts up to 255
+                         and hold there, and bit 31 is set by the first
+                         refused insert and stays set
 ======= ================ ======================================================
+
+REFUSED is defined in the Beihai-L4LB Design Specification, section 10.2.
+Its two fields are cleared by the core reset only, and a status read leaves
+them unchanged.
 
 6. Reset and initialisation
 ===========================

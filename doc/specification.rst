@@ -1031,29 +1031,88 @@ withdrawn cycles of section 3.5, so eight packets take ten cycles.
 10. Planned functional changes
 ==============================
 
+Two revisions change the bank's function. Revision 1 adds eviction to the
+frozen design, and revision 2 adds refused-insert telemetry to revision 1.
+Neither changes the pool, the top, the ports or the pipeline timing of
+section 2.
+
 10.1 Eviction
 -------------
 
 The base revision refuses an insert into a full set and sends the flow to
-the slow path. The eviction change instead takes, in the compare stage, the
-lowest way that is idle in the read data, has no touch queued or in flight
-for it, and is not claimed by a pending entry. The miss allocates a pending
-entry on that way, which overwrites the entry at write-back. When no way
-qualifies, the insert is still refused. The base revision already brings the
-idle bits, the touch-queue mask and the pending claims of the set to the
-compare stage.
+the slow path. Revision 1 keeps the allocation rule of section 3.1 and adds
+a second choice. When no way is invalid, unclaimed and free of queued
+touches, the miss takes the lowest way that is valid and idle in the read
+data, has no touch queued for it and is not claimed by a pending entry of
+the set. The miss allocates a pending entry on that way with
+``rsp_inserted``, and its result carries INSERTED as for any insert. The
+write-back overwrites the way with valid 1, idle 0, the new digest and the
+version, as in rule 1 of section 3.4. When neither choice finds a way, the
+insert is refused as in the base revision.
+
+The idle bits, the touch-queue mask and the pending claims of the set
+already reach the compare stage in the base revision, so the change is two
+masks and a select in front of the allocation encoder. Its delay is taken
+from the reserve of section 9.4. Only a sweep sets an idle bit, so with
+aging never started no entry can be evicted and revision 1 behaves as the
+base revision. MISSES and INSERTS count an evicting miss like any insert,
+AGED counts only the entries that sweeps invalidate, and no counter counts
+evictions.
+
+A touch enters the queue at D+2 of its hit, so a miss that compares one
+cycle later already sees it. A touch leaves the queue on the edge of the
+write that clears the idle bit, and every lookup that compares after that
+edge reads the cleared bit. An idle entry that has been hit since the last
+write of its set is therefore never evicted. The outcome of each case in
+which an eviction meets another request on the set or the way is listed
+below.
+
+======================================= ==========================================================
+Case                                    Outcome
+======================================= ==========================================================
+hit on an idle way, and a miss of the   the miss passes over the way and takes the lowest other
+set one or more cycles later, before    idle way without a touch or claim
+the touch is written
+hit on an idle way whose touch has      the way is no longer idle and is not taken
+been written
+two misses of one set on consecutive    the second sees the claim of the first and takes the next
+cycles                                  qualifying way, or is refused when none is left
+lookup of the evicted flow between the  hits the old entry and gets its stored version. A hit that
+eviction and the write-back             compares in the cycle ending at the write edge still sees
+                                        the old entry. A touch that such a hit queues is cleared
+                                        by the write-back, or later on the new entry, which is not
+                                        idle
+lookup of the evicted flow after the    misses, and is allocated or refused as a new flow with the
+write-back                              miss version of the moment and no flag
+sweep step of the set between the       the step may invalidate the old entry, which AGED counts.
+eviction and the write-back             The claim keeps the way, and the write-back writes the new
+                                        entry
+miss of an unconfigured VIP             the claimed way is released at D+4 without a write-back,
+                                        and the old entry stays
+full set with no qualifying way, every  the insert is refused with ``rsp_refused`` and the result
+way valid and either not idle, touched  carries SLOW_PATH
+or claimed
+hit in the window of a sweep step of    the sweep write marks the entry idle and takes its touch
+the set                                 out of the queue (section 3.4, rule 3), so a miss after
+                                        that write may evict a flow that was hit one cycle before
+                                        it
+======================================= ==========================================================
 
 The following consequence is stated for the customer's approval. An evicted
 flow that is still live misses on its first packet after the write-back,
 takes the version that a new flow would get (the current version in
-NORMAL), and may move to another backend, with no flag in its result.
-Its packets between the eviction and the write-back still hit the old entry.
+NORMAL), and may move to another backend, with no flag in its result. Its
+packets between the eviction and the write-back still hit the old entry.
+The last row of the table makes this possible for a flow whose last hit
+fell inside the window of a sweep step, because that step counts the hit as
+made before it.
 
 10.2 Refused-insert telemetry
 -----------------------------
 
-The second change counts refused inserts per bank in status register 7,
-which reads zero in the base revision. The layout is listed below.
+Revision 2 counts refused inserts per bank in status register 7, which
+reads zero in the base revision and in revision 1. The layout is listed
+below.
 
 ===== ============== =======================================================
 Bits  Name           Contents
@@ -1063,9 +1122,34 @@ Bits  Name           Contents
 31    REFUSED_SEEN   set by the first refused insert, sticky
 ===== ============== =======================================================
 
-Both fields are cleared by the core reset only, and a status read leaves
-them unchanged. The nine new flops take an existing clock leaf with a hold
-enable in their data path, because no new clock gate may be added.
+A refused insert is a lookup to which the bank answers with
+``rsp_refused``, whatever its VIP. The result of an unconfigured VIP's
+lookup carries SLOW_PATH in any case, so such a refusal is counted but not
+seen in the result. Both fields are updated on the edge after the response
+registers, like MISSES, and a status read returns their next values, so it
+counts every lookup ahead of it. REFUSED_COUNT rises by one for each refused
+insert up to 255 and then holds. REFUSED_SEEN is set with the first refused
+insert and stays set, so it is 1 exactly when REFUSED_COUNT is not zero. A
+status read leaves both fields unchanged. With revision 1 in place, a
+refusal means that every way of the set was valid and not idle, touched or
+claimed.
+
+The effect of each reset of section 7.2 is listed below. The block has no
+other reset.
+
+=================== ==============================================================
+Reset               REFUSED_COUNT and REFUSED_SEEN
+=================== ==============================================================
+rst_n (core)        cleared by the bank's registered copy of the core reset. A
+                    status read taken in the first cycle after ``desc_ready``
+                    rises reads zero
+aging_rst_n         unchanged, because the reset does not reach the banks. A
+                    status read taken in the first cycle after ``desc_ready``
+                    rises again reads the values from before the reset
+=================== ==============================================================
+
+The nine new flops take an existing clock leaf with a hold enable in their
+data path, because no new clock gate may be added.
 
 10.3 Constraints
 ----------------
@@ -1077,6 +1161,43 @@ scan chains. Each change is a script on the routed database of the frozen
 design. It is proved equivalent to the changed RTL and signed off again with
 the same limits. The frozen RTL and scripts stay as they are, and the
 changes to the RTL and the tests are kept as patches.
+
+10.4 Delivery and verification
+------------------------------
+
+Each revision has one patch for the RTL and one for the testbench. The build
+copies the frozen sources and applies the patches of revision 1, and for
+revision 2 those of revision 2 after them. A patch that does not apply
+exactly fails the build. Revision 2 is built and signed off only on top of
+revision 1. If the eviction policy is not approved, the customer receives
+the frozen base revision, whose register 7 reads zero. Telemetry on the base
+revision alone would be a further revision with its own patches and
+sign-off.
+
+The testbench patches add the cases listed below to existing runs, so the
+bench keeps its twelve runs. The testbench's model allows an eviction of any
+idle entry in a set that may be full, and requires a refusal only where the
+set holds sixteen entries that no sweep has marked since they were
+inserted.
+
+============= ================ ===========================================================
+Revision      Run              Cases
+============= ================ ===========================================================
+1             ``aging``        a set of idle entries after one sweep. An invalid way is
+                               taken first, a touched way is passed over, a hit and an
+                               eviction meet on consecutive cycles, a touch is held in the
+                               queue by three lookups of the bank, the evicted flow hits
+                               on the three cycles after its eviction and later comes back
+                               without a flag, three misses on consecutive cycles take
+                               three ways, and the set full of live entries refuses the
+                               other evicted flows
+1             ``random``       crowded sets with aging on, where misses evict
+2             ``table``        REFUSED at zero, after the first refusal, and counted past
+                               255 in a stream of 300 refusals with reads between them
+2             ``reset``        refusals with reads in a stream of hits, then each reset
+                               alone with packets in flight and a read of REFUSED held at
+                               the port and taken in the first cycle after it
+============= ================ ===========================================================
 
 11. Sizes
 =========

@@ -46,6 +46,11 @@ CRC_B_POLY = 0x1EDC6F41
 
 MASK32 = 0xFFFFFFFF
 
+# Revisions of the Design Specification, section 10
+BASE      = 0
+EVICTION  = 1
+TELEMETRY = 2
+
 
 # ----------------------------------------------------------------------------
 # Hash
@@ -167,9 +172,12 @@ class Engine:
     not been written, sweeps racing lookups) is not modelled here.  The
     sweep() call stands for one sweep of all four banks completing, and
     filter_clear_done() for the end of the filter clear after UPDATE_END.
+    The revision selects the functional changes of the specification's
+    section 10, each including those before it.
     """
 
-    def __init__(self):
+    def __init__(self, revision=BASE):
+        self.revision = revision
         self.member = [None] * 512
         self.power_up()
 
@@ -182,6 +190,7 @@ class Engine:
         self.period = 0
         self.counters = [[0] * 8 for _ in range(BANKS)]
         self.sweeps = [0] * BANKS
+        self.refused = [0] * BANKS
 
     def core_reset(self):
         member = self.member
@@ -267,8 +276,11 @@ class Engine:
             version = self.miss_version(vip, hashed)
             stale = False
             free = [way for way, entry in enumerate(ways) if entry is None]
+            if not free and self.revision >= EVICTION:
+                free = [way for way, entry in enumerate(ways) if entry.idle]
             if not free:
                 flags |= SLOW_PATH
+                self.refused[bank] += 1
             elif state.configured:
                 flags |= INSERTED
                 ways[free[0]] = Entry(hashed["digest"], version)
@@ -361,6 +373,9 @@ class Engine:
             return self.counters[bank][register] & MASK32
         if register == 5:
             return self.sweeps[bank] & 0xFFFF
+        if register == 7 and self.revision >= TELEMETRY:
+            seen = 1 << 31 if self.refused[bank] else 0
+            return seen | min(self.refused[bank], 255)
         return 0
 
     def process(self, packet):
@@ -441,7 +456,7 @@ def run(engine, packet):
     return result_fields(engine.process(packet))
 
 
-def self_test():
+def self_test(revision=BASE):
     check = Checker()
 
     # CRC engine against the CRC-32/MPEG-2 check value
@@ -459,7 +474,7 @@ def self_test():
     check.expect("tuple field", packet_fields(packet)["tuple"], value)
     check.expect("tag field", packet_fields(packet)["tag"], 0x1234)
 
-    engine = Engine()
+    engine = Engine(revision)
     tag = 0
 
     def next_tag():
@@ -557,7 +572,7 @@ def self_test():
     check.expect("begin with active old flow", result["flags"], CONFIG | REFUSED)
 
     # Full set refuses the seventeenth flow
-    engine = Engine()
+    engine = Engine(revision)
     run(engine, config_packet(UPDATE_BEGIN, 1, 1, 1))
     run(engine, config_packet(POOL_WRITE, 1, 2, 1, 0 | (1 << 16)))
     run(engine, config_packet(UPDATE_COMMIT, 1, 3))
@@ -604,7 +619,7 @@ def self_test():
     check.expect("false positive built", positive is not None, True)
     check.expect("two of three built", negative is not None, True)
     if positive is not None and negative is not None:
-        engine = Engine()
+        engine = Engine(revision)
         run(engine, config_packet(UPDATE_BEGIN, 1, 200, 1))
         run(engine, config_packet(UPDATE_COMMIT, 1, 201))
         run(engine, config_packet(UPDATE_END, 1, 202))
@@ -623,8 +638,60 @@ def self_test():
         check.expect("two of three in TRANSIT",
                      (result["version"], result["flags"] & OLD_VERSION), (2, 0))
 
+    revision_test(check)
+
     print(f"{check.checks} checks, {check.failures} failures")
     return check.failures == 0
+
+
+# A set of idle entries after one sweep, filled on to live entries by
+# evicting misses, then refused inserts counted past 255
+def revision_test(check):
+    for revision in (BASE, EVICTION, TELEMETRY):
+        engine = Engine(revision)
+        run(engine, config_packet(UPDATE_BEGIN, 1, 1, 1))
+        run(engine, config_packet(POOL_WRITE, 1, 2, 1, 0 | (1 << 16)))
+        run(engine, config_packet(UPDATE_COMMIT, 1, 3))
+        members = flows_in_set(1, 40, 2 * WAYS + 1)
+        owners = members[:WAYS]
+        fresh = members[WAYS:]
+        for number, value in enumerate(owners[:WAYS - 1]):
+            run(engine, descriptor(value, 1, 10 + number))
+        engine.sweep()
+
+        result = run(engine, descriptor(owners[WAYS - 1], 1, 30))
+        check.expect(f"revision {revision} invalid way first", result["flags"], INSERTED)
+        result = run(engine, descriptor(owners[0], 1, 31))
+        check.expect(f"revision {revision} touch", result["flags"], HIT)
+        result = run(engine, descriptor(fresh[0], 1, 32))
+        wanted = INSERTED if revision >= EVICTION else SLOW_PATH
+        check.expect(f"revision {revision} miss in a full set", result["flags"], wanted)
+        result = run(engine, descriptor(owners[1], 1, 33))
+        wanted = INSERTED if revision >= EVICTION else HIT
+        check.expect(f"revision {revision} evicted flow", result["flags"], wanted)
+        result = run(engine, descriptor(owners[0], 1, 34))
+        check.expect(f"revision {revision} touched flow kept", result["flags"], HIT)
+
+        # Every entry live, so the set refuses. The eviction revisions pass
+        # the evictions along the idle ways until the flow of way 14 is
+        # refused, and the base revision refuses the first new flow twice.
+        for number, value in enumerate(owners + fresh[:1]):
+            run(engine, descriptor(value, 1, 40 + number))
+        first = 1 if revision >= EVICTION else 2
+        for number in range(300):
+            result = run(engine, descriptor(fresh[-1], 1, 100 + number))
+            check.expect(f"revision {revision} refused {number}", result["flags"], SLOW_PATH)
+            if number in (0, 252, 253, 299):
+                wanted = 0
+                if revision >= TELEMETRY:
+                    wanted = (1 << 31) | min(first + number + 1, 255)
+                for read in range(2):
+                    status = run(engine, config_packet(STATUS_READ, 1, 500 + number, 1 | (7 << 8)))
+                    check.expect(f"revision {revision} REFUSED after {number + 1}, read {read}",
+                                 status["address"], wanted)
+        engine.core_reset()
+        status = run(engine, config_packet(STATUS_READ, 1, 900, 1 | (7 << 8)))
+        check.expect(f"revision {revision} REFUSED after core reset", status["address"], 0)
 
 
 def print_vectors(count, seed):
@@ -642,11 +709,15 @@ def main():
     parser.add_argument("--vectors", type=int, default=0,
                         help="print hash vectors of random tuples")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--revision", type=int, choices=(BASE, EVICTION, TELEMETRY),
+                        default=BASE,
+                        help="functional revision of the specification's section 10 "
+                             "for the engine of the self-test")
     options = parser.parse_args()
     if options.vectors:
         print_vectors(options.vectors, options.seed)
     if options.self_test or not options.vectors:
-        return 0 if self_test() else 1
+        return 0 if self_test(options.revision) else 1
     return 0
 
 
