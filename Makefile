@@ -7,6 +7,7 @@
 include tools/tools.mk
 include tools/sim.mk
 include tools/scan.mk
+include tools/mutants.mk
 include flow/flow.mk
 include flow/checks.mk
 include model/Makefile.inc
