@@ -100,13 +100,24 @@ proc restitch_input_net {port_name} {
   return $net
 }
 
-# The input pin of the buffer chain that drives a scan output port
+# The input pin of the buffer chain that drives a scan output port. The
+# chain ends at a net with other loads, because the last flop's output also
+# feeds its own logic, through repair buffers too.
 proc restitch_output_hook {port_name} {
   set net [[[ord::get_db_block] findBTerm $port_name] getNet]
   set hook NULL
   set driver [restitch_driver $net]
   while {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
     set hook   [[$driver getInst] findITerm A]
+    set loads 0
+    foreach iterm [[$hook getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads > 1 || [llength [[$hook getNet] getBTerms]]} {
+      break
+    }
     set driver [restitch_driver [$hook getNet]]
   }
   if {$hook eq "NULL"} {

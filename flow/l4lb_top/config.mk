@@ -120,7 +120,17 @@ export SETUP_SLACK_MARGIN = 10
 # ----------------------------------------------------------------------------
 # Routing and stream out
 # ----------------------------------------------------------------------------
+# Global routing repairs setup alone, since its estimate of the long clock
+# branches here was up to 28 ps late at FF and its hold repair added about
+# 1,200 buffers that the routed layout did not need. Setup and hold paths
+# that detailed routing leaves below the margins are mended on the routed
+# layout.
+export PRE_GLOBAL_ROUTE_TCL  = $(COMMON_DIR)/grt_timing.tcl
 export POST_GLOBAL_ROUTE_TCL = $(COMMON_DIR)/route_report.tcl
+export POST_DETAIL_ROUTE_TCL = $(COMMON_DIR)/route_timing.tcl
+export ROUTE_HOLD_MARGIN     = $(HOLD_SLACK_MARGIN)
+export ROUTE_HOLD_RCX_RULES  = $(RCX_RULES)
+export ROUTE_SETUP_MARGIN    = $(SETUP_SLACK_MARGIN)
 export POST_FINAL_REPORT_TCL = $(COMMON_DIR)/final_timing.tcl
 
 # The partitions' own layouts, with their memories as empty cells
