@@ -245,5 +245,25 @@ $(ECO_DIR)/$(1)/l4lb_top/final.gds: $(ECO_OUT_$(1))/final.def $(ECO_OUT_$(1))/l4
 	ln -sfn ../../l4lb_pool $(ECO_DIR)/$(1)/l4lb_pool
 	$(call eco_flow,$(ECO_DIR)/$(1)/l4lb_top,l4lb_top) do-gds > $(ECO_DIR)/$(1)/l4lb_top/gds_run.log 2>&1 || (tail -30 $(ECO_DIR)/$(1)/l4lb_top/gds_run.log; exit 1)
 	cp $(call eco_results,$(ECO_DIR)/$(1)/l4lb_top/flow,l4lb_top)/6_final.gds $$@
+
+# The top's Liberty at each corner, timed through the revision's bank, one
+# session a corner as for the base. The top's LEF stays the base's.
+.PHONY: eco-top-views-$(1)
+eco-top-views-$(1): $(ECO_DIR)/$(1)/l4lb_top/l4lb_top_slow.lib
+
+$(ECO_DIR)/$(1)/l4lb_top/l4lb_top_slow.lib: $(ECO_DIR)/$(1)/l4lb_top/final.gds $(ECO_OUT_$(1))/l4lb_bank.lef $(BUILD)/l4lb_top/final.def $(BUILD)/l4lb_pool/l4lb_pool.lef \
+                                            $(FLOW_DIR)/common/abstract.tcl $(FLOW_DIR)/common/parasitics.tcl
+	sed '/^ *set_driving_cell/d' $(ECO_DIR)/$(1)/l4lb_top/flow/flow.sdc > $(ECO_DIR)/$(1)/l4lb_top/flow/abstract.sdc
+	for corner in $(ABSTRACT_CORNERS); do \
+	  case $$$$corner in slow) libs="$(ABSTRACT_LIBS_slow)";; fast) libs="$(ABSTRACT_LIBS_fast)";; typical) libs="$(ABSTRACT_LIBS_typical)";; esac; \
+	  ABSTRACT_LIBS="$$$$libs $(ECO_OUT_$(1))/l4lb_bank_$$$$corner.lib $(BUILD)/l4lb_pool/l4lb_pool_$$$$corner.lib" \
+	  ABSTRACT_DB=$(call eco_results,$(BUILD_FLOW)/l4lb_top,l4lb_top)/6_final.odb \
+	  ABSTRACT_SPEF=$(call eco_results,$(BUILD_FLOW)/l4lb_top,l4lb_top)/6_final.spef \
+	  ABSTRACT_SDC=$(ECO_DIR)/$(1)/l4lb_top/flow/abstract.sdc PLATFORM_DIR=$(ASAP7) \
+	  ABSTRACT_RC=$(abspath $(FLOW_DIR))/common/parasitics.tcl ABSTRACT_LIB=$(ECO_DIR)/$(1)/l4lb_top/l4lb_top_$$$$corner.lib.new \
+	    $(PNR_SCRIPT_CMD) $(FLOW_DIR)/common/abstract.tcl > $(ECO_DIR)/$(1)/l4lb_top/flow/abstract_$$$$corner.log 2>&1 \
+	    || { tail -20 $(ECO_DIR)/$(1)/l4lb_top/flow/abstract_$$$$corner.log; exit 1; }; \
+	done
+	for corner in $(ABSTRACT_CORNERS); do mv $(ECO_DIR)/$(1)/l4lb_top/l4lb_top_$$$$corner.lib.new $(ECO_DIR)/$(1)/l4lb_top/l4lb_top_$$$$corner.lib; done
 endef
 $(foreach rev,rev1 rev2,$(eval $(call eco_top_rules,$(rev))))

@@ -27,8 +27,11 @@ SCAN_CELLS = $(SCAN_KIT_RVT) $(SCAN_BUILD)/cells_L.v $(SCAN_BUILD)/cells_SL.v $(
 # ----------------------------------------------------------------------------
 # Netlists and chain lengths
 # ----------------------------------------------------------------------------
-SCAN_NETLIST = build/signoff/$(1).full/layout/final.v
-SCAN_REPORT  = build/flow/$(1)/reports/asap7/$(1)/base/scan_chains.rpt
+# With REV, the revision's sign-off runs, and the chain report that the ECO
+# wrote for the bank
+SCAN_NETLIST = build/signoff/$(call rev_name,$(1)).full/layout/final.v
+SCAN_REPORT  = $(patsubst ./%,%,$(call rev_flow,$(1)))/reports/asap7/$(1)/base/scan_chains.rpt
+SCAN_LOGS   := $(SCAN_BUILD)$(if $(REV),/$(REV))
 
 SCAN_NETLISTS_l4lb_bank = $(call SCAN_NETLIST,l4lb_bank)
 SCAN_NETLISTS_l4lb_pool = $(call SCAN_NETLIST,l4lb_pool)
@@ -70,11 +73,12 @@ scan_run = for file in $(2) $(SCAN_REPORTS_$(1)); do \
 scan-shift: $(addprefix scan-shift-,$(SCAN_LEVELS))
 
 $(addprefix scan-shift-,$(SCAN_LEVELS)): scan-shift-%: $(SCAN_BUILD)/cells_L.v $(SCAN_BUILD)/cells_SL.v
-	@if ( $(call scan_run,$*,$(SCAN_NETLISTS_$*),$(SCAN_BUILD)/$*.log) ); then \
-	  grep '^SCAN' $(SCAN_BUILD)/$*.log; \
+	@mkdir -p $(SCAN_LOGS)
+	@if ( $(call scan_run,$*,$(SCAN_NETLISTS_$*),$(SCAN_LOGS)/$*.log) ); then \
+	  grep '^SCAN' $(SCAN_LOGS)/$*.log; \
 	else \
-	  grep -E '^(SCAN|ERROR)' $(SCAN_BUILD)/$*.log | head -40 | grep . || tail -n 5 $(SCAN_BUILD)/$*.log; \
-	  echo "FAIL  scan shift of $*, see $(SCAN_BUILD)/$*.log"; exit 1; \
+	  grep -E '^(SCAN|ERROR)' $(SCAN_LOGS)/$*.log | head -40 | grep . || tail -n 5 $(SCAN_LOGS)/$*.log; \
+	  echo "FAIL  scan shift of $*, see $(SCAN_LOGS)/$*.log"; exit 1; \
 	fi
 
 # ----------------------------------------------------------------------------

@@ -7,10 +7,14 @@ SIM_BUILD   := build/sim
 
 # The bench's own models of the macros and the clock gate stand in for the
 # kit's views, whose macro model ORs writes into the old word.
-SIM_SOURCES = $(shell python3 -c "import json; d = json.load(open('design.json')); print(' '.join(d['files']))") \
+# With REV, the patched copy of a revision, whose design description names
+# its own sources
+SIM_TREE    = $(if $(REV),$(REV_DIR)/)
+SIM_RTL     = $(shell python3 -c "import json; d = json.load(open('$(SIM_TREE)design.json')); print(' '.join(d['files']))")
+SIM_SOURCES = $(SIM_RTL) \
               $(sort $(wildcard tb/cells/*.sv)) \
-              $(shell python3 -c "import json; d = json.load(open('design.json')); print(' '.join(d['bench']['files']))")
-SIM_RUNS    = $(shell python3 -c "import json; d = json.load(open('design.json')); print('\n'.join(r.replace(' ', ',') for r in d['bench']['plusargs']))")
+              $(shell python3 -c "import json; d = json.load(open('$(SIM_TREE)design.json')); print(' '.join(d['bench']['files']))")
+SIM_RUNS    = $(shell python3 -c "import json; d = json.load(open('$(SIM_TREE)design.json')); print('\n'.join(r.replace(' ', ',') for r in d['bench']['plusargs']))")
 
 .PHONY: bench
 bench:
@@ -35,14 +39,15 @@ bench:
 # Control outputs after reset, in four states
 # ----------------------------------------------------------------------------
 # $(call xcheck,PLUSARGS,LOG): exit status of the simulator
-xcheck_run = poppy sim $(filter-out tb/%,$(SIM_SOURCES)) $(sort $(wildcard tb/cells/*.sv)) tb/l4lb_xcheck_tb.sv \
+xcheck_run = poppy sim $(SIM_RTL) $(sort $(wildcard tb/cells/*.sv)) $(SIM_TREE)tb/l4lb_xcheck_tb.sv \
                --top l4lb_xcheck_tb --seed 1 --threads $(SIM_THREADS) --cache $(SIM_BUILD)/cache $(1) > $(2) 2>&1
+XCHECK_LOG  = $(SIM_BUILD)/xcheck$(if $(REV),_$(REV)).log
 
 .PHONY: xcheck test-xcheck
 xcheck:
 	@mkdir -p $(SIM_BUILD)
-	@$(call xcheck_run,,$(SIM_BUILD)/xcheck.log); status=$$?; grep '^XCHECK' $(SIM_BUILD)/xcheck.log; \
-	test $$status -eq 0 && ! grep -q '^ERROR' $(SIM_BUILD)/xcheck.log
+	@$(call xcheck_run,,$(XCHECK_LOG)); status=$$?; grep '^XCHECK' $(XCHECK_LOG); \
+	test $$status -eq 0 && ! grep -q '^ERROR' $(XCHECK_LOG)
 
 # Without reset the check must fail
 test-xcheck:
