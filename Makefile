@@ -9,6 +9,7 @@ include tools/sim.mk
 include tools/scan.mk
 include tools/mutants.mk
 include flow/flow.mk
+include tools/eco.mk
 include flow/checks.mk
 include model/Makefile.inc
 
@@ -42,13 +43,24 @@ signoff-early: place-l4lb_bank place-l4lb_pool synth-l4lb_top
 	signoff run signoff/l4lb_top.toml --early build/l4lb_top/synth.v --out build/signoff/l4lb_top.early
 
 # Every level to GDS and its full sign-off, then the project's own checks
-# of the signed-off layouts. Each step runs even when an earlier one fails,
-# and the target fails at the end if any did.
+# of the signed-off layouts. Each functional revision follows: its layout
+# from the base's, the sign-off of the levels that it changes, the same own
+# checks on them and the stand-in for the top's frozen layout. Each step
+# runs even when an earlier one fails, and the target fails at the end if
+# any did.
+REVISION_STEPS := eco-build signoff-all flat-timing clock-tree check-targets xcheck scan-shift \
+                  check-floorplan-l4lb_bank check-revision-top test-check-revision-top
+
 signoff:
 	@failed=""; \
 	for step in signoff-all flat-timing test-flat-timing clock-tree test-clock-tree check-targets test-check-targets \
 	            xcheck test-xcheck scan-shift test-scan-shift check-floorplan-l4lb_bank check-floorplan-l4lb_pool check-floorplan-l4lb_top test-floorplan-check-top \
 	            hold-classes; do \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	for rev in $(ECO_REVS); do \
+	  for step in $(REVISION_STEPS); do \
+	    $(MAKE) --no-print-directory REV=$$rev $$step || failed="$$failed $$step($$rev)"; \
+	  done; \
 	done; \
 	test -z "$$failed" || { echo "Not passed:$$failed"; exit 1; }

@@ -82,19 +82,29 @@ endef
 $(foreach rev,$(ECO_REVS),$(eval $(call eco_check_rules,$(rev))))
 
 # ----------------------------------------------------------------------------
-# Full sign-off of each revision
+# Layout of a revision
 # ----------------------------------------------------------------------------
-# The bank first, since the revision's top reads that run (its [[macro]]
-# report) and the base pool's. The layouts come from eco-<rev> and
-# eco-top-<rev> of tools/eco.mk, which includes this file.
-define eco_signoff_rules
-.PHONY: eco-signoff-$(1)
-eco-signoff-$(1): eco-$(1) eco-top-$(1)
-	@failed=""; \
-	for level in $(ECO_LEVELS); do \
-	  signoff run signoff/$$$$level.$(1).toml --out $(ECO_SIGNOFF)/$$$$level.$(1).full \
-	    || failed="$$$$failed $$$$level"; \
-	done; \
-	test -z "$$$$failed" || { echo "$(1) sign-off did not pass:$$$$failed"; exit 1; }
+# The revision that REV names is laid out from the base's routed levels as
+# they stand: make's -o holds them, so that a revision never builds the base
+# again. Sign-off then runs with the same REV (make REV=rev1 signoff-all).
+ECO_BASE_FILES = $(patsubst ./%,%,$(foreach level,$(LEVELS),$(BUILD)/$(level)/final.def $(BUILD)/$(level)/final.gds $(BUILD)/$(level)/$(level).lef))
+
+.PHONY: eco-build
+eco-build:
+	@test -n "$(filter $(REV),$(ECO_REVS))" || { echo "eco-build: REV must name one of $(ECO_REVS)"; exit 1; }
+	@$(MAKE) --no-print-directory REV= $(addprefix -o ,$(ECO_BASE_FILES)) eco-$(REV) eco-top-$(REV) eco-top-views-$(REV)
+
+# ----------------------------------------------------------------------------
+# Hand-off of each revision
+# ----------------------------------------------------------------------------
+# Beside the base's, in build/handoff/<rev>/
+define eco_handoff_rules
+.PHONY: handoff-$(1)
+handoff-$(1): eco-views-$(1) eco-top-$(1) eco-top-views-$(1)
+	@$$(MAKE) --no-print-directory REV=$(1) handoff
 endef
-$(foreach rev,$(ECO_REVS),$(eval $(call eco_signoff_rules,$(rev))))
+$(foreach rev,$(ECO_REVS),$(eval $(call eco_handoff_rules,$(rev))))
+
+ifeq ($(REV),)
+handoff: $(addprefix handoff-,$(ECO_REVS))
+endif

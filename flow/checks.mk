@@ -3,17 +3,20 @@
 # ============================================================================
 
 # Each level's sign-off run leaves its final netlist and its parasitics at
-# every corner; the flat timing reads those of all three levels.
+# every corner; the flat timing reads those of all three levels. With REV it
+# reads the revision's runs of the bank and the top, and the base's pool.
 SIGNOFF_OUT  := build/signoff
 FF_LIBS       = $(call corner_libs,FF)
 FLAT_MACROS   = $(foreach m,fakeram_256x128 fakeram_256x64 fakeram7_256x32,$(ASAP7)/lib/NLDM/$(m).lib)
-FLAT_REPORTS := build/flat
+FLAT_REPORTS := build/flat$(if $(REV),/$(REV))
+
+flat_run = $(SIGNOFF_OUT)/$(call rev_name,$(1)).full
 
 # $(call flat_timing,CORNER,LIBS,EXTRA_SDC)
 flat_timing = FLAT_CORNER=$(1) FLAT_LIBS="$(2) $(FLAT_MACROS)" \
-  FLAT_TOP_NETLIST=$(SIGNOFF_OUT)/l4lb_top.full/layout/final.v FLAT_TOP_SPEF=$(SIGNOFF_OUT)/l4lb_top.full/parasitics/$(1).spef \
-  FLAT_BANK_NETLIST=$(SIGNOFF_OUT)/l4lb_bank.full/layout/final.v FLAT_BANK_SPEF=$(SIGNOFF_OUT)/l4lb_bank.full/parasitics/$(1).spef \
-  FLAT_POOL_NETLIST=$(SIGNOFF_OUT)/l4lb_pool.full/layout/final.v FLAT_POOL_SPEF=$(SIGNOFF_OUT)/l4lb_pool.full/parasitics/$(1).spef \
+  FLAT_TOP_NETLIST=$(call flat_run,l4lb_top)/layout/final.v FLAT_TOP_SPEF=$(call flat_run,l4lb_top)/parasitics/$(1).spef \
+  FLAT_BANK_NETLIST=$(call flat_run,l4lb_bank)/layout/final.v FLAT_BANK_SPEF=$(call flat_run,l4lb_bank)/parasitics/$(1).spef \
+  FLAT_POOL_NETLIST=$(call flat_run,l4lb_pool)/layout/final.v FLAT_POOL_SPEF=$(call flat_run,l4lb_pool)/parasitics/$(1).spef \
   FLAT_SDC=constraints/l4lb_top.func.sdc FLAT_EXTRA_SDC="$(3)" FLAT_REPORT=$(FLAT_REPORTS)/$(1)$(if $(3),_spoilt) \
   $(PNR_SCRIPT_CMD) flow/common/flat_timing.tcl
 
@@ -62,7 +65,7 @@ test-clock-tree:
 # SLVT share and the IR-drop split, from the levels' sign-off runs
 .PHONY: check-targets test-check-targets
 check-targets:
-	@python3 scripts/check_targets.py --runs $(SIGNOFF_OUT)
+	@python3 scripts/check_targets.py --runs $(SIGNOFF_OUT) $(if $(REV),$(foreach level,$(REV_LEVELS),--run $(level)=$(call flat_run,$(level))))
 
 # Every line of the case's expect file must be printed, and the check fail
 test-check-targets:
@@ -109,3 +112,42 @@ $(HOLD_TARGETS): hold-classes-%:
 	@$(call hold_classes,$*) > $(HOLD_REPORTS)/$*.log 2>&1; status=$$?; \
 	grep -E '^(hold-classes|FAIL)' $(HOLD_REPORTS)/$*.log; \
 	test $$status -eq 0 || { tail -3 $(HOLD_REPORTS)/$*.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Top of a revision
+# ----------------------------------------------------------------------------
+# A revision's top keeps the base's routed layout, so its configuration has
+# no [frozen] table: sign-off refuses a start equal to the layout. In its
+# place, the revision's top and its GDS merge must read the base top's
+# signed-off DEF unchanged, and the revision's bank LEF must have the base's
+# outline, pins and pin order. The blocks' reports that the levels check
+# reads must be the runs that signoff-all writes.
+REVISION_TOP_REPORTS = $(FLAT_REPORTS)/revision_top
+
+# $(call revision_top,EXTRA OPTIONS)
+revision_top = python3 scripts/check_revision_top.py \
+  --config signoff/$(call rev_name,l4lb_top).toml --base-config signoff/l4lb_top.toml \
+  --base-run $(SIGNOFF_OUT)/l4lb_top.full --merged-def $(REV_DIR)/l4lb_top/flow/results/asap7/l4lb_top/base/6_final.def \
+  $(foreach level,$(PARTITIONS),--run $(level)=$(call flat_run,$(level))) $(1)
+
+.PHONY: check-revision-top test-check-revision-top
+check-revision-top:
+	@test -n "$(REV)" || { echo "check-revision-top: REV must name a revision"; exit 1; }
+	@$(call revision_top,)
+
+# The revision's bank LEF with one pin moved must fail
+test-check-revision-top:
+	@test -n "$(REV)" || { echo "test-check-revision-top: REV must name a revision"; exit 1; }
+	@case=revision_lef_pin_moved; dir=tests/cases/$$case; out=$(REVISION_TOP_REPORTS)/$$case; \
+	lef=$(call rev_layout,l4lb_bank)/l4lb_bank.lef; \
+	rm -rf $$out; mkdir -p $$out; \
+	sed -f $$dir/edit.sed $$lef > $$out/l4lb_bank.lef; \
+	if cmp -s $$out/l4lb_bank.lef $$lef; then \
+	  echo "MISS $$case: the edit changed nothing"; exit 1; \
+	elif $(call revision_top,--lef $$out/l4lb_bank.lef) > $$out/result.txt 2>&1; then \
+	  echo "MISS $$case: the check passed a spoilt input"; exit 1; \
+	elif grep -q -F -f $$dir/expect $$out/result.txt; then \
+	  echo "OK   $$case: $$(grep -F -f $$dir/expect $$out/result.txt | head -1)"; \
+	else \
+	  echo "MISS $$case: failed without the expected line"; tail $$out/result.txt; exit 1; \
+	fi

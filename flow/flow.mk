@@ -68,6 +68,28 @@ BLOCK_VIEWS_l4lb_top = $(BLOCK_LEFS_l4lb_top) \
 
 LEVEL_LEFS = $(CELL_LEFS) $(foreach m,$(MACROS_$(1)),$(ASAP7)/lef/$(m).lef) $(abspath $(BLOCK_LEFS_$(1)))
 
+# ----------------------------------------------------------------------------
+# Functional revisions
+# ----------------------------------------------------------------------------
+# REV=rev1 or REV=rev2 points sign-off, hand-off and the own checks at a
+# revision, whose ECO layout stands beside its patched copy in build/eco/REV.
+# A revision changes the bank's layout alone. The top keeps the base's routed
+# database and gets a GDS, Liberty and sign-off run of its own, and the pool
+# is the base's.
+REV          ?=
+REV_DIR       = $(BUILD)/eco/$(REV)
+REV_LEVELS   := l4lb_bank l4lb_top
+REV_LAYOUTS  := l4lb_bank
+
+# $(call rev_name,LEVEL): sign-off configuration and run name
+rev_name   = $(1)$(if $(and $(REV),$(filter $(1),$(REV_LEVELS))),.$(REV))
+# $(call rev_dir,LEVEL): folder of the GDS and Liberty
+rev_dir    = $(if $(and $(REV),$(filter $(1),$(REV_LEVELS))),$(REV_DIR),$(BUILD))/$(1)
+# $(call rev_layout,LEVEL): folder of the routed database, netlists and LEF
+rev_layout = $(if $(and $(REV),$(filter $(1),$(REV_LAYOUTS))),$(REV_DIR),$(BUILD))/$(1)
+# $(call rev_flow,LEVEL): flow folder of that database, with its reports
+rev_flow   = $(if $(and $(REV),$(filter $(1),$(REV_LAYOUTS))),$(REV_DIR)/$(1)/flow,$(BUILD_FLOW)/$(1))
+
 # Flops without a scan twin, latches and the platform's weak cells
 SYNTH_DONT_USE := DFFHQx4_* DFFLQ* DFFLQN* DFFASRHQN* SDF* DHL* DLL* *x1p*_ASAP7* *xp*_ASAP7*
 
@@ -318,17 +340,35 @@ $(foreach level,$(LEVELS),$(eval $(call view_rules,$(level))))
 # ----------------------------------------------------------------------------
 # What chip integration takes of each level, in build/handoff/<level>/: GDS,
 # LEF, Liberty at each corner, the routed netlist, its parasitics and the
-# constraints of both modes.
-HANDOFF = $(BUILD)/handoff
+# constraints of both modes. A revision's go to build/handoff/REV/<level>/
+# with the routed databases, and its manifest names the source of each file,
+# so that the files that the revision shares with the base can be told apart.
+HANDOFF = $(BUILD)/handoff$(if $(REV),/$(REV))
+
+handoff_files = $(call rev_dir,$(1))/final.gds $(call rev_layout,$(1))/final.v $(call rev_layout,$(1))/$(1).lef \
+                $(foreach c,$(ABSTRACT_CORNERS),$(call rev_dir,$(1))/$(1)_$(c).lib) \
+                $(call rev_flow,$(1))/results/asap7/$(1)/base/6_final.spef \
+                constraints/$(1).func.sdc constraints/$(1).shift.sdc \
+                $(if $(REV),$(call rev_layout,$(1))/final.odb)
+
+define HANDOFF_MANIFEST
+# Hand-off of revision $(REV): each file and the file that it was copied from.
+# Files from $(patsubst ./%,%,$(REV_DIR))/ are the revision's own. The others
+# are the base's, which the revision leaves as they are: the whole pool, and
+# the top's routed database, netlist, parasitics and LEF, since the
+# revision's bank keeps the base's pins and outline. The top's GDS and
+# Liberty hold the revision's bank.
+endef
 
 .PHONY: handoff
-handoff: gds-all $(addprefix views-,$(LEVELS))
-	for level in $(LEVELS); do \
-	  out=$(HANDOFF)/$$level; rm -rf $$out; mkdir -p $$out; \
-	  cp $(BUILD)/$$level/final.gds $(BUILD)/$$level/final.v $(BUILD)/$$level/$$level.lef $$out/; \
-	  cp $(BUILD)/$$level/$${level}_*.lib $$out/; \
-	  cp $(BUILD_FLOW)/$$level/results/asap7/$$level/base/6_final.spef $$out/final.spef; \
-	  cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $$out/; \
+handoff: $(if $(REV),,gds-all $(addprefix views-,$(LEVELS)))
+	$(if $(REV),$(shell mkdir -p $(HANDOFF))$(file >$(HANDOFF)/manifest.txt,$(HANDOFF_MANIFEST)))
+	for level in $(LEVELS); do rm -rf $(HANDOFF)/$$level; mkdir -p $(HANDOFF)/$$level; done
+	for entry in $(foreach level,$(LEVELS),$(addprefix $(level):,$(call handoff_files,$(level)))); do \
+	  level=$${entry%%:*}; source=$${entry#*:}; name=$$(basename $$source); \
+	  test $$name != 6_final.spef || name=final.spef; \
+	  cp $$source $(HANDOFF)/$$level/$$name || exit 1; \
+	  $(if $(REV),printf '%-34s %s\n' $$level/$$name $${source#./} >> $(HANDOFF)/manifest.txt;) \
 	done
 	ls -l $(HANDOFF)/*
 
@@ -336,17 +376,22 @@ handoff: gds-all $(addprefix views-,$(LEVELS))
 # Sign-off
 # ----------------------------------------------------------------------------
 # The whole sign-off of one level on its routed layout and GDS, one run at a
-# time. The top's levels check reads the partitions' own runs.
+# time. The top's levels check reads the partitions' own runs. A revision's
+# run takes the revision's GDS as made, since its ECO rules stand outside
+# this file, and its log stands beside that GDS.
 SIGNOFF_CMD   ?= signoff
 SIGNOFF_FLAGS ?=
-SIGNOFF_OUT  = $(BUILD)/signoff/$(1).full
+SIGNOFF_OUT    = $(BUILD)/signoff/$(call rev_name,$(1)).full
+SIGNOFF_LOG    = $(if $(REV),$(call rev_dir,$(1)),$(BUILD_FLOW)/$(1))/signoff_full.log
+SIGNOFF_INPUTS = $(if $(REV),$(call rev_dir,$(1))/final.gds,$(BUILD)/$(1)/final.gds $(BLOCK_VIEWS_$(1)))
+SIGNOFF_SOURCE = $(if $(REV),ECO layout of $(REV) whose synthesized netlist has the SHA-1 $$$$(sha1sum < $(call rev_layout,$(1))/synth.v | cut -c1-12),layout of the RTL and constraints whose synthesis stamp is $$$$(cut -c1-12 $(call STAMPS,$(1))/synth.sha1))
 
 define signoff_rules
 .PHONY: signoff-$(1)
-signoff-$(1): $(BUILD)/$(1)/final.gds $(BLOCK_VIEWS_$(1))
-	echo "# $(strip $(SIGNOFF_CMD) run signoff/$(1).toml --out $(patsubst $(PROJECT_DIR)/%,%,$(call SIGNOFF_OUT,$(1))) $(SIGNOFF_FLAGS)): layout of the RTL and constraints whose synthesis stamp is $$$$(cut -c1-12 $(call STAMPS,$(1))/synth.sha1)" > $(BUILD_FLOW)/$(1)/signoff_full.log
-	$(SIGNOFF_CMD) run signoff/$(1).toml --out $(call SIGNOFF_OUT,$(1)) $(SIGNOFF_FLAGS) >> $(BUILD_FLOW)/$(1)/signoff_full.log 2>&1; \
-	status=$$$$?; tail -1 $(BUILD_FLOW)/$(1)/signoff_full.log; exit $$$$status
+signoff-$(1): $(call SIGNOFF_INPUTS,$(1))
+	echo "# $(strip $(SIGNOFF_CMD) run signoff/$(call rev_name,$(1)).toml --out $(patsubst $(PROJECT_DIR)/%,%,$(call SIGNOFF_OUT,$(1))) $(SIGNOFF_FLAGS)): $(call SIGNOFF_SOURCE,$(1))" > $(call SIGNOFF_LOG,$(1))
+	$(SIGNOFF_CMD) run signoff/$(call rev_name,$(1)).toml --out $(call SIGNOFF_OUT,$(1)) $(SIGNOFF_FLAGS) >> $(call SIGNOFF_LOG,$(1)) 2>&1; \
+	status=$$$$?; tail -1 $(call SIGNOFF_LOG,$(1)); exit $$$$status
 endef
 $(foreach level,$(LEVELS),$(eval $(call signoff_rules,$(level))))
 
@@ -362,9 +407,10 @@ gds-all: $(addprefix gds-,$(LEVELS))
 
 # Every level to GDS, then their sign-off runs one after another. A level
 # that fails does not stop the next one, but the target fails at the end.
-signoff-all: gds-all
+# A revision runs its own levels only, on the layout that its eco-build left.
+signoff-all: $(if $(REV),,gds-all)
 	@failed=""; \
-	for level in $(LEVELS); do \
+	for level in $(if $(REV),$(REV_LEVELS),$(LEVELS)); do \
 	  $(MAKE) --no-print-directory -f $(FLOW_DIR)/flow.mk signoff-$$level || failed="$$failed $$level"; \
 	done; \
 	test -z "$$failed" || { echo "Sign-off did not pass:$$failed"; exit 1; }
@@ -472,16 +518,20 @@ CHECK_LIBS = $(SS_LIBS) $(foreach m,$(MACROS_$(1)),$(ASAP7)/lib/NLDM/$(m).lib) $
 
 # $(call check_floorplan,LEVEL,DEF)
 check_floorplan = CHECK_LEVEL=$(1) CHECK_DEF=$(2) CHECK_LEFS="$(call LEVEL_LEFS,$(1))" \
-  CHECK_LIBS="$(call CHECK_LIBS,$(1))" CHECK_SDC=$(FUNC_SDC_$(1)) CHECK_NETLIST=$(BUILD)/$(1)/synth.v \
+  CHECK_LIBS="$(call CHECK_LIBS,$(1))" CHECK_SDC=$(FUNC_SDC_$(1)) CHECK_NETLIST=$(call rev_layout,$(1))/synth.v \
   CHECK_SETTINGS="$(foreach name,$(CHECK_SETTING_NAMES),$(name) {$(call config_setting,$(1),$(name))})" \
   $(PNR_SCRIPT_CMD) $(FLOW_DIR)/common/check_floorplan.tcl
 
+# A revision's bank has no placed DEF, so its routed DEF is checked, as made
+FLOORPLAN_DEF = $(if $(and $(REV),$(filter $(1),$(REV_LAYOUTS))),$(REV_DIR)/$(1)/final.def,$(BUILD)/$(1)/placed.def)
+FLOORPLAN_LOG = $(call rev_flow,$(1))/check_floorplan.log
+
 define check_floorplan_rules
 .PHONY: check-floorplan-$(1)
-check-floorplan-$(1): $(BUILD)/$(1)/placed.def
-	@$(call check_floorplan,$(1),$(BUILD)/$(1)/placed.def) > $(BUILD_FLOW)/$(1)/check_floorplan.log 2>&1; status=$$$$?; \
-	grep -E '^(PASS|FAIL|     )' $(BUILD_FLOW)/$(1)/check_floorplan.log; \
-	test $$$$status -eq 0 || { echo "Floorplan checks of $(1) failed (exit $$$$status), see $(BUILD_FLOW)/$(1)/check_floorplan.log"; exit 1; }
+check-floorplan-$(1): $(if $(REV),,$(BUILD)/$(1)/placed.def)
+	@$(call check_floorplan,$(1),$(call FLOORPLAN_DEF,$(1))) > $(call FLOORPLAN_LOG,$(1)) 2>&1; status=$$$$?; \
+	grep -E '^(PASS|FAIL|     )' $(call FLOORPLAN_LOG,$(1)); \
+	test $$$$status -eq 0 || { echo "Floorplan checks of $(1) failed (exit $$$$status), see $(call FLOORPLAN_LOG,$(1))"; exit 1; }
 endef
 $(foreach level,$(LEVELS),$(eval $(call check_floorplan_rules,$(level))))
 

@@ -41,19 +41,26 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--runs", default="build/signoff", help="folder of the levels' sign-off runs")
     parser.add_argument("--suffix", default=".full", help="run folder suffix after the level's name")
+    parser.add_argument("--run", action="append", default=[], metavar="LEVEL=FOLDER",
+                        help="a level's run folder in place of the one under --runs")
     options = parser.parse_args()
-    runs = Path(options.runs)
+    folders = {level: Path(options.runs) / f"{level}{options.suffix}" for level in LEVELS}
+    for entry in options.run:
+        level, _, folder = entry.partition("=")
+        if level not in folders or not folder:
+            raise ValueError(f"--run {entry}: wanted one of {', '.join(LEVELS)}, '=' and a folder")
+        folders[level] = Path(folder)
     failed = 0
 
     # SLVT share of each level's final netlist
     for level in LEVELS:
-        share, cells = slvt_share(runs / f"{level}{options.suffix}" / "layout" / "final.v")
+        share, cells = slvt_share(folders[level] / "layout" / "final.v")
         verdict = "PASS" if share <= SLVT_SHARE_PCT else "FAIL"
         failed += verdict == "FAIL"
         print(f"{verdict}  slvt_share {level}: {share:.1f}% of {cells} cells (at most {SLVT_SHARE_PCT}%)")
 
     # Static drop, split between the levels
-    drops = {level: figure(runs / f"{level}{options.suffix}" / "report.json", "ir_drop_pct") for level in LEVELS}
+    drops = {level: figure(folders[level] / "report.json", "ir_drop_pct") for level in LEVELS}
     checks = [("top", drops["l4lb_top"], TOP_DROP_PCT)]
     checks += [(level, drops[level], PARTITION_DROP_PCT) for level in PARTITIONS]
     worst_partition = max(drops[level] for level in PARTITIONS)

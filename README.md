@@ -144,8 +144,8 @@ and each of the project's own checks on a spoilt input. Other targets:
 | `make bench` | every testbench run in the four-state simulator |
 | `make model` | the Murphi models (installs rumur) |
 | `make layout-all` | synthesis and placement of every level, and the partitions' views |
-| `make signoff` | every level to GDS, its full sign-off, and the project's own checks (flat timing, clock tree, targets, four-state reset, scan shift, floorplan), each with its spoilt case |
-| `make handoff` | GDS, LEF, Liberty at SS, FF and TT, routed netlist, parasitics and constraints of each level under `build/handoff/` |
+| `make signoff` | every level to GDS, its full sign-off, and the project's own checks (flat timing, clock tree, targets, four-state reset, scan shift, floorplan), each with its spoilt case; then each functional revision from the base's layout, with the sign-off of its bank and top, the same own checks and the check of its top against the base's layout |
+| `make handoff` | GDS, LEF, Liberty at SS, FF and TT, routed netlist, parasitics and constraints of each level under `build/handoff/`, and each revision's with its routed databases and a manifest under `build/handoff/<rev>/` |
 
 `build/` is made by the flow; every result in it is rebuilt from committed
 files, and a stage reruns only when the content of its inputs changes.
