@@ -219,3 +219,49 @@ before. The host then sets the sweep period with AGING_SET, in ticks of
 A later update of a VIP needs two whole sweeps since the last result of its
 old version. Aging must therefore be running, because with a period of 0 no
 sweep starts and every later UPDATE_BEGIN of a VIP is refused.
+
+10. Revisions
+=============
+
+The engine is delivered in three revisions, each laid out inside the same
+outlines with the same pins, macros and clock tree. Revision 1 changes the
+routed bank of the base by a scripted ECO, and revision 2 changes the
+routed bank of revision 1. The pool and the top's own layout are the same
+in all three. The changes seen at the engine's ports are listed below.
+
+========== ================================ ===================================================
+Revision   Change                           Seen by the integrator
+========== ================================ ===================================================
+base       frozen design                    status register 7 reads zero. An insert into a
+                                            full set is refused and the result carries
+                                            SLOW_PATH
+1          eviction (Design Specification,  an insert into a full set takes the lowest idle way
+           section 10.1)                    that no touch or pending entry holds. An evicted
+                                            flow that is still live misses on its next packet,
+                                            takes a new flow's version and may move to another
+                                            backend, with no flag in its result. Register 7
+                                            still reads zero
+2          refused-insert telemetry         status register 7 holds REFUSED_COUNT (bits 7:0,
+           (section 10.2), on revision 1    saturating at 255) and REFUSED_SEEN (bit 31,
+                                            sticky). Both clear with the core reset only
+========== ================================ ===================================================
+
+Revision 1 is delivered only with the customer's approval of the eviction
+policy of the Design Specification, section 10.1. Without it the base is
+delivered, and revision 2 is not built on the base alone.
+
+The views of each revision come from ``make handoff``, the base's in
+``build/handoff/<level>/`` and each revision's in
+``build/handoff/<rev>/<level>/`` with the routed databases. A revision's
+``manifest.txt`` names the source of each file. The views that a revision
+shares with the base are listed below.
+
+=========== ====================================== ===================================
+Level       Own to each revision                   Same as the base
+=========== ====================================== ===================================
+l4lb_bank   GDS, Liberty, netlist, SPEF, routed    LEF (pins, pin order, outline),
+            database                               macros and clock tree
+l4lb_pool   none                                   every view
+l4lb_top    GDS (with the revision's banks),       routed database, netlist, SPEF and
+            Liberty                                LEF
+=========== ====================================== ===================================
