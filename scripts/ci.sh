@@ -39,6 +39,16 @@ signoff_only() {
 }
 
 # ----------------------------------------------------------------------------
+# Function checks of both revisions, beside the steps below
+# ----------------------------------------------------------------------------
+# They take about nine minutes and read no file that the other steps write,
+# so they run in the background and are judged at the end.
+(make eco-function-rev1 eco-function-rev2 > "$logs/revisions_background.log" 2>&1
+ echo $? > "$logs/revisions_background.status") &
+revisions=$!
+revisions_start=$SECONDS
+
+# ----------------------------------------------------------------------------
 # Function: lock, design and bench of every level, coverage and mutants
 # of the whole engine
 # ----------------------------------------------------------------------------
@@ -71,6 +81,10 @@ step refuse_four_state make test-xcheck
 step refuse_targets make test-check-targets
 step refuse_floorplan make test-floorplan-check
 step refuse_equivalence make test-equiv-check
+
+wait $revisions
+echo "      revisions took $((SECONDS - revisions_start)) s"
+step function_revisions bash -c "cat $logs/revisions_background.log; exit \$(cat $logs/revisions_background.status)"
 
 echo "$passed passed, $failed failed"
 test "$failed" -eq 0
