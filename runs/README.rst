@@ -65,6 +65,27 @@ No. Level     Stage reached   WNS (ps)  TNS (ps)  Hold (ps) Overflow DRC   Area 
 26  pool      sign-off        +46.9     0         +12.5     0        0     2,717.9     PASS, release build, blocked filter
 27  top       sign-off        +119.2    0         +11.3     0        0     3,330.6     PASS, release build: clock check, flat timing
                                                                                        and every own check pass
+28  bank      routed          +39.4     0         +12.9     -        0     1,155.0     chains stitched again by clock leaf, hold
+                                                                                       margin 8 ps: 287 hold buffers (was 727)
+29  pool      routed          +40.4     0         +10.1     -        0     2,663.6     same change: 468 hold buffers (was 1,209)
+30  top       routed          +120.0    0         +10.6     -        0     -           same change: 2,020 hold buffers, 1,241 of
+                                                                                       them added at global routing
+31  pool      routed          +40.6     0         +3.0      -        0     -           trial, no hold repair at global routing:
+                                                                                       45 endpoints below 0 ps, repair kept
+32  top       routed          +120.0    0         -1.2      -        0     -           same trial: 4 endpoints below 0 ps, hold
+                                                                                       mended on the routed layout instead
+33  top       routed          -68.6     -204.2    +8.2      -        0     -           no timing repair at global routing: wires
+                                                                                       from req_ready miss, setup repair restored
+34  top       routed          +102.1    0         +8.2      -        0     3,062.4     sign-off subset FAIL: equiv, chain end
+                                                                                       hooked above a shared buffer, walk fixed
+35  bank      sign-off        +47.2     0         +12.8     0        0     1,155.0     PASS, closing run of 64642d9
+36  pool      sign-off        +46.0     0         +9.6      0        0     2,664.3     PASS, closing run
+37  top       sign-off        +118.4    0         +9.3      0        0     3,063.0     PASS, closing run: every own check passes
+                                                                                       but the clock check (bank 3 at 310.6 ps)
+38  bank      sign-off        +35.5     0         +12.8     0        0     1,170.0     PASS, revision 1 (eviction): 155 cells
+                                                                                       added, compare stage +126.8 ps
+39  bank      sign-off        +47.3     0         +12.8     0        0     1,181.6     PASS, revision 2 (telemetry): 117 added,
+                                                                                       13 removed
 === ========= =============== ========= ========= ========= ======== ===== =========== ==========================================
 
 2. Records
@@ -78,11 +99,16 @@ The runs that decided something have a record of their own:
 - Routing and sign-off of each level (``<level>_route.rst``), with the
   verdict lines of its last sign-off run (``<level>_signoff.txt``) and a
   picture of that routed layout (``<level>_routed.png``). The verdict lines,
-  pictures and ``signoff.csv`` are now those of the release build (runs 25
-  to 27).
+  pictures and ``signoff.csv`` are now those of the closing run (runs 35 to
+  37).
 - Clock alignment across the hierarchy (run 22 and the release build).
 - Transit filter bandwidth at 50% new flows (bench runs before and after the
   blocked filter, laid out in runs 24 and 26).
-- The project's own checks of the release build (``own_checks.txt``), and
+- The project's own checks of the closing run (``own_checks.txt``), and
   the head of each level's final timing report from its flow
-  (``release_flow_reports.txt``).
+  (``closing_flow_reports.txt``).
+- Hold buffers on the scan paths: classification, cause, fix and the
+  figures before and after (``scan_hold.rst``; runs 28 to 37).
+- Surviving mutants of the release build's draws (``mutant_survivors.rst``).
+- The two functional revisions as ECOs on the routed bank
+  (``revision1_eviction.rst``, ``revision2_telemetry.rst``; runs 38 and 39).

@@ -1,0 +1,93 @@
+..
+   ==========================================================================
+   revision2_telemetry.rst : the telemetry revision as an ECO on the bank
+   ==========================================================================
+
+=====================================
+Revision 2: refused-insert telemetry
+=====================================
+
+Revision 2 (Beihai-L4LB Design Specification, section 10.2) counts refused
+inserts in status register 7. Its RTL is ``eco/rev2_telemetry/rtl.patch``,
+applied after revision 1's: nine flops (``u_status.refused_count[7:0]`` and
+``u_status.refused_seen``) on the bank's clock with a hold in their data
+path, and register 7 in the status read mux. The stage
+``make REV=rev2 eco-build`` applied it to revision 1's routed bank, built
+from the closing run of commit ``64642d9``, with the scripts of commit
+``3e018b6``.
+
+1. What the script changed
+==========================
+
+The stage compared the resynthesized netlist with the database by
+simulation signatures and found nine changed endpoints, the D inputs of
+``stat_data`` bits 7:0 and 31, and nine new registers. It brought in their
+cones, reusing existing logic where its function was already there, and
+removed the 13 gates that the new read mux replaces. Each new flop hangs on
+an existing clock leaf and follows a flop of that leaf in an existing chain
+(chains 0, 1 and 3 grow by 9 flops in all). The stage's report reads::
+
+   Endpoints changed: 9, registers new: 9, removed: 0
+   added u_status.refused_count\[0\]$_SDFFE_PP0P_ on clknet_leaf_15_clk, chain 0 after rsp_version\[4\]$_SDFF_PP0_
+   after the patch: setup -64.3 ps, hold 13.1 ps
+   hold mended on 42 endpoints that the change reaches
+   after repair: setup 28.5 ps, hold 13.1 ps
+   cells added                           117
+   cells removed                          13
+   cells moved                             0
+   added and moved, at most              166
+
+A first version stitched the new flops after their nearest flop whatever
+its leaf, and one shift path came out at +3.2 ps of hold at FF where the
+stage had estimated +13.1 ps; the flops now join a chain on their own
+leaf. Hold repair is limited to the endpoints that the change reaches, at
+the flow's 8 ps margin, so no old path is padded.
+
+2. Figures
+==========
+
+The figures before and after the revision are listed below.
+
+============================== ============== ==============
+Figure                         Revision 1     Revision 2
+============================== ============== ==============
+cells added / removed / moved  -              117 / 13 / 0
+placed cells (sign-off)        8,319          8,423
+setup at SS (flow)             +11.6 ps       +36.0 ps
+setup at SS (sign-off)         +35.5 ps       +47.3 ps
+hold at FF (sign-off)          +12.8 ps       +12.8 ps
+compare stage at SS (flow)     +126.8 ps      +126.5 ps
+power at TT (sign-off)         29.13 mW       29.16 mW
+mutants caught (all, control)  90%, 100%      90%, 100%
+============================== ============== ==============
+
+The equivalence checker proved the routed netlist equal to the patched RTL
+(``eco-equiv-rev2``), and the sign-off's ``equiv`` and ``rtl`` checks passed
+with the resynthesized netlist as ``files.synth``.
+
+3. Sign-off
+===========
+
+``signoff run signoff/l4lb_bank.rev2.toml --record`` gave::
+
+   PASS  slack        36 of 36 items passed, 90 s
+   PASS  frozen       7 of 7 items passed, 112 s
+   PASS  equiv        6 of 6 items passed, 127 s
+   PASS  rtl          7 of 7 items passed, 202 s
+   PASS  drc          3 of 3 items passed, 719 s
+   PASS  mutants      2 of 2 items passed, 749 s
+   PASS  goals        2 of 2 items passed, 0 s
+   SIGNOFF PASS l4lb_bank.rev2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The ``[frozen]`` table starts from revision 1's routed bank. Its ``except``
+list names the nine new flops, which join existing clock leaves, and the 13
+removed gates, as the stage wrote them to ``frozen_except.toml``.
+
+4. Failed or not checked
+========================
+
+The bank's standard-cell utilization at synthesis is 49.2% after the
+revision, over the specification's 48% within 1 point that sized the
+frozen outline (``make REV=rev2 check-floorplan-l4lb_bank``). The outline is
+frozen, so the row stands in ``signoff/pending`` with its figure. The top
+has no ``[frozen]`` table, as for revision 1.
