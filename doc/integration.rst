@@ -32,10 +32,10 @@ In shift mode both clocks run at 100 MHz. The engine has no divided clock
 and no generated clock at its ports.
 
 The clock tree inside the engine reaches the registers of ``clk`` at a mean
-of 387 ps after the port at SS and 225 ps at FF, with 63 ps and 34 ps
-between the earliest and the latest register (release build, ``make
-clock-tree``). The port budgets count from that mean arrival, and the top's
-Liberty view carries the latency.
+of 382 ps after the port at SS and 226 ps at FF, with 64 ps and 33 ps
+between the earliest and the latest register (closing run of commit
+64642d9, ``make clock-tree``). The port budgets count from that mean
+arrival, and the top's Liberty view carries the latency.
 
 2. Resets
 =========

@@ -742,17 +742,21 @@ shift  every clock at 100 MHz     high     scan shift through every chain
 Scan is full. Every flop is a scan flop, no chain holds more than 1,000
 flops or crosses a clock domain, and each partition's chains begin and end
 at its own ports. The chains are stitched by location after global
-placement. In the RTL ``scan_in`` feeds nothing and ``scan_out`` is tied to
+placement, and again once the clock tree is built: each chain then runs
+through whole leaves of the tree, from the latest leaf to the earliest, so
+that neighbours share a leaf and a shift path crosses into an earlier leaf
+only. In the RTL ``scan_in`` feeds nothing and ``scan_out`` is tied to
 zero. The top has 29 scan ports, assigned as listed below with the chain
-lengths of the release build (section 11).
+lengths of the closing run (section 11).
 
 ================= ================= =========================================
 Top scan bits     Level             Chains
 ================= ================= =========================================
-4i+3 to 4i        bank i (0 to 3)   4 chains of about 336 flops (1,342 in
+4i+3 to 4i        bank i (0 to 3)   4 chains of 309 to 360 flops (1,342 in
                                     all)
-20 to 16          pool              5 chains of 777 flops (3,885 in all)
-27 to 21          top               7 chains on ``clk`` of about 622 flops
+20 to 16          pool              5 chains of 756 to 797 flops (3,885 in
+                                    all)
+27 to 21          top               7 chains on ``clk`` of 613 to 630 flops
 28                top               1 chain on ``aging_clk`` of 9 flops
 ================= ================= =========================================
 
@@ -936,7 +940,8 @@ which is why the gates open from the next free row (section 3.1).
 The placement runs of the record Bank compare stage at placement measured
 the stage as listed below. The first two fell short of the reserve, and the
 OR of the table and pending versions (section 3.1) brought the stage to
-+186.0 ps.
++186.0 ps. Routed, the stage holds +138.4 ps in the closing run of commit
+64642d9, and +126.8 ps after the eviction revision.
 
 =========================== ============= ========= ============
 RTL state                   Compare stage WNS       Cells placed
@@ -1207,7 +1212,7 @@ not depend on it. It stays at 16, the largest value allowed, so the
 connection table holds 16,384 entries.
 
 The plan's cell counts were estimates. The frozen RTL measures about 55,000
-cells at synthesis and 72,000 routed, against an estimate of about 114,000
+cells at synthesis and 67,000 routed, against an estimate of about 114,000
 placed, so the planned size is corrected to the frozen RTL's counts. Nothing
 is added to reach the estimate and nothing is cut to suit it. The sign-off
 limits of each level hold a cell ceiling, twice the level's synthesized
@@ -1222,16 +1227,17 @@ hold repair, and exclude taps and fillers.
 ========= ============= ============ ============ ============ ============
 Level     Plan estimate Ceiling      Synthesis    Placement    Routing
 ========= ============= ============ ============ ============ ============
-top       16,000        25,000       12,456       14,959       21,393
-bank      20,000 each   14,200       7,093 each   7,683 each   8,507 each
-pool      18,000        28,800       14,399       15,638       17,016
-all       114,000                    55,227       61,329       72,437
+top       16,000        25,000       12,456       14,982       18,221
+bank      20,000 each   14,200       7,093 each   7,683 each   8,164 each
+pool      18,000        28,800       14,399       15,638       16,444
+all       114,000                    55,227       61,352       67,321
 ========= ============= ============ ============ ============ ============
 
-The figures come from the flow's reports in the release build (``make
-signoff`` of commit 8021f48 in an empty build folder). The top's routed count holds about
-4,100 hold buffers (2,726 after the clock tree and 1,381 after global
-routing), most of them on the scan inputs of its own chains.
+The figures come from the flow's reports in the closing run (``make
+signoff`` of commit 64642d9 in an empty build folder). The top's routed
+count holds 940 hold buffers, most of them on the descriptor inputs, where
+the port budgets of section 9.3 give a minimum delay of zero. The release build's top held 4,107, most of them on
+scan inputs, before the chains were stitched by clock leaf (section 7.4).
 
 12. RTL freeze
 ==============

@@ -11,44 +11,50 @@ hardened connection banks `l4lb_bank` and one hardened pool partition
 
 ![Routed top level](runs/l4lb_top_routed.png)
 
-The engine is signed off as this project defines it: one `make signoff` run
-of commit `8021f48` in an empty build folder rebuilt every level to GDS,
-gave SIGNOFF PASS at every level in both modes (func and shift), and
-passed every own check of the project (section Status). The RTL is frozen
-(Beihai-L4LB Design Specification, section 12). Later commits add
-testbench checks and documents only.
+One `make signoff` run of commit `64642d9` in an empty build folder (the
+closing run) rebuilt every level to GDS and gave SIGNOFF PASS at every
+level in both modes (func and shift) within the frozen outlines. Every own
+check of the project passed but one target of the flat clock check: bank
+3's insertion delay from its clock pin is 310.6 ps at SS against 300 ps.
+The engine is therefore not yet signed off as the project defines it, and
+that target stands in `signoff/pending` (section Status). The RTL is frozen
+(Beihai-L4LB Design Specification, section 12). Both functional revisions
+of the specification's section 10 are built as ECOs on the closing run's
+routed bank and pass the bank's sign-off; their tops and own checks are
+listed under Revisions.
 
 ## Targets and results
 
-Figures come from the release build: `make signoff` of commit `8021f48`
-in an empty build folder, whose sign-off reports are excerpted under `runs/`
-(`*_signoff.txt`, `signoff.csv`, `own_checks.txt`), unless the last column
-names another run.
+Figures come from the closing run, `make signoff` of commit `64642d9` in
+an empty build folder, whose sign-off reports are excerpted under `runs/`
+(`*_signoff.txt`, `signoff.csv`, `own_checks.txt`,
+`closing_flow_reports.txt`), unless the last column names another run.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup at SS (5% OCV, 30 ps uncertainty), 1.0 GHz | >= 0 | bank +66.6 ps, pool +46.9 ps, top +119.2 ps | sign-off `slack` |
-| Hold at FF (10 ps uncertainty) | >= 0 | bank +13.1 ps, pool +12.5 ps, top +11.3 ps | sign-off `slack` |
-| Flat timing across the hierarchy | >= 0 | setup +68.7 ps at SS, hold +11.3 ps at FF | `make flat-timing` |
-| Skew within a level, SS | <= 50 ps | banks 43.7 ps, pool 22.4 ps, top 23.5 ps | `make clock-tree` |
-| Partition insertion delay, SS | <= 300 ps | 251.1 to 298.9 ps | `make clock-tree` |
-| Partition mean arrival against the top's registers, SS | within 30 ps | -20.7 to +1.5 ps (FF -5.5 to +3.1 ps) | `make clock-tree` |
-| Engine skew and insertion delay, SS | <= 100 ps, <= 450 ps | 62.8 ps, 407.4 ps | `make clock-tree` |
-| Bank compare-stage slack at SS | >= 100 ps | +182.0 ps routed | `runs/release_flow_reports.txt` |
+| Setup at SS (5% OCV, 30 ps uncertainty), 1.0 GHz | >= 0 | bank +47.2 ps, pool +46.0 ps, top +118.4 ps | sign-off `slack` |
+| Hold at FF (10 ps uncertainty), func and shift | >= 0 | bank +12.8 ps, pool +9.6 ps, top +9.3 ps | sign-off `slack` |
+| Flat timing across the hierarchy | >= 0 | setup +50.0 ps at SS, hold +9.6 ps at FF | `make flat-timing` |
+| Skew within a level, SS | <= 50 ps | banks 43.7 to 43.8 ps, pool 21.4 ps, top 24.5 ps | `make clock-tree` |
+| Partition insertion delay, SS | <= 300 ps | 252.7 to 300.0 ps, bank 3 310.6 ps (missed, pending) | `make clock-tree` |
+| Partition mean arrival against the top's registers, SS | within 30 ps | -10.9 to +9.3 ps (FF +0.3 to +9.6 ps) | `make clock-tree` |
+| Engine skew and insertion delay, SS | <= 100 ps, <= 450 ps | 63.9 ps, 412.7 ps | `make clock-tree` |
+| Bank compare-stage slack at SS | >= 100 ps | +138.4 ps routed (revision 1: +126.8 ps) | `runs/closing_flow_reports.txt`, `runs/revision1_eviction.rst` |
 | Throughput, 25% new flows | >= 99% | 99.95% | bench `+test=workload` |
 | Throughput, 50% new flows (one insert per eight cycles per bank) | >= 99% | 99.53% in NORMAL, 99.88% with the busy VIP in PENDING | bench `+test=workload` |
 | Latency, accept to result | <= 16 cycles | 16 worst, 14 mean | bench `+test=workload` |
 | Bank utilization | 48% | 48.3% | `make check-floorplan-l4lb_bank` |
 | Pool utilization | 54% | 54.4% | `make check-floorplan-l4lb_pool` |
 | Top outline | near 2:1, channels <= 8 um | 388.8 x 194.4 um (2.00:1), 4.32 um | `make check-floorplan-l4lb_top` |
-| SLVT share | <= 35% | 2.2% to 3.5% by level | `make check-targets` |
-| Static IR drop | top 2%, partition 1%, 3% per rail | top 1.22%, bank 0.28%, pool 0.39%, rail 1.61% | sign-off `ir`, `make check-targets` |
+| Die area | frozen outlines: bank 7,887.67, pool 9,878.01, top 75,582.73 um2 | bank 7,887.66, pool 9,878.01, top 75,582.72 um2 | sign-off goal `die_area_um2` |
+| SLVT share | <= 35% | 0.9% to 3.2% by level | `make check-targets` |
+| Static IR drop | top 2%, partition 1%, 3% per rail | top 1.22%, bank 0.40%, pool 0.39%, rail 1.62% | sign-off `ir`, `make check-targets` |
 | DRC, LVS, routing | clean | clean at every level | sign-off `drc`, `lvs`, `routing` |
 | Coverage (engine) | 90% lines and branches | 99.8% / 99.7% | sign-off `coverage` |
-| Mutants caught | 85% all, 70% control | engine 96.7% / 95%, bank 86.7% / 90%, pool 93.3% / 95% | sign-off `mutants` |
-| Scan | full, chains <= 1,000 flops | 29 chains, longest 777, every chain shifts | `make scan-shift`, floorplan checks |
-| Cells | estimate about 114,000 placed; planned size corrected to the frozen RTL's counts | 55,227 at synthesis, 72,437 routed (release build of 8021f48) | flow reports, sign-off `size` |
-| Die area | frozen outlines: bank 7,887.67, pool 9,878.01, top 75,582.73 um2 | at the frozen outlines | sign-off goal `die_area_um2` |
+| Mutants caught | 85% all, 70% control | engine 96.7% / 95%, bank 90% / 100%, pool 93.3% / 95% | sign-off `mutants` |
+| Scan | full, chains <= 1,000 flops | 29 chains, longest 797, every chain shifts | `make scan-shift`, floorplan checks |
+| Hold buffers | as few as the design allows, each with a cause | bank 287, pool 468, top 940 (release build: 727, 1,209, 4,107) | `make hold-classes`, `runs/scan_hold.rst` |
+| Cells | estimate about 114,000 placed; planned size corrected to the frozen RTL's counts | 55,227 at synthesis, 67,321 routed | flow reports, sign-off `size` |
 
 ## RTL freeze
 
@@ -63,7 +69,40 @@ utilization (Beihai-L4LB Design Specification, section 12).
 | `l4lb_top` | 12,456, partitions as black boxes | none | 388.800 x 194.400 (2.00:1), channels 4.32 |
 
 From the freeze on, an RTL change needs a reason from a report, a review or
-a failing test, given in its commit.
+a failing test, given in its commit. No commit has changed `rtl/` since.
+The functional revisions change copies of it through the patches in
+`eco/`.
+
+## Revisions
+
+Both functional revisions of the specification (section 10) are patches
+of the RTL and the testbench under `eco/`, which make applies to copies in
+the build folder, and scripted ECO stages on the routed bank
+(`make REV=rev1 eco-build`, then `REV=rev2`). Revision 1 (eviction) starts
+from the base's routed bank, revision 2 (refused-insert telemetry) from
+revision 1's. The pool and the top's own layout are the base's; each
+revision's top gets a GDS and Liberty views with its banks. The figures
+below come from the closing run's base layout with the scripts of commit
+`3e018b6` (`runs/revision1_eviction.rst`, `runs/revision2_telemetry.rst`).
+
+| Figure | Base | Revision 1 | Revision 2 |
+|---|---|---|---|
+| Bank cells added / removed / moved (limit 2%) | - | 155 / 0 / 0 (163) | 117 / 13 / 0 (166) |
+| Bank setup at SS, sign-off | +47.2 ps | +35.5 ps | +47.3 ps |
+| Bank hold at FF, sign-off | +12.8 ps | +12.8 ps | +12.8 ps |
+| Compare stage at SS, flow | +138.4 ps | +126.8 ps | +126.5 ps |
+| Equivalence to the patched RTL | - | proved (equivalence checker, sign-off `equiv`, `rtl`) | proved |
+| Bank sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks, `frozen` included) | SIGNOFF PASS |
+| Top sign-off | SIGNOFF PASS | REV1_TOP | REV2_TOP |
+| Bank function checks, mutants | 90% / 100% | 90% / 100%, bench 15 of 15 | 90% / 100%, bench 15 of 15 |
+| Four-state reset check, bank scan shift | pass | pass | pass |
+| Bank floorplan targets | pass | pass (48.9%) | utilization 49.2% (pending) |
+
+Not yet run on the revisions: flat timing, the flat clock check, the SLVT
+share and IR split and the top's scan shift, which `make signoff` runs
+after each revision's top sign-off, and the release run
+(`signoff run ... --release`). `make handoff` collects each revision's
+views under `build/handoff/<rev>/`; it was checked with `make -n` only.
 
 ## Status
 
@@ -72,42 +111,67 @@ Closed:
 - The whole engine at full size: RTL of the top, four banks (WAYS = 16) and
   the pool with 22 macros, the testbench (12 runs, also in four states),
   the reference model and the two Murphi models, which all pass.
-- Every level routed, streamed to GDS and signed off in the release build,
-  with the top reading the partitions' own views and passing runs, and the
-  hand-off views of every level (`make handoff`).
+- Every level routed, streamed to GDS and signed off in the closing run,
+  inside the frozen outlines that the specification's limits now hold as
+  die-area goals, with the top reading the partitions' own views and
+  passing runs, and the hand-off views of every level (`make handoff`).
 - The project's own checks pass, each also failing on its spoilt case under
-  `tests/cases/` in the same run: flat timing, skew and insertion delay
-  across the hierarchy, SLVT share and IR-drop split, the four-state reset
-  check, the scan shift through all 29 chains with its `scan_en` timing
-  assertion, and the floorplan and scan targets (`runs/own_checks.txt`).
-- Every finding of the design reviews is closed except R5, which waits for
-  the eviction revision. The 50% new-flow case of the second review (C5)
-  was fixed by placing a flow's three filter bits in one row of one macro
-  (`runs/filter_bandwidth.rst`), and the partitions' clocks now line up
-  with the top's registers (`runs/clock_alignment.rst`).
+  `tests/cases/` in the same run: flat timing, skew and offsets across the
+  hierarchy, SLVT share and IR-drop split, the four-state reset check, the
+  scan shift through all 29 chains with its `scan_en` timing assertion,
+  and the floorplan and scan targets (`runs/own_checks.txt`). The clock
+  check missed one target, bank 3's insertion delay (below).
+- Hold buffers on scan paths. Chains stitched by location before the clock
+  tree crossed leaves at random, and most hold buffers sat at SI pins
+  (bank 404, pool 770, top 2,437 in the release build). The chains are now
+  stitched again by clock-tree leaf once the tree is built, the flow's hold
+  margin is 8 ps from measured figures, and the top mends hold on the
+  routed layout instead of on the global-route estimate. The closing run
+  holds 287, 468 and 940 hold buffers; `runs/scan_hold.rst` gives the
+  classification, the causes, the fix and what remains.
+- Every finding of the design reviews is closed but R5 (eviction of a live
+  flow), whose consequence the specification (section 10.1) states for the
+  customer's approval. Revision 1's bench cases evict a live flow and meet
+  a hit and an eviction on consecutive cycles; the case of a hit inside a
+  sweep step's window, then evicted, has no directed test and is reached by
+  the random runs only by chance.
+- Surviving mutants of the release run's draws (`runs/mutant_survivors.rst`).
+  Bank 22, 91 and 97 are caught by bench cases added after the release
+  build (the bank's mutant check of the closing run catches 27 of 30).
+  `make mutant-equiv` (Yosys and ABC, `tools/mutants.mk`) proves engine 91
+  equal to the RTL at the bank's ports and pool 20 and 91 equal at the
+  engine's ports, without a depth bound, on commit `c267dbe`;
+  `make test-mutant-equiv` fails as it must on an observable mutation next
+  to each.
 
 Open, or with a caveat:
 
-- `signoff/pending` is empty. The locked cell figures are a ceiling of
-  twice each level's synthesized count at the freeze, not a planned size,
-  and the specification (section 11) corrects the planned size to the
-  frozen RTL's counts.
-- Surviving mutants. In the release run's draws, bank 6, 11, 22 and 27,
-  pool 2, 20 and 91, and engine 32 and 91 survived. Tests added since
-  (commits `17cdaa4`, `94a94c3`) catch bank 22 and two control mutants, as
-  runs of `signoff run ... --only bench,mutants` on later commits showed.
-  Bank 6 needs over 6.5 million cycles. For bank 27, pool 2, 20 and 91 and
-  engine 91, formal comparisons made outside the repository found no
-  difference at the top's ports; bank 27's failing variant was not seen to
-  fail, and bank 11 is argued only. Engine 32 removes a term that the
-  allocation does not need until the eviction revision (a queued touch
-  always names a valid way); a bounded formal check of about 10 cycles found
-  no difference and failed on two visible variants, and the unbounded proof
-  did not finish.
-- Bank 3's insertion delay from its own clock pin is 1.1 ps under its
-  300 ps target.
-- The two functional revisions of the specification (section 10:
-  eviction, refused-insert telemetry) have not started.
+- Surviving mutants listed with an argument only. Bank 27 and pool 2: the
+  comparisons did not finish (bank 27 after 1,500 s; pool 2 showed no
+  difference within 33 cycles), and they stay runnable under
+  `make mutant-equiv-undecided`. Bank 27 matters only when a version is
+  missing at a write, which the pool never allows, and pool 2 only in the
+  cycles right after a reset, when the context has nothing to merge.
+  Bank 6 needs over 2.1 million inserts into one bank before bit 21 of the
+  AGED counter moves, which no bench run within the time limit reaches.
+  Bank 11 and engine 32 remove terms that are never needed while the table
+  returns what was written.
+- Remaining hold buffers, by cause (`runs/scan_hold.rst`): the memories'
+  50 ps hold in the bank, paths from input ports with a minimum delay of
+  zero into late, gated capture clocks (the top's descriptor inputs into
+  `u_ingress`, the pool's configuration inputs), and a few scan and
+  register links that cross clock leaves.
+- `signoff/pending` lists three rows. The flat clock check missed one
+  target: bank 3's insertion delay from its clock pin is 310.6 ps at SS
+  against 300 ps (release build 298.9 ps), so `make signoff` ends with
+  `Not passed: clock-tree`; its cause was not traced. Revision 2's bank
+  reaches 49.2% utilization at synthesis in the frozen outline, over the
+  48% within 1 point that sized it. The revisions' tops carry no `[frozen]`
+  table, because the sign-off refuses a start that is the layout itself
+  (a `tool:` row, with `make check-revision-top` standing in).
+- The bank's setup slack fell from +66.6 ps (release build) to +47.2 ps on
+  its status read path, which the changes of this run do not touch; the
+  difference was not traced.
 
 ## Repository
 
