@@ -1236,8 +1236,9 @@ all       114,000                    55,227       61,352       67,321
 The figures come from the flow's reports in the closing run (``make
 signoff`` of commit 64642d9 in an empty build folder). The top's routed
 count holds 940 hold buffers, most of them on the descriptor inputs, where
-the port budgets of section 9.3 give a minimum delay of zero. The release build's top held 4,107, most of them on
-scan inputs, before the chains were stitched by clock leaf (section 7.4).
+the port budgets of section 9.3 give a minimum delay of zero. The release
+build's top held 4,107, most of them on scan inputs, before the chains were
+stitched by clock leaf (section 7.4).
 
 12. RTL freeze
 ==============
