@@ -160,8 +160,9 @@ setup at the descriptor inputs and hold downstream, and was not tried.
 The flat clock check of the closing run failed on one target: bank 3's
 insertion delay from its clock pin is 310.6 ps at SS against 300 ps
 (release build 298.9 ps). The bank's own report gives 3.1 ps more latency
-than the release build; the other 8.6 ps were not traced. It stands in
-``signoff/pending``. The trial without hold repair at global routing was
+than the release build, and the edge at its clock pin, read flat, is slower
+(slew 45.5 ps at SS against 37.0 ps), which delays the bank's first
+buffers. It stands in ``signoff/pending``. The trial without hold repair at global routing was
 judged on the flow's reports only (runs 31 and 32).
 
 The bank's setup slack fell from +66.6 to +47.2 ps; its worst path is the
