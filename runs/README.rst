@@ -86,6 +86,9 @@ No. Level     Stage reached   WNS (ps)  TNS (ps)  Hold (ps) Overflow DRC   Area 
                                                                                        added, compare stage +126.8 ps
 39  bank      sign-off        +47.3     0         +12.8     0        0     1,181.6     PASS, revision 2 (telemetry): 117 added,
                                                                                        13 removed
+40  top       routed          +103.5    0         +8.2      -        0     -           trial, partitions' clock pins driven by
+                                                                                       BUFx12: bank 3 insertion 295.6 ps (was
+                                                                                       310.6), sign-off slack +118.9 / +7.6 ps
 === ========= =============== ========= ========= ========= ======== ===== =========== ==========================================
 
 2. Records

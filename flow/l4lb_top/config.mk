@@ -98,10 +98,13 @@ export CTS_ARGS = -sink_clustering_enable -balance_levels -repair_clock_nets \
 # The partitions join the register tree after it is built, each by a
 # buffer of its own, so early that their own latency (max_clock_tree_path
 # of the routed view) brings their registers to the top's mean arrival.
+# A BUFx8 left a 45.5 ps edge at bank 3's clock pin at SS, and the bank's
+# tree then missed its 300 ps insertion target by 10.6 ps; a BUFx12 gave
+# 295.6 ps in a trial route.
 export PRE_CTS_TCL            = $(COMMON_DIR)/cts_macro_clocks.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(COMMON_DIR)/cts_repair.tcl
-export MACRO_CLOCK_BUFFER     = BUFx8_ASAP7_75t_L
+export MACRO_CLOCK_BUFFER     = BUFx12_ASAP7_75t_L
 
 # The far banks' clock pins are reached about 100 ps after the port, so
 # buffers at the register tree's root delay the top's registers by as much

@@ -166,7 +166,10 @@ Open, or with a caveat:
   against 300 ps (release build 298.9 ps), so `make signoff` ends with
   `Not passed: clock-tree`. The edge at bank 3's clock pin is slower than
   in the release build (slew 45.5 ps at SS against 37.0 ps), which delays
-  the bank's first buffers. Revision 2's bank reaches 49.2% utilization at
+  the bank's first buffers. A trial route of the top with the partitions'
+  clock pins driven by a BUFx12 instead of a BUFx8, committed after the
+  closing run and not yet signed off, gave 295.6 ps (run 40 of
+  `runs/README.rst`). Revision 2's bank reaches 49.2% utilization at
   synthesis in the frozen outline, over the 48% within 1 point that sized
   it. The revisions' tops carry no `[frozen]`
   table, because the sign-off refuses a start that is the layout itself
