@@ -18,7 +18,7 @@ a formal comparison, or by an argument where neither could be had.
 
 The bench runs were repeated on this commit with the sign-off command::
 
-    signoff run signoff/l4lb_bank.toml --only bench,mutants -j 3 --out build/mutants_helper/bank_head
+    signoff run signoff/l4lb_bank.toml --only bench,mutants -j 3 --out build/mutants/bank_head
 
 The formal comparisons are made by ``tools/mutant_equiv.sh CASE WORK``,
 which ``make mutant-equiv`` runs on every case under ``tests/mutants``. A
