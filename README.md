@@ -203,7 +203,8 @@ command, which is the project's sign-off. The test command is
     make ci
 
 which runs the sign-off's function checks of every level (with coverage and
-mutants of the whole engine), the bank through global placement with its
+mutants of the whole engine) and of both revisions' bank and top, the bank
+through global placement with its
 constraint, macro and supply checks, equivalence of the placed bank with its
 RTL, the early sign-off of every level, the floorplan and scan target check,
 and each of the project's own checks on a spoilt input. Other targets:
@@ -212,6 +213,8 @@ and each of the project's own checks on a spoilt input. Other targets:
 |---|---|
 | `make bench` | every testbench run in the four-state simulator |
 | `make model` | the Murphi models (installs rumur) |
+| `make hold-classes` | hold buffers of each signed-off level by the endpoints they serve |
+| `make mutant-equiv` | the formal comparisons of surviving mutants, and `test-mutant-equiv` their observable neighbours |
 | `make layout-all` | synthesis and placement of every level, and the partitions' views |
 | `make signoff` | every level to GDS, its full sign-off, and the project's own checks (flat timing, clock tree, targets, four-state reset, scan shift, floorplan), each with its spoilt case; then each functional revision from the base's layout, with the sign-off of its bank and top, the same own checks and the check of its top against the base's layout |
 | `make handoff` | GDS, LEF, Liberty at SS, FF and TT, routed netlist, parasitics and constraints of each level under `build/handoff/`, and each revision's with its routed databases and a manifest under `build/handoff/<rev>/` |
