@@ -97,3 +97,11 @@ the top's routed database is the base's unchanged.
 ``make REV=rev1 check-revision-top`` stands in for it (section 4 of the
 README). The top's run and the project's own checks on the revision are in
 the README's table of the revisions.
+
+The revision's top run (``signoff run signoff/l4lb_top.rev1.toml``, on the
+base's routed top with this revision's bank views and GDS) had passed 26
+checks, none failed, when the session ended; drc, levels and goals had not
+finished. The project's own checks of the revision on the flat hierarchy
+(flat timing, clock tree, SLVT share and IR split, the top's scan shift)
+need that run and were not run. The bank's floorplan targets, the
+four-state reset check and the bank's scan shift passed.

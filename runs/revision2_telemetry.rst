@@ -91,3 +91,12 @@ revision, over the specification's 48% within 1 point that sized the
 frozen outline (``make REV=rev2 check-floorplan-l4lb_bank``). The outline is
 frozen, so the row stands in ``signoff/pending`` with its figure. The top
 has no ``[frozen]`` table, as for revision 1.
+
+The revision's top run (``signoff run signoff/l4lb_top.rev2.toml``, on the
+base's routed top with this revision's bank views and GDS) had passed 26
+checks, none failed, when the session ended; drc, levels and goals had not
+finished. The project's own checks of the revision on the flat hierarchy
+(flat timing, clock tree, SLVT share and IR split, the top's scan shift)
+need that run and were not run. The four-state reset check and the bank's
+scan shift passed, and so did the bank's floorplan targets but
+utilization.

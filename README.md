@@ -93,15 +93,18 @@ below come from the closing run's base layout with the scripts of commit
 | Compare stage at SS, flow | +138.4 ps | +126.8 ps | +126.5 ps |
 | Equivalence to the patched RTL | - | proved (equivalence checker, sign-off `equiv`, `rtl`) | proved |
 | Bank sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks, `frozen` included) | SIGNOFF PASS |
-| Top sign-off | SIGNOFF PASS | REV1_TOP | REV2_TOP |
+| Top sign-off | SIGNOFF PASS | 26 checks passed, none failed; drc, levels and goals not finished | same as revision 1 |
 | Bank function checks, mutants | 90% / 100% | 90% / 100%, bench 15 of 15 | 90% / 100%, bench 15 of 15 |
 | Four-state reset check, bank scan shift | pass | pass | pass |
 | Bank floorplan targets | pass | pass (48.9%) | utilization 49.2% (pending) |
 
-Not yet run on the revisions: flat timing, the flat clock check, the SLVT
-share and IR split and the top's scan shift, which `make signoff` runs
-after each revision's top sign-off, and the release run
-(`signoff run ... --release`). `make handoff` collects each revision's
+The revisions' top runs (`signoff run signoff/l4lb_top.rev1.toml`, and
+rev2) had passed 26 checks each, slack, equivalence, LVS and mutants among
+them, when this session ended; drc, levels and goals had not finished, so
+the revisions' tops are not signed off. Not yet run on the revisions: flat
+timing, the flat clock check, the SLVT share and IR split and the top's
+scan shift, which `make signoff` runs after each revision's top sign-off,
+and the release run (`signoff run ... --release`). `make handoff` collects each revision's
 views under `build/handoff/<rev>/`; it was checked with `make -n` only.
 
 ## Status
