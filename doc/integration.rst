@@ -32,9 +32,10 @@ In shift mode both clocks run at 100 MHz. The engine has no divided clock
 and no generated clock at its ports.
 
 The clock tree inside the engine reaches the registers of ``clk`` at a mean
-of 382 ps after the port at SS and 226 ps at FF, with 64 ps and 33 ps
-between the earliest and the latest register (closing run of commit
-64642d9, ``make clock-tree``). The port budgets count from that mean
+of 382 ps after the port at SS and 226 ps at FF, with 69 ps and 37 ps
+between the earliest and the latest register (release 1.0 run, ``make
+signoff`` of commit 24d6296, ``make clock-tree``; after revision 2, 383 ps
+and 226 ps, with 70 ps and 37 ps). The port budgets count from that mean
 arrival, and the top's Liberty view carries the latency.
 
 2. Resets

@@ -747,7 +747,7 @@ through whole leaves of the tree, from the latest leaf to the earliest, so
 that neighbours share a leaf and a shift path crosses into an earlier leaf
 only. In the RTL ``scan_in`` feeds nothing and ``scan_out`` is tied to
 zero. The top has 29 scan ports, assigned as listed below with the chain
-lengths of the closing run (section 11).
+lengths of the release 1.0 run (section 11).
 
 ================= ================= =========================================
 Top scan bits     Level             Chains
@@ -872,8 +872,9 @@ result merge and FIFO write (D+9 to D+10)           1
 Queueing at dispatch or in the result FIFO adds to the latency. The
 testbench counts from the accepting edge to the edge that takes the result.
 In the workload run at 25% new flows of section 9.8 that is 14.00 cycles on
-average and 16 at worst in the sign-off run, and 14.01 and 16 in the
-``make bench`` run.
+average and 16 at worst in the sign-off's bench run (release 1.0 run,
+``make signoff`` of commit 24d6296), and 14.01 and 16 in the ``make bench``
+run.
 
 9.2 Corners and timing margins
 ------------------------------
@@ -940,8 +941,9 @@ which is why the gates open from the next free row (section 3.1).
 The placement runs of the record Bank compare stage at placement measured
 the stage as listed below. The first two fell short of the reserve, and the
 OR of the table and pending versions (section 3.1) brought the stage to
-+186.0 ps. Routed, the stage holds +138.4 ps in the closing run of commit
-64642d9, and +126.8 ps after the eviction revision.
++186.0 ps. Routed, the stage holds +138.4 ps in the release 1.0 run
+(``make signoff`` of commit 24d6296), +126.8 ps after the eviction revision
+and +126.5 ps after the telemetry revision.
 
 =========================== ============= ========= ============
 RTL state                   Compare stage WNS       Cells placed
@@ -956,7 +958,9 @@ OR of table and pending     +186.0 ps     +41.5 ps  7,684
 
 Cells are RVT by default, with LVT and SLVT where paths need them. SLVT
 cells stay at or below 35% of the cells at every level. At placement they
-are 6.3% of the bank, 6.4% of the pool and 0.9% of the top.
+are 6.3% of the bank, 6.4% of the pool and 0.9% of the top. Routed, in the
+release 1.0 run (``make check-targets``), they are 0.9% of the bank, 3.2%
+of the pool and 3.4% of the top.
 
 9.6 IR drop
 -----------
@@ -1008,8 +1012,8 @@ until one macro receives about 95% of the writes (a queue model of section
 packets in four are accepted.
 
 The testbench offers one packet per cycle and measures the share of cycles
-in which a packet is accepted. The figures of the sign-off run of the
-testbench are listed below, with those of the run in the four-state
+in which a packet is accepted. The figures of the sign-off's run of the
+testbench (release 1.0 run) are listed below, with those of the run in the four-state
 simulator (``make bench``) beside them. The two simulators produce
 different random streams from the same seed, so the figures differ
 slightly.
@@ -1227,15 +1231,15 @@ hold repair, and exclude taps and fillers.
 ========= ============= ============ ============ ============ ============
 Level     Plan estimate Ceiling      Synthesis    Placement    Routing
 ========= ============= ============ ============ ============ ============
-top       16,000        25,000       12,456       14,982       18,221
+top       16,000        25,000       12,456       14,982       18,135
 bank      20,000 each   14,200       7,093 each   7,683 each   8,164 each
 pool      18,000        28,800       14,399       15,638       16,444
-all       114,000                    55,227       61,352       67,321
+all       114,000                    55,227       61,352       67,235
 ========= ============= ============ ============ ============ ============
 
-The figures come from the flow's reports in the closing run (``make
-signoff`` of commit 64642d9 in an empty build folder). The top's routed
-count holds 940 hold buffers, most of them on the descriptor inputs, where
+The figures come from the flow's reports in the release 1.0 run (``make
+signoff`` of commit 24d6296 in an empty build folder). The top's routed
+count holds 908 hold buffers, most of them on the descriptor inputs, where
 the port budgets of section 9.3 give a minimum delay of zero. The release
 build's top held 4,107, most of them on scan inputs, before the chains were
 stitched by clock leaf (section 7.4).

@@ -125,6 +125,17 @@ Flat timing across the levels gives +50.0 ps setup at SS and +9.6 ps hold
 at FF (release build: +68.7 ps and +11.3 ps). Power at TT moved by 0.03 mW
 or less at every level.
 
+The release 1.0 run (``make signoff`` of commit ``24d6296`` in an empty
+build folder) rebuilt the same bank and pool, with the same figures. The
+only change to the top's inputs since the closing run is the BUFx12 that
+now drives the partitions' clock pins (section 6), and its routed top
+holds 908 hold buffers (38 at SI pins, 32 of
+them on links that cross leaves), 5,688 buffers (BUF and HB cells of the
+routed netlist, 288 of them in the clock tree), 18,150 placed cells,
+3,062.0 um2, hold +7.6 ps at FF in both modes, setup +118.9 ps at SS and
+159.96 mW at TT. Flat timing gives +50.0 ps setup at SS and +6.1 ps hold
+at FF.
+
 5. What remains
 ===============
 
@@ -162,7 +173,11 @@ insertion delay from its clock pin is 310.6 ps at SS against 300 ps
 (release build 298.9 ps). The bank's own report gives 3.1 ps more latency
 than the release build, and the edge at its clock pin, read flat, is slower
 (slew 45.5 ps at SS against 37.0 ps), which delays the bank's first
-buffers. It stands in ``signoff/pending``. The trial without hold repair at global routing was
+buffers. The top now drives each partition's clock pin with a BUFx12
+instead of a BUFx8 (commit ``42bb2bc``), and in the release 1.0 run bank
+3's insertion delay is 295.6 ps and bank 0's, the largest, 298.7 ps: the
+target is met with 1.3 ps to spare, and with 0.4 ps after revision 1
+(``runs/own_checks.txt``). The trial without hold repair at global routing was
 judged on the flow's reports only (runs 31 and 32).
 
 The bank's setup slack fell from +66.6 to +47.2 ps; its worst path is the
