@@ -89,6 +89,22 @@ No. Level     Stage reached   WNS (ps)  TNS (ps)  Hold (ps) Overflow DRC   Area 
 40  top       routed          +103.5    0         +8.2      -        0     -           trial, partitions' clock pins driven by
                                                                                        BUFx12: bank 3 insertion 295.6 ps (was
                                                                                        310.6), sign-off slack +118.9 / +7.6 ps
+41  bank      sign-off        +47.2     0         +12.8     0        0     1,155.0     PASS, release 1.0 run (make signoff of
+                                                                                       24d6296); --release PASS
+42  pool      sign-off        +46.0     0         +9.6      0        0     2,664.3     PASS, release 1.0 run; --release PASS
+43  top       sign-off        +118.9    0         +7.6      0        0     3,062.0     PASS, release 1.0 run: every own check
+                                                                                       passes, bank 0 insertion 298.7 ps;
+                                                                                       --release PASS
+44  bank      sign-off        +35.5     0         +12.8     0        0     1,170.0     PASS, revision 1 in the release 1.0 run:
+                                                                                       155 cells added; --release PASS
+45  top       sign-off        +118.9    0         +7.6      0        0     3,062.0     PASS, revision 1's top: flat setup +23.5
+                                                                                       ps, bank 0 insertion 299.6 ps; --release
+                                                                                       PASS
+46  bank      sign-off        +47.3     0         +12.8     0        0     1,181.6     PASS, revision 2: 117 cells added, 13
+                                                                                       removed; utilization 49.2% (pending);
+                                                                                       --release PASS
+47  top       sign-off        +118.9    0         +7.6      0        0     3,062.0     PASS, revision 2's top: bank 0 insertion
+                                                                                       299.9 ps; --release PASS
 === ========= =============== ========= ========= ========= ======== ===== =========== ==========================================
 
 2. Records
@@ -102,16 +118,22 @@ The runs that decided something have a record of their own:
 - Routing and sign-off of each level (``<level>_route.rst``), with the
   verdict lines of its last sign-off run (``<level>_signoff.txt``) and a
   picture of that routed layout (``<level>_routed.png``). The verdict lines,
-  pictures and ``signoff.csv`` are now those of the closing run (runs 35 to
-  37).
+  pictures and ``signoff.csv`` are now those of the release 1.0 run (runs
+  41 to 47; ``signoff.csv`` holds the figures of every level of the base
+  and of both revisions).
 - Clock alignment across the hierarchy (run 22 and the release build).
 - Transit filter bandwidth at 50% new flows (bench runs before and after the
   blocked filter, laid out in runs 24 and 26).
-- The project's own checks of the closing run (``own_checks.txt``), and
-  the head of each level's final timing report from its flow
-  (``closing_flow_reports.txt``).
+- The project's own checks of the release 1.0 run, on the base and on each
+  revision (``own_checks.txt``, excerpted from the run's log by
+  ``scripts/log_excerpt.sh``), and the head of each level's final timing
+  report from its flow (``closing_flow_reports.txt``).
+- The verdict lines of ``signoff run ... --release`` on every configuration
+  after the release 1.0 run (``release_verdicts.txt``, excerpted by
+  ``scripts/release_verdicts.sh``).
 - Hold buffers on the scan paths: classification, cause, fix and the
   figures before and after (``scan_hold.rst``; runs 28 to 37).
 - Surviving mutants of the release build's draws (``mutant_survivors.rst``).
 - The two functional revisions as ECOs on the routed bank
-  (``revision1_eviction.rst``, ``revision2_telemetry.rst``; runs 38 and 39).
+  (``revision1_eviction.rst``, ``revision2_telemetry.rst``; runs 38 and 39,
+  and 44 to 47 in the release 1.0 run).

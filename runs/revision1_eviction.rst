@@ -11,9 +11,11 @@ Revision 1 (Beihai-L4LB Design Specification, section 10.1) lets an insert
 into a full set take the lowest idle way that no touch or pending entry
 holds. Its RTL is ``eco/rev1_eviction/rtl.patch``: two masks and a select in
 front of the allocation encoder of ``l4lb_bank_compare.sv``. The stage
-``make REV=rev1 eco-build`` applied it to the routed bank of the closing
-run (``make signoff`` of commit ``64642d9``), with the scripts of commit
-``3e018b6``.
+``make REV=rev1 eco-build`` applied it to the routed bank of the release
+1.0 run (``make signoff`` of commit ``24d6296`` in an empty build folder),
+as part of that run. The figures below come from that run; the bank's
+base layout and the revision's are the same as in the first closing run
+(commit ``64642d9``, scripts of ``3e018b6``), whose figures they repeat.
 
 1. What the script changed
 ==========================
@@ -73,14 +75,14 @@ with the resynthesized netlist as ``files.synth``.
 3. Sign-off
 ===========
 
-``signoff run signoff/l4lb_bank.rev1.toml --record`` gave::
+``signoff run signoff/l4lb_bank.rev1.toml --record`` gave, in the release 1.0 run::
 
-   PASS  frozen       6 of 6 items passed, 142 s
-   PASS  equiv        6 of 6 items passed, 169 s
-   PASS  slack        36 of 36 items passed, 187 s
-   PASS  rtl          7 of 7 items passed, 320 s
-   PASS  drc          3 of 3 items passed, 834 s
-   PASS  mutants      2 of 2 items passed, 925 s
+   PASS  slack        36 of 36 items passed, 40 s
+   PASS  frozen       6 of 6 items passed, 54 s
+   PASS  equiv        6 of 6 items passed, 71 s
+   PASS  rtl          7 of 7 items passed, 144 s
+   PASS  drc          3 of 3 items passed, 459 s
+   PASS  mutants      2 of 2 items passed, 510 s
    PASS  goals        2 of 2 items passed, 0 s
    SIGNOFF PASS l4lb_bank.rev1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
@@ -88,20 +90,35 @@ The ``[frozen]`` table starts from the base's routed bank and keeps ports,
 pins, pin order, outline, clock tree and the placement of every cell; the
 revision adds no flop and removes no cell, so its ``except`` list is empty.
 
-4. Failed or not checked
+4. Top and own checks
+=====================
+
+The revision's top (``signoff/l4lb_top.rev1.toml``, the base's routed top
+read with this revision's bank views and GDS) gave SIGNOFF PASS in the same
+run::
+
+   SIGNOFF PASS l4lb_top.rev1: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup at SS is +118.9 ps and hold at FF +7.6 ps, as in the base, since the
+top's own paths do not change; power at TT is 160.11 mW (base 159.96 mW).
+The project's own checks of the revision passed (``runs/own_checks.txt``,
+part headed rev1): flat timing +23.5 ps setup at SS and +6.1 ps hold
+at FF, the worst setup path now the new eviction select from a pending
+row's set into another row's way inside each bank (base +50.0 ps); the
+clock check, with bank 0's insertion delay at 299.6 ps against 300 ps
+(base 298.7 ps) and every other target met; SLVT share (bank 2.5%) and IR
+split; the four-state reset check; the scan shift through all 29 chains;
+the bank's floorplan targets (48.9%); and ``make REV=rev1
+check-revision-top`` with its spoilt case failing. ``signoff run
+signoff/l4lb_bank.rev1.toml --release`` and the top's passed
+(``runs/release_verdicts.txt``).
+
+5. Failed or not checked
 ========================
 
-The revision's top (``signoff/l4lb_top.rev1.toml``) has no ``[frozen]``
-table, because the sign-off refuses a start that is the layout itself, and
-the top's routed database is the base's unchanged.
-``make REV=rev1 check-revision-top`` stands in for it (section 4 of the
-README). The top's run and the project's own checks on the revision are in
-the README's table of the revisions.
-
-The revision's top run (``signoff run signoff/l4lb_top.rev1.toml``, on the
-base's routed top with this revision's bank views and GDS) had passed 26
-checks, none failed, when the session ended; drc, levels and goals had not
-finished. The project's own checks of the revision on the flat hierarchy
-(flat timing, clock tree, SLVT share and IR split, the top's scan shift)
-need that run and were not run. The bank's floorplan targets, the
-four-state reset check and the bank's scan shift passed.
+The revision's top has no ``[frozen]`` table, because the sign-off refuses
+a start that is the layout itself (compared by content, tried again with
+sign-off 1.6d), and the top's routed database is the base's unchanged.
+``make REV=rev1 check-revision-top`` stands in for it. Bank 0's insertion
+delay meets its target by 0.4 ps only (0.1 ps after revision 2). The case of a hit inside a sweep
+step's window whose way is then evicted has no directed test.

@@ -12,9 +12,11 @@ inserts in status register 7. Its RTL is ``eco/rev2_telemetry/rtl.patch``,
 applied after revision 1's: nine flops (``u_status.refused_count[7:0]`` and
 ``u_status.refused_seen``) on the bank's clock with a hold in their data
 path, and register 7 in the status read mux. The stage
-``make REV=rev2 eco-build`` applied it to revision 1's routed bank, built
-from the closing run of commit ``64642d9``, with the scripts of commit
-``3e018b6``.
+``make REV=rev2 eco-build`` applied it to revision 1's routed bank in the
+release 1.0 run (``make signoff`` of commit ``24d6296`` in an empty build
+folder). The figures below come from that run; the layouts are the same
+as in the first closing run (commit ``64642d9``, scripts of ``3e018b6``),
+whose figures they repeat.
 
 1. What the script changed
 ==========================
@@ -68,14 +70,14 @@ with the resynthesized netlist as ``files.synth``.
 3. Sign-off
 ===========
 
-``signoff run signoff/l4lb_bank.rev2.toml --record`` gave::
+``signoff run signoff/l4lb_bank.rev2.toml --record`` gave, in the release 1.0 run::
 
-   PASS  slack        36 of 36 items passed, 90 s
-   PASS  frozen       7 of 7 items passed, 112 s
-   PASS  equiv        6 of 6 items passed, 127 s
-   PASS  rtl          7 of 7 items passed, 202 s
-   PASS  drc          3 of 3 items passed, 719 s
-   PASS  mutants      2 of 2 items passed, 749 s
+   PASS  slack        36 of 36 items passed, 30 s
+   PASS  frozen       7 of 7 items passed, 39 s
+   PASS  equiv        6 of 6 items passed, 45 s
+   PASS  rtl          7 of 7 items passed, 144 s
+   PASS  drc          3 of 3 items passed, 221 s
+   PASS  mutants      2 of 2 items passed, 257 s
    PASS  goals        2 of 2 items passed, 0 s
    SIGNOFF PASS l4lb_bank.rev2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
@@ -83,20 +85,39 @@ The ``[frozen]`` table starts from revision 1's routed bank. Its ``except``
 list names the nine new flops, which join existing clock leaves, and the 13
 removed gates, as the stage wrote them to ``frozen_except.toml``.
 
-4. Failed or not checked
+4. Top and own checks
+=====================
+
+The revision's top (``signoff/l4lb_top.rev2.toml``, the base's routed top
+read with this revision's bank views and GDS) gave SIGNOFF PASS in the same
+run::
+
+   SIGNOFF PASS l4lb_top.rev2: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup at SS is +118.9 ps and hold at FF +7.6 ps, as in the base, since the
+top's own paths do not change; power at TT is 160.24 mW (revision 1
+160.11 mW). The workload run gives 99.95% at 25% new flows, 99.53% and
+99.88% at 50%, and 16 cycles of latency at worst (14.00 on average), as in
+the base. The project's own checks of the revision (``runs/own_checks.txt``,
+part headed rev2) passed but one: flat timing +45.9 ps setup at SS and +7.6 ps
+hold at FF; the clock check, with bank 0's insertion delay at 299.9 ps
+against 300 ps (revision 1 299.6 ps, base 298.7 ps) and every other target
+met; SLVT share (bank 2.8%) and IR split; the four-state reset check; the
+scan shift through all 29 chains (the bank's chains hold 1,351 flops); and
+``make REV=rev2 check-revision-top`` with its spoilt case failing. The
+bank's floorplan check fails on utilization (section 5). ``signoff run
+signoff/l4lb_bank.rev2.toml --release`` and the top's gave the verdicts in
+``runs/release_verdicts.txt``.
+
+5. Failed or not checked
 ========================
 
 The bank's standard-cell utilization at synthesis is 49.2% after the
 revision, over the specification's 48% within 1 point that sized the
-frozen outline (``make REV=rev2 check-floorplan-l4lb_bank``). The outline is
-frozen, so the row stands in ``signoff/pending`` with its figure. The top
-has no ``[frozen]`` table, as for revision 1.
-
-The revision's top run (``signoff run signoff/l4lb_top.rev2.toml``, on the
-base's routed top with this revision's bank views and GDS) had passed 26
-checks, none failed, when the session ended; drc, levels and goals had not
-finished. The project's own checks of the revision on the flat hierarchy
-(flat timing, clock tree, SLVT share and IR split, the top's scan shift)
-need that run and were not run. The four-state reset check and the bank's
-scan shift passed, and so did the bank's floorplan targets but
-utilization.
+frozen outline (``make REV=rev2 check-floorplan-l4lb_bank``), and ``make
+signoff`` ends with ``Not passed: check-floorplan-l4lb_bank(rev2)``. The
+outline is frozen, so the row stands in ``signoff/pending`` with its
+figure; every other floorplan target of the bank passes. The top has no
+``[frozen]`` table, as for revision 1. Bank 0's insertion delay meets its
+target by 0.1 ps only, so a further revision that hangs flops on the
+banks' trees has no margin left there.

@@ -13,35 +13,6 @@ l4lb_bank,setup_slack_ns,0.047166
 l4lb_bank,synth_cells,7093
 l4lb_bank,timed_endpoints,6616
 l4lb_bank,wire_length_um,82349.5
-l4lb_pool,bench_latency_cycles,16
-l4lb_pool,bench_throughput_pct,99.95
-l4lb_pool,cell_area_um2,2664.32
-l4lb_pool,core_area_um2,5158.52
-l4lb_pool,die_area_um2,9878.01
-l4lb_pool,excepted_endpoints,0
-l4lb_pool,exceptions,2
-l4lb_pool,hold_slack_ns,0.009558
-l4lb_pool,period_ns,1
-l4lb_pool,power_mw,37.2802
-l4lb_pool,setup_slack_ns,0.046042
-l4lb_pool,synth_cells,14399
-l4lb_pool,timed_endpoints,17202
-l4lb_pool,wire_length_um,149587
-l4lb_top,bench_latency_cycles,16
-l4lb_top,bench_throughput_pct,99.95
-l4lb_top,cell_area_um2,3063.02
-l4lb_top,core_area_um2,75162.8
-l4lb_top,die_area_um2,75582.7
-l4lb_top,excepted_endpoints,16
-l4lb_top,exceptions,10
-l4lb_top,hold_slack_ns,0.009307
-l4lb_top,max_delays_ns,11
-l4lb_top,period_ns,1
-l4lb_top,power_mw,159.944
-l4lb_top,setup_slack_ns,0.118408
-l4lb_top,synth_cells,12456
-l4lb_top,timed_endpoints,18734
-l4lb_top,wire_length_um,256341
 l4lb_bank.rev1,bench_latency_cycles,16
 l4lb_bank.rev1,bench_throughput_pct,99.95
 l4lb_bank.rev1,cell_area_um2,1170.05
@@ -72,3 +43,62 @@ l4lb_bank.rev2,setup_slack_ns,0.047334
 l4lb_bank.rev2,synth_cells,7267
 l4lb_bank.rev2,timed_endpoints,6652
 l4lb_bank.rev2,wire_length_um,85936
+l4lb_pool,bench_latency_cycles,16
+l4lb_pool,bench_throughput_pct,99.95
+l4lb_pool,cell_area_um2,2664.32
+l4lb_pool,core_area_um2,5158.52
+l4lb_pool,die_area_um2,9878.01
+l4lb_pool,excepted_endpoints,0
+l4lb_pool,exceptions,2
+l4lb_pool,hold_slack_ns,0.009558
+l4lb_pool,period_ns,1
+l4lb_pool,power_mw,37.2802
+l4lb_pool,setup_slack_ns,0.046042
+l4lb_pool,synth_cells,14399
+l4lb_pool,timed_endpoints,17202
+l4lb_pool,wire_length_um,149587
+l4lb_top,bench_latency_cycles,16
+l4lb_top,bench_throughput_pct,99.95
+l4lb_top,cell_area_um2,3062
+l4lb_top,core_area_um2,75162.8
+l4lb_top,die_area_um2,75582.7
+l4lb_top,excepted_endpoints,16
+l4lb_top,exceptions,10
+l4lb_top,hold_slack_ns,0.007571
+l4lb_top,max_delays_ns,11
+l4lb_top,period_ns,1
+l4lb_top,power_mw,159.963
+l4lb_top,setup_slack_ns,0.118907
+l4lb_top,synth_cells,12456
+l4lb_top,timed_endpoints,18734
+l4lb_top,wire_length_um,257500
+l4lb_top.rev1,bench_latency_cycles,16
+l4lb_top.rev1,bench_throughput_pct,99.95
+l4lb_top.rev1,cell_area_um2,3062
+l4lb_top.rev1,core_area_um2,75162.8
+l4lb_top.rev1,die_area_um2,75582.7
+l4lb_top.rev1,excepted_endpoints,16
+l4lb_top.rev1,exceptions,10
+l4lb_top.rev1,hold_slack_ns,0.007571
+l4lb_top.rev1,max_delays_ns,11
+l4lb_top.rev1,period_ns,1
+l4lb_top.rev1,power_mw,160.112
+l4lb_top.rev1,setup_slack_ns,0.118907
+l4lb_top.rev1,synth_cells,12456
+l4lb_top.rev1,timed_endpoints,18734
+l4lb_top.rev1,wire_length_um,257500
+l4lb_top.rev2,bench_latency_cycles,16
+l4lb_top.rev2,bench_throughput_pct,99.95
+l4lb_top.rev2,cell_area_um2,3062
+l4lb_top.rev2,core_area_um2,75162.8
+l4lb_top.rev2,die_area_um2,75582.7
+l4lb_top.rev2,excepted_endpoints,16
+l4lb_top.rev2,exceptions,10
+l4lb_top.rev2,hold_slack_ns,0.007571
+l4lb_top.rev2,max_delays_ns,11
+l4lb_top.rev2,period_ns,1
+l4lb_top.rev2,power_mw,160.242
+l4lb_top.rev2,setup_slack_ns,0.118907
+l4lb_top.rev2,synth_cells,12456
+l4lb_top.rev2,timed_endpoints,18734
+l4lb_top.rev2,wire_length_um,257500
