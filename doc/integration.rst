@@ -102,7 +102,7 @@ GDS         the layout, with the partitions merged into the top
 LEF         the abstract, with signal pins on M4 and M5, obstructions on
             M1 to M8 and the supply pins on the M9 straps
 Liberty     timing at SS (0.63 V, 100 C), FF (0.77 V, 0 C) and TT, each
-            written in a session of its own
+            written in a run of its own
 netlist     the routed netlist, hierarchical at the top
 SPEF        the extracted parasitics of each level
 SDC         the constraints of each mode, func and shift
