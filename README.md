@@ -72,7 +72,7 @@ records). A dash marks a figure that a revision does not change.
 | Mutants caught | 85% all, 70% control | engine 96.7% / 95%, bank 90% / 100%, pool 93.3% / 95% | engine 96.7% / 95%, bank 90% / 100% | engine 96.7% / 95%, bank 90% / 100% | sign-off `mutants` |
 | Scan | full, chains <= 1,000 flops | 29 chains, longest 797, every chain shifts | 29 chains, every chain shifts | 29 chains, every chain shifts | `make scan-shift`, floorplan checks |
 | Four-state reset check | no unknown control output | pass | pass | pass | `make xcheck` |
-| Hold buffers | as few as the design allows, each with a cause | bank 287, pool 468, top 908 (release build: 727, 1,209, 4,107) | - | - | `make hold-classes`, `runs/scan_hold.rst` |
+| Hold buffers | as few as the design allows, each with a cause | bank 287, pool 468, top 908 (release build: 727, 1,209, 4,107) | the bank's 287 kept; the ECO stage mends hold on the 43 endpoints that the change reaches | same, on 42 endpoints | `make hold-classes`, `runs/scan_hold.rst`, revision records |
 | Cells | estimate about 114,000 placed; planned size corrected to the frozen RTL's counts | 55,227 at synthesis, 67,235 routed | bank 8,319 placed | bank 8,423 placed | flow reports, sign-off `size` |
 
 The requirements' cell count was an estimate. With WAYS at its largest
