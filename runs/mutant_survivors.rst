@@ -171,3 +171,12 @@ and their two observable neighbours, stay runnable under
 pool 20 and 91 at the engine's ports (606 s and 624 s, unbounded), and
 ``make test-mutant-equiv`` failed on both observable neighbours as it must
 (frame 7 after 71 s, frame 539 after 1,514 s).
+
+Longer runs of the two undecided cases. On commit ``24d6296``, ``make
+mutant-equiv-bank_27 MUTANT_WALL=14400`` and ``make mutant-equiv-pool_2
+MUTANT_WALL=14400`` ran side by side for four hours each (one core each,
+beside the release 1.0 run). Both ended ``UNDECIDED``, and make failed on
+them as it must: bank 27's PDR reached frame 51 and pool 2's frame 34, the
+frame that it had reached within 90 s, when the time limit ended them. No
+difference was found within those frames, which is a bounded result only;
+both mutants stay listed as surviving with the argument of section 3.

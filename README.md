@@ -195,10 +195,10 @@ Open, or with a caveat (`signoff/pending` lists the first two):
   refuses a start that is the layout itself, compared by content (a `tool:`
   row); `make check-revision-top` stands in, and fails on its spoilt case.
 - Surviving mutants listed with an argument only. Bank 27 and pool 2: the
-  comparisons did not finish (bank 27 after 1,500 s; pool 2 showed no
-  difference within 33 cycles; longer runs of 3 hours were stopped by a
-  machine restart before they ended), and they stay runnable under
-  `make mutant-equiv-undecided`. Bank 27 matters only when a version is
+  comparisons did not finish, also with a four-hour limit on commit
+  `24d6296` (bank 27 reached PDR frame 51 and pool 2 frame 34 with no
+  difference found, a bounded result only; `runs/mutant_survivors.rst`),
+  and they stay runnable under `make mutant-equiv-undecided`. Bank 27 matters only when a version is
   missing at a write, which the pool never allows, and pool 2 only in the
   cycles right after a reset, when the context has nothing to merge.
   Bank 6 needs over 2.1 million inserts into one bank before bit 21 of the
