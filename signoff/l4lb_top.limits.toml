@@ -58,7 +58,8 @@ min = 99.0
 figure = "bench_latency_cycles"
 max = 16
 
-# Outline frozen at RTL freeze: 388.800 x 194.400 um
+# Top outline at 2:1: at most 70,000 um2, 7.4% under the
+# 388.800 x 194.400 um (75,582.73 um2) of release 1.0
 [[goal]]
 figure = "die_area_um2"
-max = 75582.73
+max = 70000.0
