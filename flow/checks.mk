@@ -151,3 +151,23 @@ test-check-revision-top:
 	else \
 	  echo "MISS $$case: failed without the expected line"; tail $$out/result.txt; exit 1; \
 	fi
+
+# ----------------------------------------------------------------------------
+# Floorplan of a revision
+# ----------------------------------------------------------------------------
+# The revision's routed bank with its die widened must fail the floorplan
+# check, which holds a revision to the base's outline.
+.PHONY: test-floorplan-check-revision
+test-floorplan-check-revision:
+	@test -n "$(REV)" || { echo "test-floorplan-check-revision: REV must name a revision"; exit 1; }
+	@case=revision_outline_moved; dir=tests/cases/$$case; out=$(call rev_flow,l4lb_bank)/tests/$$case; \
+	rm -rf $$out; mkdir -p $$out; \
+	EDIT_LEFS="$(call LEVEL_LEFS,l4lb_bank)" EDIT_IN=$(call FLOORPLAN_DEF,l4lb_bank) EDIT_OUT=$$out/spoilt.def \
+	  $(PNR_SCRIPT_CMD) $$dir/edit.tcl > $$out/edit.log 2>&1 || { echo "MISS $$case: edit failed"; exit 1; }; \
+	if $(call check_floorplan,l4lb_bank,$$out/spoilt.def) > $$out/result.txt 2>&1; then \
+	  echo "MISS $$case: the check passed a spoilt input"; exit 1; \
+	elif grep -q -F -f $$dir/expect $$out/result.txt; then \
+	  echo "OK   $$case: $$(grep -F -f $$dir/expect $$out/result.txt)"; \
+	else \
+	  echo "MISS $$case: failed without the expected line"; tail $$out/result.txt; exit 1; \
+	fi

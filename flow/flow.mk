@@ -520,17 +520,21 @@ CHECK_LIBS = $(SS_LIBS) $(foreach m,$(MACROS_$(1)),$(ASAP7)/lib/NLDM/$(m).lib) $
 check_floorplan = CHECK_LEVEL=$(1) CHECK_DEF=$(2) CHECK_LEFS="$(call LEVEL_LEFS,$(1))" \
   CHECK_LIBS="$(call CHECK_LIBS,$(1))" CHECK_SDC=$(FUNC_SDC_$(1)) CHECK_NETLIST=$(call rev_layout,$(1))/synth.v \
   CHECK_SETTINGS="$(foreach name,$(CHECK_SETTING_NAMES),$(name) {$(call config_setting,$(1),$(name))})" \
+  $(if $(call FROZEN_DEF,$(1)),CHECK_FROZEN_DEF=$(call FROZEN_DEF,$(1))) \
   $(PNR_SCRIPT_CMD) $(FLOW_DIR)/common/check_floorplan.tcl
 
-# A revision's bank has no placed DEF, so its routed DEF is checked, as made
+# A revision's bank has no placed DEF, so its routed DEF is checked, as made.
+# Its die and core must be the base's routed ones, and its utilization is
+# only reported.
 FLOORPLAN_DEF = $(if $(and $(REV),$(filter $(1),$(REV_LAYOUTS))),$(REV_DIR)/$(1)/final.def,$(BUILD)/$(1)/placed.def)
+FROZEN_DEF    = $(if $(and $(REV),$(filter $(1),$(REV_LAYOUTS))),$(BUILD)/$(1)/final.def)
 FLOORPLAN_LOG = $(call rev_flow,$(1))/check_floorplan.log
 
 define check_floorplan_rules
 .PHONY: check-floorplan-$(1)
 check-floorplan-$(1): $(if $(REV),,$(BUILD)/$(1)/placed.def)
 	@$(call check_floorplan,$(1),$(call FLOORPLAN_DEF,$(1))) > $(call FLOORPLAN_LOG,$(1)) 2>&1; status=$$$$?; \
-	grep -E '^(PASS|FAIL|     )' $(call FLOORPLAN_LOG,$(1)); \
+	grep -E '^(PASS|FAIL|INFO|     )' $(call FLOORPLAN_LOG,$(1)); \
 	test $$$$status -eq 0 || { echo "Floorplan checks of $(1) failed (exit $$$$status), see $(call FLOORPLAN_LOG,$(1))"; exit 1; }
 endef
 $(foreach level,$(LEVELS),$(eval $(call check_floorplan_rules,$(level))))

@@ -3,15 +3,16 @@
 # ============================================================================
 
 # Inputs from the environment:
-#   CHECK_LEVEL     level (design name)
-#   CHECK_DEF       placed DEF
-#   CHECK_LEFS      technology, cell, macro and partition LEF
-#   CHECK_LIBS      Liberty at SS, for the clocks of the scan flops
-#   CHECK_SDC       functional constraints
-#   CHECK_NETLIST   synthesized netlist
-#   CHECK_SETTINGS  the level's layout settings, as a Tcl dict
-# Each check prints one PASS or FAIL line. The script exits with 1 if any
-# check fails.
+#   CHECK_LEVEL       level (design name)
+#   CHECK_DEF         placed DEF
+#   CHECK_LEFS        technology, cell, macro and partition LEF
+#   CHECK_LIBS        Liberty at SS, for the clocks of the scan flops
+#   CHECK_SDC         functional constraints
+#   CHECK_NETLIST     synthesized netlist
+#   CHECK_SETTINGS    the level's layout settings, as a Tcl dict
+#   CHECK_FROZEN_DEF  a revision's frozen outline, the base's routed DEF
+# Each check prints one PASS or FAIL line, and a revision's utilization an
+# INFO line. The script exits with 1 if any check fails.
 
 # ----------------------------------------------------------------------------
 # Targets
@@ -38,6 +39,7 @@ set max_channel   8.0
 set level    $::env(CHECK_LEVEL)
 set target   [dict get $targets $level]
 set settings $::env(CHECK_SETTINGS)
+set frozen   [expr {[info exists ::env(CHECK_FROZEN_DEF)] ? $::env(CHECK_FROZEN_DEF) : {}}]
 set failed   0
 
 proc verdict {name passed text {details {}}} {
@@ -94,18 +96,36 @@ foreach inst [$block getInsts] {
 
 # A DEF holds no core outline, and the rows stop at the macros' halos, so
 # the core is taken as the box around rows and macros.
-set core_box {}
-foreach box [concat [lmap row [$block getRows] {$row getBBox}] [lmap inst $macros {$inst getBBox}]] {
-  set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  if {$core_box eq ""} {
-    set core_box $corners
-  } else {
-    lassign $core_box x0 y0 x1 y1
-    set core_box [list [expr {min($x0, [lindex $corners 0])}] [expr {min($y0, [lindex $corners 1])}] \
-                       [expr {max($x1, [lindex $corners 2])}] [expr {max($y1, [lindex $corners 3])}]]
+proc core_box {block} {
+  set core {}
+  set boxes [lmap row [$block getRows] {$row getBBox}]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend boxes [$inst getBBox]
+    }
   }
+  foreach box $boxes {
+    set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    if {$core eq ""} {
+      set core $corners
+    } else {
+      lassign $core x0 y0 x1 y1
+      set core [list [expr {min($x0, [lindex $corners 0])}] [expr {min($y0, [lindex $corners 1])}] \
+                     [expr {max($x1, [lindex $corners 2])}] [expr {max($y1, [lindex $corners 3])}]]
+    }
+  }
+  return $core
 }
-lassign $core_box core_x0 core_y0 core_x1 core_y1
+
+# Die and core corners in um, for the frozen outline's comparison
+proc outline {block} {
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set corners [list [$die xMin] [$die yMin] [$die xMax] [$die yMax] {*}[core_box $block]]
+  return [lmap value $corners {format %.3f [expr {double($value) / $dbu}]}]
+}
+
+lassign [core_box $block] core_x0 core_y0 core_x1 core_y1
 set core_area [expr {[um [expr {$core_x1 - $core_x0}]] * [um [expr {$core_y1 - $core_y0}]]}]
 
 # The timer's names carry no escapes, the database's do
@@ -117,7 +137,8 @@ proc plain {name} {
 # Utilization at synthesis
 # ----------------------------------------------------------------------------
 # Cell area of the synthesized netlist, flops at the size of their scan
-# twin, over the core less the macros
+# twin, over the core less the macros. A revision is held to the frozen
+# outline instead (below), and its figure is only reported.
 set setting_value [setting PARTITION_UTILIZATION]
 if {[dict get $target utilization] eq ""} {
   verdict utilization 1 "no target at this level (setting [expr {$setting_value eq {} ? {none} : $setting_value}])"
@@ -140,9 +161,14 @@ if {[dict get $target utilization] eq ""} {
   }
   set measured [expr {100.0 * $cell_area / ($core_area - $macro_area)}]
   set wanted   [dict get $target utilization]
-  verdict utilization [expr {abs($measured - $wanted) <= $utilization_tolerance && $setting_value == $wanted}] \
-    [format "%.1f%% of the core less macros (%.1f um2 of cells), setting %s, target %s%% within %.0f" \
-      $measured $cell_area $setting_value $wanted $utilization_tolerance]
+  if {$frozen ne ""} {
+    puts [format "INFO %-13s %.1f%% of the core less macros (%.1f um2 of cells), in the frozen outline" \
+      utilization $measured $cell_area]
+  } else {
+    verdict utilization [expr {abs($measured - $wanted) <= $utilization_tolerance && $setting_value == $wanted}] \
+      [format "%.1f%% of the core less macros (%.1f um2 of cells), setting %s, target %s%% within %.0f" \
+        $measured $cell_area $setting_value $wanted $utilization_tolerance]
+  }
 }
 
 # ----------------------------------------------------------------------------
@@ -476,6 +502,28 @@ if {$level eq "l4lb_top"} {
   }
   verdict channels [expr {[llength $partitions] == 5 && [llength $faults] == 0}] \
     [format "%d partitions in a row, widest channel %.2f um, at most %.1f" [llength $partitions] $widest $max_channel] $faults
+}
+
+# ----------------------------------------------------------------------------
+# Frozen outline of a revision
+# ----------------------------------------------------------------------------
+# The die and core must be the base's. The base's DEF is read last, in place
+# of the revision's, because the other checks need the revision's design.
+if {$frozen ne ""} {
+  set revision [outline $block]
+  odb::dbChip_destroy [$db getChip]
+  read_def $frozen
+  set base [outline [ord::get_db_block]]
+  set faults {}
+  foreach name {die core} first {0 4} {
+    set ours   [lrange $revision $first [expr {$first + 3}]]
+    set theirs [lrange $base $first [expr {$first + 3}]]
+    if {$ours ne $theirs} {
+      lappend faults [format "%s (%s %s) to (%s %s) um, frozen (%s %s) to (%s %s) um" $name {*}$ours {*}$theirs]
+    }
+  }
+  verdict outline [expr {[llength $faults] == 0}] \
+    [format "die (%s %s) to (%s %s) um, core (%s %s) to (%s %s) um, against %s" {*}$revision $frozen] $faults
 }
 
 exit $failed
