@@ -227,8 +227,11 @@ sweep starts and every later UPDATE_BEGIN of a VIP is refused.
 The engine is delivered in three revisions, each laid out inside the same
 outlines with the same pins, macros and clock tree. Revision 1 changes the
 routed bank of the base by a scripted ECO, and revision 2 changes the
-routed bank of revision 1. The pool and the top's own layout are the same
-in all three. The changes seen at the engine's ports are listed below.
+routed bank of revision 1. The pool is the base's in all three. The top
+layout of a revision is also the base's, which means its routed database,
+netlist, parasitics and LEF. Only the top's GDS and Liberty views are
+written again for a revision, because they carry the revised banks. The
+changes seen at the engine's ports are listed below.
 
 ========== ================================ ===================================================
 Revision   Change                           Seen by the integrator
@@ -266,3 +269,27 @@ l4lb_pool   none                                   every view
 l4lb_top    GDS (with the revision's banks),       routed database, netlist, SPEF and
             Liberty                                LEF
 =========== ====================================== ===================================
+
+What a revision shares with the base is checked for each revision by the
+checks below, which ``make signoff`` runs after the revision's layout.
+
+============================================== ==================================================
+Check                                          Holds the revision to
+============================================== ==================================================
+sign-off of the bank, frozen parts             the routed bank that the revision starts from
+                                               (ports, pins, pin order, outline, clock tree and
+                                               placement), with at most 2% of its standard cells
+                                               added or moved
+``make REV=<rev> check-floorplan-l4lb_bank``   the base bank's die and core. The bank's
+                                               utilization is reported as a figure only
+sign-off of the top, frozen parts              the base top's routed netlist (ports, every cell
+                                               and connection, clock tree)
+``make REV=<rev> check-revision-top``          the base top's routed DEF, read unchanged by the
+                                               revision's top and by its GDS merge, and the bank
+                                               abstracts, whose outline, pins and pin order must
+                                               match the base's LEF
+============================================== ==================================================
+
+Both revisions pass every one of these on the layouts of the release 1.0
+run. The top's frozen parts and the bank's outline were compared after
+that run, on its layouts, in runs of those checks alone.

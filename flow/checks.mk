@@ -116,12 +116,12 @@ $(HOLD_TARGETS): hold-classes-%:
 # ----------------------------------------------------------------------------
 # Top of a revision
 # ----------------------------------------------------------------------------
-# A revision's top keeps the base's routed layout, so its configuration has
-# no [frozen] table: sign-off refuses a start equal to the layout. In its
-# place, the revision's top and its GDS merge must read the base top's
-# signed-off DEF unchanged, and the revision's bank LEF must have the base's
-# outline, pins and pin order. The blocks' reports that the levels check
-# reads must be the runs that signoff-all writes.
+# A revision's top keeps the base's routed layout. Its configuration's
+# [frozen] table starts from the base top's routed netlist, which holds no
+# pins or outline. Here the revision's top and its GDS merge must read the
+# base top's signed-off DEF unchanged, and the revision's bank LEF must have
+# the base's outline, pins and pin order. The blocks' reports that the
+# levels check reads must be the runs that signoff-all writes.
 REVISION_TOP_REPORTS = $(FLAT_REPORTS)/revision_top
 
 # $(call revision_top,EXTRA OPTIONS)

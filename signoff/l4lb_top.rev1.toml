@@ -3,9 +3,8 @@
 # ============================================================================
 
 # The top's routed database is the base's own, and only its GDS is merged
-# again with the revision's bank. It has no [frozen] table, since sign-off
-# refuses a start that equals the final layout. The design description of
-# the patched copy in build/eco/rev1 names the patched RTL and testbench.
+# again with the revision's bank. The design description of the patched
+# copy in build/eco/rev1 names the patched RTL and testbench.
 include = "signoff/l4lb_top.limits.toml"
 design  = "build/eco/rev1/design.json"
 
@@ -13,6 +12,17 @@ design  = "build/eco/rev1/design.json"
 synth = "build/l4lb_top/synth.v"
 def   = "build/l4lb_top/final.def"
 gds   = "build/eco/rev1/l4lb_top/final.gds"
+
+# ----------------------------------------------------------------------------
+# Frozen parts
+# ----------------------------------------------------------------------------
+# The revision's top layout is the base's, so the start is the base top's
+# routed netlist. Its DEF is the final layout itself, which sign-off refuses
+# as a start. Pins and outline are not read from a netlist: the revision-top
+# check compares the DEF and the bank's abstract with the base's.
+[frozen]
+start = "build/l4lb_top/final.v"
+keep  = ["ports", "netlist", "clock_tree"]
 
 [[mode]]
 name = "func"
