@@ -105,6 +105,18 @@ No. Level     Stage reached   WNS (ps)  TNS (ps)  Hold (ps) Overflow DRC   Area 
                                                                                        --release PASS
 47  top       sign-off        +118.9    0         +7.6      0        0     3,062.0     PASS, revision 2's top: bank 0 insertion
                                                                                        299.9 ps; --release PASS
+48  bank      routed          +66.6     0         +13.1     -        0     1,179.1     rebuild of 8021f48; rows 48 to 51 give the
+                                                                                       sign-off slack check: run 25 reproduced,
+                                                                                       worst scan_in[2] into u_aged.value[31] SI
+49  bank      routed          +60.7     0         +9.1      -        0     1,173.2     trial, 8021f48 with 8 ps hold margin: the
+                                                                                       status read's OR chain stays on SLVT,
+                                                                                       request_set[7] worst
+50  bank      routed          +51.2     0         +14.1     -        0     1,163.2     trial, 24d6296 with 15 ps hold margin: the
+                                                                                       re-stitch alone takes the status read's OR
+                                                                                       chain to LVT (+51.2 ps)
+51  bank      routed          +47.2     0         +12.8     -        0     1,155.0     rebuild of 24d6296: release 1.0 figures
+                                                                                       exactly; setup loss traced to the repair
+                                                                                       after the re-stitch
 === ========= =============== ========= ========= ========= ======== ===== =========== ==========================================
 
 2. Records
@@ -137,3 +149,6 @@ The runs that decided something have a record of their own:
 - The two functional revisions as ECOs on the routed bank
   (``revision1_eviction.rst``, ``revision2_telemetry.rst``; runs 38 and 39,
   and 44 to 47 in the release 1.0 run).
+- The bank's setup slack from the release build to release 1.0, traced
+  stage by stage on the status read and the request path
+  (``bank_status_slack.rst``; runs 48 to 51).
