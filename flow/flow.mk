@@ -211,10 +211,13 @@ write_flow_sdc = mkdir -p $(BUILD_FLOW)/$(1) && sed '/^ *set_case_analysis .*sca
 REPORTS = $(BUILD_FLOW)/$(1)/reports/asap7/$(1)/base
 ORFS_NETLIST = -o $(abspath $(call RESULTS,$(1)))/1_2_yosys.v -o $(abspath $(call RESULTS,$(1)))/1_2_yosys.sdc
 
-PLACE_SCRIPTS = pin_place scan_swap macro_place partition_place pdn_partition pdn_top \
+# A level's own scripts stand beside its config.mk
+LEVEL_SCRIPTS = $(sort $(wildcard $(FLOW_DIR)/$(1)/*.tcl))
+
+PLACE_SCRIPTS = pin_place scan_swap macro_place partition_place pdn_partition \
                 scan_stitch placed_report write_def image
 PLACE_INPUTS  = $(BUILD)/$(1)/synth.v $(FUNC_SDC_$(1)) $(call LAYOUT_SDC,$(1)) $(BUILD_FLOW)/$(1)/outline.mk \
-                $(FLOW_DIR)/$(1)/config.mk $(foreach s,$(PLACE_SCRIPTS),$(FLOW_DIR)/common/$(s).tcl) \
+                $(FLOW_DIR)/$(1)/config.mk $(foreach s,$(PLACE_SCRIPTS),$(FLOW_DIR)/common/$(s).tcl) $(call LEVEL_SCRIPTS,$(1)) \
                 $(PROJECT_DIR)/tools/tools.mk $(BLOCK_VIEWS_$(1))
 
 define layout_rules
@@ -265,7 +268,7 @@ $(foreach level,$(LEVELS),$(eval $(call layout_rules,$(level))))
 # extraction) and netlist are kept at build/<level>/final.*.
 ROUTE_SCRIPTS = parasitics cts_macro_clocks cts_repair scan_restitch grt_timing route_timing report_stage route_report \
                 final_timing image
-ROUTE_INPUTS  = $(BUILD)/$(1)/placed.def $(FLOW_DIR)/$(1)/config.mk $(PROJECT_DIR)/tools/tools.mk $(call LAYOUT_SDC,$(1)) \
+ROUTE_INPUTS  = $(BUILD)/$(1)/placed.def $(FLOW_DIR)/$(1)/config.mk $(PROJECT_DIR)/tools/tools.mk $(call LAYOUT_SDC,$(1)) $(call LEVEL_SCRIPTS,$(1)) \
                 $(foreach s,$(ROUTE_SCRIPTS),$(FLOW_DIR)/common/$(s).tcl) $(BLOCK_VIEWS_$(1))
 
 define route_rules

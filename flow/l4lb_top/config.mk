@@ -32,9 +32,11 @@ export SKIP_REPORT_METRICS = 1
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-# A spine of 80 rows under the row of partitions and a margin of 8 rows
+# A spine of 52 rows under the row of partitions and a margin of 8 rows
 # above it set the height. The width is twice the height (outline_top.tcl).
-export TOP_SPINE        = 21.6
+# The spine is sized from the east-west wiring that crosses it (Beihai-L4LB
+# Design Specification, floorplan section).
+export TOP_SPINE        = 14.04
 export TOP_NORTH_MARGIN = 2.16
 export TOP_CHANNEL      = 4.32
 export TOP_ASPECT       = 2.0
@@ -68,7 +70,7 @@ export MACRO_PLACE_HALO    = 2.16 2.16
 export MACRO_ROWS_HALO_X = 2.16
 export MACRO_ROWS_HALO_Y = 2.16
 
-export PDN_TCL = $(COMMON_DIR)/pdn_top.tcl
+export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
 
 # ----------------------------------------------------------------------------
 # Placement

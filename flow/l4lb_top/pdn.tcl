@@ -1,5 +1,5 @@
 # ============================================================================
-# pdn_top.tcl : top power grid, M1 to M9, over the partitions
+# pdn.tcl : top power grid, M1 to M9, over the partitions
 # ============================================================================
 
 # ----------------------------------------------------------------------------
@@ -21,10 +21,20 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-# The first M5 strap stands 1.38 um in, because the core starts at the die's
-# west edge, where the M4 landing pads of its vias broke the end-of-line
-# spacing to the 0.24 um deep descriptor pins.
-add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.40 -offset 1.380
+
+# The M5 pairs are centred on the die, at least 1.38 um from either edge,
+# because the core runs from edge to edge and the M4 landing pads of their
+# vias broke the end-of-line spacing to the 0.24 um deep descriptor pins
+# on the west edge at 0.30 um, and would do so to the result pins on the
+# east edge where a pair falls within the last 0.3 um.
+set die       [[ord::get_db_block] getDieArea]
+set die_width [ord::dbu_to_microns [$die dx]]
+set pair      [expr {2 * 0.120 + 0.072}]
+set pairs     [expr {int(($die_width - $pair - 2 * 1.38) / 5.40) + 1}]
+set m5_offset [expr {round(($die_width - $pair - ($pairs - 1) * 5.40) / 2.0 / 0.012) * 0.012}]
+utl::info FLW 70 [format "%d M5 pairs from %.3f um, %.3f um short of the east edge" $pairs $m5_offset \
+  [expr {$die_width - $m5_offset - ($pairs - 1) * 5.40 - $pair}]]
+add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.40 -offset $m5_offset
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.40 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.480 -pitch 10.80 -offset 2.000
 
