@@ -97,25 +97,26 @@ export CTS_ARGS = -sink_clustering_enable -balance_levels -repair_clock_nets \
                   -root_buf BUFx12_ASAP7_75t_L \
                   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 
-# The partitions join the register tree after it is built, each by a
-# buffer of its own, so early that their own latency (max_clock_tree_path
-# of the routed view) brings their registers to the top's mean arrival.
-# A BUFx8 left a 45.5 ps edge at bank 3's clock pin at SS, and the bank's
-# tree then missed its 300 ps insertion target by 10.6 ps; a BUFx12 gave
-# 295.6 ps in a trial route.
+# The partitions' clock pins are taken off the clock net before the tree is
+# built and hung on it afterwards, each by a local buffer beside the pin and
+# a trunk buffer at the tree, so early that their own latency
+# (max_clock_tree_path of the routed view) brings their registers to the
+# top's mean arrival (clock_top.tcl). The trunk's size is chosen among
+# CLOCK_TRUNK_BUFFERS.
 export PRE_CTS_TCL            = $(COMMON_DIR)/cts_macro_clocks.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL           = $(COMMON_DIR)/cts_repair.tcl
-export MACRO_CLOCK_BUFFER     = BUFx12_ASAP7_75t_L
+export POST_CTS_TCL           = $(LEVEL_DIR)/clock_top.tcl
+export CLOCK_SINK_BUFFER      = BUFx12_ASAP7_75t_L
+export CLOCK_TRUNK_BUFFERS    = BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 
-# The far banks' clock pins are reached about 100 ps after the port, so
+# The far banks' clock pins are reached about 110 ps after the port, so
 # buffers at the register tree's root delay the top's registers by as much
-# as the latest partition lacks. After routing, the top's registers came
-# 30 ps later than estimated here and the partitions' pins within 10 ps of
-# it, so the partitions aim 20 ps later.
+# as the latest partition lacks. The partitions aim 15 ps later than the
+# top's registers, since the top's registers came about 18 ps later after
+# routing than estimated at the tree, and the partitions' pins within 6 ps.
 export CLOCK_ROOT_DELAY_BUFFER = BUFx4_ASAP7_75t_L
 export CLOCK_ROOT_DELAY_NET    = clk
-export MACRO_CLOCK_OFFSET      = 20
+export MACRO_CLOCK_OFFSET      = 15
 
 # Hold at the fast corner fell 4.7 ps from global to detailed routing in
 # the release build, so the margin covers that.
