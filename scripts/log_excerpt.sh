@@ -4,7 +4,8 @@
 # ============================================================================
 # Usage: scripts/log_excerpt.sh LOG > runs/own_checks.txt
 # Keeps the verdict and figure lines of the own checks (flat timing, clock
-# tree, targets, four-state reset, scan shift, floorplan, hold classes) and
+# tree, targets, four-state reset, scan shift, floorplan with a revision's
+# utilization figure, hold classes) and
 # the last line of each sign-off run, and heads each functional revision's
 # part with "== <revision>", taken from the first sign-off command of that
 # revision. Per-chain scan lines are left out. Exits 1 when the log holds
@@ -21,6 +22,6 @@ awk '
     next
   }
   /^(flat |clock |XCHECK |SCAN (PASS|FAIL) |hold-classes |SIGNOFF |Not passed|Sign-off did not pass)/ { print; kept++; next }
-  /^(PASS|FAIL|OK  |MISS) / { print; kept++; next }
+  /^(PASS|FAIL|OK  |MISS|INFO) / { print; kept++; next }
   END { if (kept == 0) { print "log_excerpt.sh: no check line found" > "/dev/stderr"; exit 1 } }
 ' "$log"
