@@ -14,7 +14,7 @@ step by step, recomputed its budgets and reported only faults that they could
 show with a failing case. A fault found by more than one reviewer appears
 once. A second review read the plan and the requirements and added five
 cases, and the filter change that answers C5 was reviewed the same way
-(section 2). The plan was corrected after each review, and the corrections stand
+(section 2), as was the plan for release 1.1 (section 3). The plan was corrected after each review, and the corrections stand
 in the Beihai-L4LB Design Specification and the Beihai-L4LB Interface
 Specification.
 
@@ -249,7 +249,74 @@ to the same row, in writes to one row of different macros, in lookups during
 PENDING, in the clear after UPDATE_END, in an UPDATE_COMMIT with writes
 queued, or in the bias of a value mod 3 (86, 85 and 85 of 256 values).
 
-3. Open points
+3. Review of the release 1.1 plan
+=================================
+
+The plan for release 1.1, a smaller top outline with the partitions and
+both revisions unchanged, was read against the requirements and the
+release 1.0 records for faults against the budgets and between the parts,
+and corrected before any layout work. The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 7 32 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - D1
+     - At 2:1 on the 0.27 um and 0.864 um grids, a die of 68,000 um2 allows
+       a spine of at most 11.34 um (42 rows, against 80). About 390 nets
+       cross the spine under bank 1, and the partitions' south pins and the
+       north-south M7 leave the spine as the only east-west path. 11.34 um
+       gives about 236 M4 and 150 M6 tracks.
+     - high
+     - The goal is 70,000 um2 at 2:1, a spine of about 14 um, and the spine
+       is sized from the measured cut demand with a stated margin before
+       anything is routed (Beihai-L4LB Design Specification, section 8.1).
+     - record Top spine demand
+   * - D2
+     - The bank's setup slack fell from +66.6 to +47.2 ps with the leaf
+       re-stitch and the 8 ps hold margin, in scripts that every level
+       shares. Changing them rebuilds the bank that both revisions start
+       from, with limits and exception lists tied to it.
+     - high
+     - The cause is traced and recorded only. No bank or shared flow script
+       changes in release 1.1, and the release 1.1 run rebuilds the bank and
+       the pool identical to release 1.0's.
+     - record Bank setup slack after the re-stitch, release 1.1 run
+   * - D3
+     - The revision tops' pending row for the frozen parts was to be
+       dropped untested. Sign-off takes a netlist as start for ports,
+       netlist, clock tree and logic, which had never been tried.
+     - medium
+     - The base top's routed netlist is the start of each revision top's
+       frozen table. The row was dropped only after that check passed.
+     - sign-off ``frozen`` of both revision tops
+   * - D4
+     - The clock item started from an old figure: the 95 ps lag of banks 0,
+       2 and 3 predates the root delay chain, and release 1.0 measures -21.3
+       to +5.6 ps. The top controls only the edge at a partition's clock
+       pin, about 18 ps of bank 0's 298.7 ps.
+     - medium
+     - The top is asked for 5 ps of insertion-delay margin at every
+       partition after revision 2, through the driver and wire at the clock
+       pin, with the engine insertion delay as the measure (Beihai-L4LB
+       Design Specification, section 7.1).
+     - ``make clock-tree``, base and revisions
+   * - D5
+     - The M5 straps start 1.38 um from the west edge every 5.4 um, so the
+       east clearance is (W - 1.38) mod 5.4. At 368.928 um the last pair
+       lies over the M4 result pins, the end-of-line fault that the west
+       edge met in an early top run.
+     - medium
+     - The M5 pairs are centred on the die with at least 1.38 um to either
+       edge. At 374.112 um both edges keep 3.3 um.
+     - sign-off ``drc`` of the top
+
+4. Open points
 ==============
 
 Every finding is closed by its fix and its runs, except R5, which is
