@@ -7,7 +7,7 @@
 Beihai-L4LB Integration Notes
 ==================================
 
-Beihai-L4LB is one hardened top, ``l4lb_top``, of 388.8 x 194.4 um with
+Beihai-L4LB is one hardened top, ``l4lb_top``, of 374.112 x 186.840 um with
 four ``l4lb_bank`` partitions and one ``l4lb_pool`` partition inside it. The
 chip holds one engine in each of its eight switch pipelines. The engine sits
 between the parser, on its west edge, and the traffic manager, on its east
@@ -116,7 +116,7 @@ figures through a macro are estimates until a characterized view exists.
 
 The engine has one supply, VDD, and its ground, VSS, with no power domains.
 Power enters at feed points on the M9 straps of the top, every 50 um for
-each rail, about 32 points per rail. The chip grid must reach every feed
+each rail, 32 points per rail. The chip grid must reach every feed
 point. The engine's static drop budget of 3% of the supply on each rail is
 counted from the feed points, 2% in the top and 1% inside each partition.
 The chip's own drop to the feed points is outside that budget.

@@ -684,13 +684,16 @@ their own. ``aging_clk`` has a small tree for the divider, which is placed
 near its pin.
 
 A partition's own tree is about 250 ps long at SS, nearly as long as the
-top's, and the far banks' clock pins are about 100 um from the clock port.
+top's, and the far banks' clock pins are about 105 um from the clock port.
 The top's tree therefore starts behind a chain of buffers at its root, as
-long as the latest partition needs, and each partition's clock pin is
-driven by a buffer of its own from the net of the chain or tree whose
-arrival, with the partition's latency from its view, brings its registers
-to the mean arrival of the top's registers. The targets of the trees are
-listed below, as late arrivals of the rising edge of ``clk`` at the
+long as the latest partition needs. Each partition's clock pin is driven by
+a local buffer beside it, so that the edge at the pin is sharp and the
+partition's tree takes no longer than in its own view, and that buffer by a
+trunk buffer at the net of the chain or tree whose arrival, with the
+partition's latency from its view, brings its registers 15 ps after the
+mean arrival of the top's registers. In release 1.0 a single buffer at the
+tree drove the pin over about 100 um of wire, and bank 0's tree read 17 ps
+longer flat than in its view. The targets of the trees are listed below, as late arrivals of the rising edge of ``clk`` at the
 register clock pins, at SS and at FF. Memory clock pins are not counted,
 since they are clocked 50 ps before a partition's registers on purpose, which
 saves hold buffers at their write data.
@@ -699,7 +702,9 @@ saves hold buffers at their write data.
 Quantity                                    Target     Reason
 =========================================== ========== =====================================
 skew within one level (top or a partition)  50 ps      5% of the period
-partition insertion delay from its clk pin  300 ps     the view's latency with margin
+partition insertion delay from its clk pin  300 ps     the view's latency with margin, at
+                                                       least 5 ps of it left after the
+                                                       functional changes of section 10
 engine insertion delay from the clk port    450 ps     5% derates on both sides of an
                                                        unshared tree cost at most 45 ps
 mean arrival of a partition against the     30 ps      as for port registers at sign-off
@@ -747,7 +752,7 @@ through whole leaves of the tree, from the latest leaf to the earliest, so
 that neighbours share a leaf and a shift path crosses into an earlier leaf
 only. In the RTL ``scan_in`` feeds nothing and ``scan_out`` is tied to
 zero. The top has 29 scan ports, assigned as listed below with the chain
-lengths of the release 1.0 run (section 11).
+lengths of the release 1.1 run (section 11).
 
 ================= ================= =========================================
 Top scan bits     Level             Chains
@@ -756,7 +761,7 @@ Top scan bits     Level             Chains
                                     all)
 20 to 16          pool              5 chains of 756 to 797 flops (3,885 in
                                     all)
-27 to 21          top               7 chains on ``clk`` of 613 to 630 flops
+27 to 21          top               7 chains on ``clk`` of 609 to 642 flops
 28                top               1 chain on ``aging_clk`` of 9 flops
 ================= ================= =========================================
 
@@ -797,8 +802,8 @@ packet fields at E1 and E2          top    1 each
 8.1 Top
 -------
 
-The top is a rectangle of 388.8 x 194.4 um, wider than tall at 2:1. Its own
-logic forms a U around the row of partitions. The west strip holds the
+The top is a rectangle of 374.112 x 186.840 um, wider than tall at 2:1. Its
+own logic forms a U around the row of partitions. The west strip holds the
 ingress and the hash. The spine along the south edge holds dispatch, the
 context pipeline and the response mux. The east strip holds the result
 merge, the FIFO and the output. The five partitions stand in one row above
@@ -817,10 +822,26 @@ bank      46.224 x 170.640  two macro columns of 16.72 um, two macros high,
                             and a central logic column at 48.3%
 pool      57.888 x 170.640  the same form with a wider logic column at
                             54.4%
-top       388.800 x 194.400 row of partitions 260.1 um, west and east strips
-                            128.7 um, spine 21.6 um
+top       374.112 x 186.840 row of partitions 260.1 um, west and east strips
+                            114.0 um, spine 14.04 um (52 rows)
 ========= ================= ===============================================
 
+Every partition has its pins on its south edge and uses M1 to M6, and the
+top's M7 runs north-south over the partitions. Every net between the
+strips, the banks and the pool therefore runs east-west in the spine, on
+M2, M4 and M6, and the spine sets the die's height. The spine was sized from
+the nets that cross each north-south cut of it in the release 1.0 top, 459
+at most under the row, between bank 1 and the pool. The spine gives 22.7
+M2, 20.8 M4 and 13.6 M6 tracks per um of its height outside the supply
+straps. With M2 counted at half, for the pins and local wires of the
+spine's own cells, and every layer at the 75% that the router's layer
+adjustment leaves, that is 34.4 tracks per um, and 459 nets need 13.3 um.
+The 52 rows of 14.04 um give a die of 69,899 um2, under the 70,000 um2 goal,
+and 53 rows would exceed it. The measures and the release 1.1 top's use of
+the spine are in the run record Top spine demand.
+
+Release 1.0 had a spine of 80 rows (21.6 um) in a die of 388.800 x 194.400
+um, which stays buildable from that release's commit.
 8.2 Partitions
 --------------
 
@@ -846,8 +867,12 @@ both on M4, and the clocks, resets and scan ports on its south edge on M5.
 The partitions route signals on M1 to M6, with their supply pins on M6. The
 top routes signals on M1 to M7, uses M7 straps over the partitions to reach
 their supply pins, and uses M8 and M9 for power. Power enters at feed
-points on the M9 straps, every 50 um for each rail, about 32 points per
-rail over the top. The static drop is shared out as in section 9.6.
+points on the M9 straps, every 50 um for each rail in both directions, 32
+points per rail over the top, each on the strap of its rail nearest to the
+bump. The top's M5 supply pairs are centred on the die, 3.3 um from either
+edge, because the M4 landing pads of their vias break the end-of-line
+spacing to the 0.24 um deep edge pins where a pair stands within about
+0.3 um of an edge. The static drop is shared out as in section 9.6.
 
 9. Budgets
 ==========
@@ -1279,4 +1304,6 @@ The top's row holds four banks and the pool with four channels of 4.32 um,
 north margin give a height of 194.4 um, and the width is twice that,
 388.8 um, which leaves 128.7 um for the west and east strips. The frozen
 outlines are therefore 46.224 x 170.640 um for a bank, 57.888 x 170.640 um
-for the pool and 388.800 x 194.400 um for the top.
+for the pool and 388.800 x 194.400 um for the top. Release 1.1 keeps the
+partitions' outlines and gives the top a spine of 52 rows, 374.112 x
+186.840 um (section 8.1).
