@@ -59,46 +59,46 @@ l4lb_pool,timed_endpoints,17202
 l4lb_pool,wire_length_um,149587
 l4lb_top,bench_latency_cycles,16
 l4lb_top,bench_throughput_pct,99.95
-l4lb_top,cell_area_um2,3062
-l4lb_top,core_area_um2,75162.8
-l4lb_top,die_area_um2,75582.7
+l4lb_top,cell_area_um2,3091.35
+l4lb_top,core_area_um2,69495
+l4lb_top,die_area_um2,69899.1
 l4lb_top,excepted_endpoints,16
 l4lb_top,exceptions,10
-l4lb_top,hold_slack_ns,0.007571
+l4lb_top,hold_slack_ns,0.006014
 l4lb_top,max_delays_ns,11
 l4lb_top,period_ns,1
-l4lb_top,power_mw,159.963
-l4lb_top,setup_slack_ns,0.118907
+l4lb_top,power_mw,160.032
+l4lb_top,setup_slack_ns,0.14154
 l4lb_top,synth_cells,12456
 l4lb_top,timed_endpoints,18734
-l4lb_top,wire_length_um,257500
+l4lb_top,wire_length_um,247140
 l4lb_top.rev1,bench_latency_cycles,16
 l4lb_top.rev1,bench_throughput_pct,99.95
-l4lb_top.rev1,cell_area_um2,3062
-l4lb_top.rev1,core_area_um2,75162.8
-l4lb_top.rev1,die_area_um2,75582.7
+l4lb_top.rev1,cell_area_um2,3091.35
+l4lb_top.rev1,core_area_um2,69495
+l4lb_top.rev1,die_area_um2,69899.1
 l4lb_top.rev1,excepted_endpoints,16
 l4lb_top.rev1,exceptions,10
-l4lb_top.rev1,hold_slack_ns,0.007571
+l4lb_top.rev1,hold_slack_ns,0.006014
 l4lb_top.rev1,max_delays_ns,11
 l4lb_top.rev1,period_ns,1
-l4lb_top.rev1,power_mw,160.112
-l4lb_top.rev1,setup_slack_ns,0.118907
+l4lb_top.rev1,power_mw,160.182
+l4lb_top.rev1,setup_slack_ns,0.14154
 l4lb_top.rev1,synth_cells,12456
 l4lb_top.rev1,timed_endpoints,18734
-l4lb_top.rev1,wire_length_um,257500
+l4lb_top.rev1,wire_length_um,247140
 l4lb_top.rev2,bench_latency_cycles,16
 l4lb_top.rev2,bench_throughput_pct,99.95
-l4lb_top.rev2,cell_area_um2,3062
-l4lb_top.rev2,core_area_um2,75162.8
-l4lb_top.rev2,die_area_um2,75582.7
+l4lb_top.rev2,cell_area_um2,3091.35
+l4lb_top.rev2,core_area_um2,69495
+l4lb_top.rev2,die_area_um2,69899.1
 l4lb_top.rev2,excepted_endpoints,16
 l4lb_top.rev2,exceptions,10
-l4lb_top.rev2,hold_slack_ns,0.007571
+l4lb_top.rev2,hold_slack_ns,0.006014
 l4lb_top.rev2,max_delays_ns,11
 l4lb_top.rev2,period_ns,1
-l4lb_top.rev2,power_mw,160.242
-l4lb_top.rev2,setup_slack_ns,0.118907
+l4lb_top.rev2,power_mw,160.311
+l4lb_top.rev2,setup_slack_ns,0.14154
 l4lb_top.rev2,synth_cells,12456
 l4lb_top.rev2,timed_endpoints,18734
-l4lb_top.rev2,wire_length_um,257500
+l4lb_top.rev2,wire_length_um,247140
