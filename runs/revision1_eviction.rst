@@ -113,12 +113,33 @@ check-revision-top`` with its spoilt case failing. ``signoff run
 signoff/l4lb_bank.rev1.toml --release`` and the top's passed
 (``runs/release_verdicts.txt``).
 
-5. Failed or not checked
+5. Release 1.1
+==============
+
+Release 1.1 gives the top a smaller outline (374.112 x 186.840 um) and
+rebuilds the bank that the revision starts from identical to release
+1.0's, so the ECO stage makes the same bank (155 cells added, setup
++35.5 ps, hold +12.8 ps). In the release 1.1 run (``make signoff`` of
+commit 32ee215) the revision's top gave::
+
+   SIGNOFF PASS l4lb_top.rev1: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+with setup +141.5 ps at SS, hold +6.0 ps at FF and 160.18 mW at TT. Its
+``[frozen]`` table now holds the ports, netlist and clock tree to the
+base top's routed netlist, which the sign-off accepts as a start; the
+layout start that it refused in release 1.0 is no longer asked for. The
+project's own checks of the revision passed: flat timing +23.5 ps setup at
+SS and +6.1 ps hold at FF; the clock check with the banks' insertion delay
+at 275.0 to 275.6 ps, partition offsets of -12.7 to +13.3 ps at SS and an
+engine insertion delay of 406.7 ps; SLVT share and IR split; the
+four-state reset check; the scan shift through all 29 chains; the bank's
+outline against the base's, with 48.9% utilization as a figure; and
+``make REV=rev1 check-revision-top``. Each spoilt case failed.
+
+6. Failed or not checked
 ========================
 
-The revision's top has no ``[frozen]`` table, because the sign-off refuses
-a start that is the layout itself (compared by content, tried again with
-sign-off 1.6d), and the top's routed database is the base's unchanged.
-``make REV=rev1 check-revision-top`` stands in for it. Bank 0's insertion
-delay meets its target by 0.4 ps only (0.1 ps after revision 2). The case of a hit inside a sweep
-step's window whose way is then evicted has no directed test.
+The case of a hit inside a sweep step's window whose way is then evicted
+has no directed test. In release 1.0 the revision's top had no
+``[frozen]`` table, and bank 0's insertion delay met its target by 0.4 ps
+only; both are settled in release 1.1 (section 5).
