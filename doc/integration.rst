@@ -32,10 +32,9 @@ In shift mode both clocks run at 100 MHz. The engine has no divided clock
 and no generated clock at its ports.
 
 The clock tree inside the engine reaches the registers of ``clk`` at a mean
-of 382 ps after the port at SS and 226 ps at FF, with 69 ps and 37 ps
-between the earliest and the latest register (release 1.0 run, ``make
-signoff`` of commit 24d6296, ``make clock-tree``; after revision 2, 383 ps
-and 226 ps, with 70 ps and 37 ps). The port budgets count from that mean
+of 380 ps after the port at SS and 224 ps at FF, with 62 ps and 35 ps
+between the earliest and the latest register (release 1.1 run, ``make
+signoff`` of commit 32ee215, ``make clock-tree``; after revision 2, 380 ps and 225 ps, with 63 ps and 35 ps). The port budgets count from that mean
 arrival, and the top's Liberty view carries the latency.
 
 2. Resets
@@ -290,6 +289,5 @@ sign-off of the top, frozen parts              the base top's routed netlist (po
                                                match the base's LEF
 ============================================== ==================================================
 
-Both revisions pass every one of these on the layouts of the release 1.0
-run. The top's frozen parts and the bank's outline were compared after
-that run, on its layouts, in runs of those checks alone.
+Both revisions pass every one of these in the release 1.1 run (``make
+signoff`` of commit 32ee215).

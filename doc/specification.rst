@@ -983,9 +983,9 @@ OR of table and pending     +186.0 ps     +41.5 ps  7,684
 
 Cells are RVT by default, with LVT and SLVT where paths need them. SLVT
 cells stay at or below 35% of the cells at every level. At placement they
-are 6.3% of the bank, 6.4% of the pool and 0.9% of the top. Routed, in the
-release 1.0 run (``make check-targets``), they are 0.9% of the bank, 3.2%
-of the pool and 3.4% of the top.
+are 6.3% of the bank, 6.4% of the pool and 0.7% of the top. Routed, in the
+release 1.1 run (``make check-targets``), they are 0.9% of the bank, 3.2%
+of the pool and 2.3% of the top.
 
 9.6 IR drop
 -----------
@@ -1241,7 +1241,7 @@ not depend on it. It stays at 16, the largest value allowed, so the
 connection table holds 16,384 entries.
 
 The plan's cell counts were estimates. The frozen RTL measures about 55,000
-cells at synthesis and 67,000 routed, against an estimate of about 114,000
+cells at synthesis and 67,500 routed, against an estimate of about 114,000
 placed, so the planned size is corrected to the frozen RTL's counts. Nothing
 is added to reach the estimate and nothing is cut to suit it. The sign-off
 limits of each level hold a cell ceiling, twice the level's synthesized
@@ -1256,16 +1256,17 @@ hold repair, and exclude taps and fillers.
 ========= ============= ============ ============ ============ ============
 Level     Plan estimate Ceiling      Synthesis    Placement    Routing
 ========= ============= ============ ============ ============ ============
-top       16,000        25,000       12,456       14,982       18,135
+top       16,000        25,000       12,456       14,999       18,400
 bank      20,000 each   14,200       7,093 each   7,683 each   8,164 each
 pool      18,000        28,800       14,399       15,638       16,444
-all       114,000                    55,227       61,352       67,235
+all       114,000                    55,227       61,369       67,500
 ========= ============= ============ ============ ============ ============
 
-The figures come from the flow's reports in the release 1.0 run (``make
-signoff`` of commit 24d6296 in an empty build folder). The top's routed
-count holds 908 hold buffers, most of them on the descriptor inputs, where
-the port budgets of section 9.3 give a minimum delay of zero. The release
+The figures come from the flow's reports in the release 1.1 run (``make
+signoff`` of commit 32ee215 in an empty build folder), whose partitions are
+those of release 1.0. The top's routed count holds 1,061 hold buffers,
+1,020 of them on the descriptor inputs, where the port budgets of section
+9.3 give a minimum delay of zero (908 and 868 in the release 1.0 run). The release
 build's top held 4,107, most of them on scan inputs, before the chains were
 stitched by clock leaf (section 7.4).
 
