@@ -117,6 +117,44 @@ No. Level     Stage reached   WNS (ps)  TNS (ps)  Hold (ps) Overflow DRC   Area 
 51  bank      routed          +47.2     0         +12.8     -        0     1,155.0     rebuild of 24d6296: release 1.0 figures
                                                                                        exactly; setup loss traced to the repair
                                                                                        after the re-stitch
+52  top       routed          +64.8     0         +8.2      0        0     -           spine of 52 rows, 374.112 x 186.840 um:
+                                                                                       trial A, ingress gates early (skew 53.9)
+53  top       routed          +104.9    0         +8.3      0        0     -           trial B, local and trunk buffer at each
+                                                                                       partition pin, trimmed on global routes:
+                                                                                       pool +32.0 ps off the top's registers
+54  top       routed          +102.3    0         +8.2      0        0     -           trial C, front end 20 ps early at SS: 666
+                                                                                       hold buffers, skew 53.2, engine 461.5 ps
+55  top       routed          +86.7     0         +8.2      0        0     -           trial D, trims on placement estimates:
+                                                                                       every clock target met
+56  top       routed          +114.6    0         +8.4      0        0     -           trial E, front end 20 ps early at FF over
+                                                                                       a 160 um wire: 379 hold buffers, skew 88.5
+57  top       routed          +118.6    0         +8.1      0        0     -           trial F, front end on repeaters: 704 hold
+                                                                                       buffers, skew 63.1
+58  top       routed          +113.4    0         +8.1      0        0     -           trial G, with the hash gates, 12 ps early
+                                                                                       at FF: skew 38.1, no fewer hold buffers
+59  top       routed          +108.6    0         +8.1      0        0     -           trial H, 25 ps early at SS: skew 54.7,
+                                                                                       flat hold at FF -5.0 ps; early gates left
+                                                                                       out
+60  top       routed          +103.6    0         +8.2      0        0     -           trial I, kept clock: every clock target
+                                                                                       met, bank insertion 274 to 276 ps
+61  top       routed          +125.5    0         +8.1      0        0     -           M5 pairs centred (3.3 um from both edges);
+                                                                                       the release 1.1 run's top, line for line
+62  bank      sign-off        +47.2     0         +12.8     0        0     1,155.0     PASS, release 1.1 run (make signoff of
+                                                                                       32ee215), identical to run 41; --release
+                                                                                       PASS
+63  pool      sign-off        +46.0     0         +9.6      0        0     2,664.3     PASS, release 1.1 run, identical to run 42;
+                                                                                       --release PASS
+64  top       sign-off        +141.5    0         +6.0      0        0     3,091.4     PASS, release 1.1 run: 69,899.10 um2, every
+                                                                                       own check passes, banks' insertion 274.1 to
+                                                                                       274.7 ps; --release PASS
+65  bank      sign-off        +35.5     0         +12.8     0        0     1,170.1     PASS, revision 1 in the release 1.1 run,
+                                                                                       as run 44; --release PASS
+66  top       sign-off        +141.5    0         +6.0      0        0     3,091.4     PASS, revision 1's top with its frozen
+                                                                                       table; --release PASS
+67  bank      sign-off        +47.3     0         +12.8     0        0     1,181.6     PASS, revision 2, as run 46; utilization
+                                                                                       49.2% as a figure; --release PASS
+68  top       sign-off        +141.5    0         +6.0      0        0     3,091.4     PASS, revision 2's top: banks' insertion
+                                                                                       275.3 to 275.9 ps; --release PASS
 === ========= =============== ========= ========= ========= ======== ===== =========== ==========================================
 
 2. Records
@@ -130,18 +168,18 @@ The runs that decided something have a record of their own:
 - Routing and sign-off of each level (``<level>_route.rst``), with the
   verdict lines of its last sign-off run (``<level>_signoff.txt``) and a
   picture of that routed layout (``<level>_routed.png``). The verdict lines,
-  pictures and ``signoff.csv`` are now those of the release 1.0 run (runs
-  41 to 47; ``signoff.csv`` holds the figures of every level of the base
+  pictures and ``signoff.csv`` are now those of the release 1.1 run (runs
+  62 to 68; ``signoff.csv`` holds the figures of every level of the base
   and of both revisions).
 - Clock alignment across the hierarchy (run 22 and the release build).
 - Transit filter bandwidth at 50% new flows (bench runs before and after the
   blocked filter, laid out in runs 24 and 26).
-- The project's own checks of the release 1.0 run, on the base and on each
+- The project's own checks of the release 1.1 run, on the base and on each
   revision (``own_checks.txt``, excerpted from the run's log by
   ``scripts/log_excerpt.sh``), and the head of each level's final timing
   report from its flow (``closing_flow_reports.txt``).
 - The verdict lines of ``signoff run ... --release`` on every configuration
-  after the release 1.0 run (``release_verdicts.txt``, excerpted by
+  after the release 1.1 run (``release_verdicts.txt``, excerpted by
   ``scripts/release_verdicts.sh``).
 - Hold buffers on the scan paths: classification, cause, fix and the
   figures before and after (``scan_hold.rst``; runs 28 to 37).
@@ -152,3 +190,11 @@ The runs that decided something have a record of their own:
 - The bank's setup slack from the release build to release 1.0, traced
   stage by stage on the status read and the request path
   (``bank_status_slack.rst``; runs 48 to 51).
+- The top's spine measured on release 1.0, sized, and measured again on
+  release 1.1 (``top_spine.rst``; run 61).
+- The top's clock for the smaller outline and the hold buffers at the
+  descriptor inputs (``top_clock.rst``; runs 52 to 60, trials A to I).
+- The records of the release 1.1 run (runs 62 to 68): the verdict lines,
+  pictures, ``signoff.csv``, ``own_checks.txt``,
+  ``closing_flow_reports.txt`` and ``release_verdicts.txt`` are now those
+  of that run and of the ``--release`` runs after it.
