@@ -108,9 +108,12 @@ I     none; local and trunk buffers, placement          23.8  6.8   -14.4 to  40
 Skew and offsets are in ps at SS, flat hold is the worst hold slack at FF
 read flat, and the targets are 50 ps of skew within a level, 30 ps of
 offset, 450 ps of engine insertion and 0 ps of flat hold. Every trial that
-cut the ingress buffers by a third or more broke a target: the level's
-skew (A, C, E, F, H), a partition's offset (A, B, C), the engine insertion
-delay (A, C) or the flat hold at FF (H). In H the flat reading times the
+cut the ingress buffers by a third or more (C, E, F, H) broke a target:
+the level's skew (C, E, F, H), a partition's offset (C), the engine
+insertion delay (C) or the flat hold at FF (H). Of the others, A and B
+broke targets too, and in D and G, which met every target, the ingress
+registers came out too little ahead of the mean in the routed layout to
+save buffers. In H the flat reading times the
 inputs from the mean of all registers, partitions included, and a port
 path that the top's own repair left 8 ps over at its own reference came
 out 5 ps short. The early gates were therefore left out, and the ingress
