@@ -21,6 +21,8 @@ release 1.0 (``make -f flow/flow.mk route-l4lb_top`` in a trial build
 folder), and measured with the project's own checks on the trial's routed
 top (``make clock-tree``, ``make flat-timing``, ``make hold-classes``)
 pointed at it, beside the partitions' release 1.0 sign-off runs. The
+trials' own parasitics were the flow's extraction of the routed top, not
+the sign-off's. The
 trials' scripts were variants of ``flow/l4lb_top/clock_top.tcl`` that were
 not committed, except the last.
 
@@ -37,9 +39,9 @@ pin's arrival comes nearest the aim, from the three nets of the chain or
 tree nearest the time needed. Each trunk loads the root chain, so all
 partitions are hung three times in a row.
 
-The aims are estimated with placement parasitics. On the routed top these
-came within 6 ps of the extracted arrivals at the partitions' pins, where
-an estimate on global routes read up to 21 ps late, and trimming on global
+The aims are estimated with placement parasitics. On the routed top of
+trial I these came within 6.4 ps of the extracted arrivals at the
+partitions' pins, where an estimate on global routes read up to 21 ps late, and trimming on global
 routes (trial B) left the pool 32 ps late. The top's own registers come
 about 18 ps later after routing than estimated, so the partitions aim
 15 ps after them. The last chain stage is taken out again where it would
