@@ -146,11 +146,11 @@ is 1.94% in release 1.0 and 1.92% in release 1.1.
 
 The cut count is a lower bound: a net with its pins on both sides takes at
 least one track, and detours are seen only in the routed column. Vertical
-use (M3, M5, M7) was not measured, since no partition pin or strap leaves
-the spine a vertical path to share. The pictures count a
-net in every gcell that its guide covers along a layer's direction, and a
-guide marks the gcells that a net may use rather than its track, so a gcell
-shown over 100% is crowded but not short of tracks. The router's own
+use (M3, M5, M7) across the spine was not counted by cut; it shows only in
+the pictures. The pictures count a net in every gcell that its guide
+covers along a layer's direction, and a guide marks the gcells that a net
+may use rather than its track, so a gcell shown over 100% is crowded but
+not short of tracks. The router's own
 figures are those of section 3. The viewer's heat map of global routing
 was tried and left out, because it routes the design again with its own
 router, which had not finished after 25 minutes.
