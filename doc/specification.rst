@@ -1225,6 +1225,10 @@ Revision      Run              Cases
                                without a flag, three misses on consecutive cycles take
                                three ways, and the set full of live entries refuses the
                                other evicted flows
+1             ``aging``        a sweep step's window: a hit, two misses and a hit of one
+                               set between the step's read and its write, where the misses
+                               pass over the touched way and take the next two, and a way
+                               hit one cycle before its step's write, evicted after it
 1             ``random``       crowded sets with aging on, where misses evict
 2             ``table``        REFUSED at zero, after the first refusal, and counted past
                                255 in a stream of 300 refusals with reads between them

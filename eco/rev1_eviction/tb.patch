@@ -16,15 +16,16 @@
      endtask
  
      // BEGIN, COMMIT and END, each required to be accepted, then the filter clear
-@@ -1472,6 +1474,7 @@
+@@ -1472,6 +1474,8 @@
      touch_round();
      held_sweep_round();
      late_touch_round();
 +    eviction_round(1, 90);
++    window_eviction_round(2);
    endtask
  
    // ==========================================================================
-@@ -1721,6 +1724,120 @@
+@@ -1721,6 +1725,306 @@
      end
      b.drain();
    endtask
@@ -142,6 +143,192 @@
 +    end
 +    b.drain();
 +  endtask
++
++  // ==========================================================================
++  // Eviction around the window of a sweep step
++  // ==========================================================================
++
++  // Two full sets are made idle by one sweep and then hit again, all but
++  // ways 0-3 of set 0 in the given bank and all but way 0 of set 2 in the
++  // next. The next sweep starts on a predicted tick. In the given bank the
++  // step of set 0 reads the set one cycle before a run of four lookups of
++  // that set, which holds the step's write until the last has compared:
++  //   way 0    hit, its touch queued inside the window
++  //   way 1    first miss, passing over the touch of way 0
++  //   way 2    second miss, passing over that touch and the first claim
++  //   way 3    hit after both misses, so the step keeps it
++  // The write expires the old entries of ways 1 and 2 under their claims.
++  // In the next bank, way 0 of set 2 is hit one cycle before the write of
++  // its step, which keeps the entry and marks it idle. With aging stopped,
++  // every entry of set 0 hits and the set refuses a new flow, so the misses
++  // took ways 1 and 2 and no other. Every entry of set 2 but way 0 is hit,
++  // and a new flow then evicts way 0.
++  task automatic window_eviction_round(input int bank);
++    logic [295:0] owner [$];
++    logic [295:0] fresh [$];
++    logic [295:0] next_owner [$];
++    logic [295:0] next_fresh [$];
++    logic [15:0]  tag;
++    logic [15:0]  read_tags [$];
++    logic [15:0]  run_tags [$];
++    logic [15:0]  window_tag;
++    logic [15:0]  kept_tags [$];
++    string        kept_names [$];
++    logic [31:0]  aged_before [2];
++    logic [31:0]  value;
++    longint       accept;
++    longint       tick;
++    int           next_bank;
++    int           base [4];
++    bit           running [4];
++    longint       reads [4];
++    int           visible;
++
++    next_bank = (bank + 1) % 4;
++    restart_core();
++    b.update_vip(1, 1, 0, 32);
++    for (int way = 0; way < WAYS; way++) begin
++      owner.push_back(b.new_flow(bank, 0));
++      next_owner.push_back(b.new_flow(next_bank, 2));
++    end
++    for (int n = 0; n < 3; n++) fresh.push_back(b.new_flow(bank, 0));
++    for (int n = 0; n < 2; n++) next_fresh.push_back(b.new_flow(next_bank, 2));
++    for (int way = 0; way < WAYS; way++) begin
++      tag = b.send_flow(owner[way], 1);
++      b.expect_flags(tag, b.bit_of(F_HIT) | b.bit_of(F_INSERTED), b.bit_of(F_INSERTED));
++      tag = b.send_flow(next_owner[way], 1);
++      b.expect_flags(tag, b.bit_of(F_HIT) | b.bit_of(F_INSERTED), b.bit_of(F_INSERTED));
++    end
++    b.drain();
++    b.one_sweep();
++    for (int way = 1; way < WAYS; way++) begin
++      if (way >= 4) begin
++        tag = b.send_flow(owner[way], 1);
++        b.expect_flags(tag, b.bit_of(F_HIT), b.bit_of(F_HIT));
++      end
++      tag = b.send_flow(next_owner[way], 1);
++      b.expect_flags(tag, b.bit_of(F_HIT), b.bit_of(F_HIT));
++    end
++    b.drain();
++    b.status_read(bank, R_AGED, aged_before[0], accept);
++    b.status_read(next_bank, R_AGED, aged_before[1], accept);
++    b.sweep_state(base, running, reads);
++
++    // Period of two ticks, set between ticks. SWEEP reads of a third bank
++    // fill positions -4 to 1 and 6 to 7, the run takes positions 2 to 5 and
++    // the hit of the next bank position 8, where that bank's step of set 2
++    // has read the set.
++    wait_tick_gap();
++    b.config_now(AGING_SET, 0, 2, 0, 0);
++    tick = cycle_after(tick_times[$] + 2.0 * TICK_NS);
++    wait_for_cycle(tick - 5);
++    for (int position = -4; position <= 1; position++)
++      read_tags.push_back(b.send_config(STATUS_READ, 0,
++                                        {21'h0, 3'(R_SWEEP), 6'h0, 2'((bank + 2) % 4)}));
++    run_tags.push_back(b.send_flow(owner[0], 1));
++    run_tags.push_back(b.send_flow(fresh[0], 1));
++    run_tags.push_back(b.send_flow(fresh[1], 1));
++    run_tags.push_back(b.send_flow(owner[3], 1));
++    for (int position = 6; position <= 7; position++)
++      read_tags.push_back(b.send_config(STATUS_READ, 0,
++                                        {21'h0, 3'(R_SWEEP), 6'h0, 2'((bank + 2) % 4)}));
++    window_tag = b.send_flow(next_owner[0], 1);
++    b.expect_flags(run_tags[0], b.bit_of(F_HIT), b.bit_of(F_HIT));
++    b.expect_flags(run_tags[1], b.bit_of(F_HIT) | b.bit_of(F_INSERTED) | b.bit_of(F_SLOW_PATH),
++                   b.bit_of(F_INSERTED));
++    b.expect_flags(run_tags[2], b.bit_of(F_HIT) | b.bit_of(F_INSERTED) | b.bit_of(F_SLOW_PATH),
++                   b.bit_of(F_INSERTED));
++    b.expect_flags(run_tags[3], b.bit_of(F_HIT), b.bit_of(F_HIT));
++    b.expect_flags(window_tag, b.bit_of(F_HIT), b.bit_of(F_HIT));
++    b.drain();
++
++    // Placement against the sweep's start
++    visible = 8;
++    foreach (read_tags[i]) begin
++      int position;
++      position = i < 6 ? i - 4 : i;
++      check(b.model.result_accept[int'(read_tags[i])] == tick + position,
++            $sformatf("window: SWEEP read at position %0d accepted at %0d, planned %0d", position,
++                      b.model.result_accept[int'(read_tags[i])], tick + position));
++      if (b.model.result_data[int'(read_tags[i])][31] && visible == 8) visible = position;
++    end
++    foreach (run_tags[i])
++      check(b.model.result_accept[int'(run_tags[i])] == tick + i + 2,
++            $sformatf("window: lookup at position %0d accepted at %0d, planned %0d", i + 2,
++                      b.model.result_accept[int'(run_tags[i])], tick + i + 2));
++    check(b.model.result_accept[int'(window_tag)] == tick + 8,
++          $sformatf("window: lookup at position 8 accepted at %0d, planned %0d",
++                    b.model.result_accept[int'(window_tag)], tick + 8));
++    $display("INFO: window lookups at positions 2 to 5 and 8, sweep first seen at position %0d",
++             visible);
++
++    // Ways 1 and 2 expired under their claims, way 0 of set 2 kept
++    b.end_sweep(base);
++    b.status_read(bank, R_AGED, value, accept);
++    check(value - aged_before[0] == 2,
++          $sformatf("window: bank %0d aged %0d entries in the sweep, expected 2 under the claims (sweep first seen at position %0d)",
++                    bank, value - aged_before[0], visible));
++    b.status_read(next_bank, R_AGED, value, accept);
++    check(value - aged_before[1] == 0,
++          $sformatf("window: bank %0d aged %0d entries in the sweep, expected none (sweep first seen at position %0d)",
++                    next_bank, value - aged_before[1], visible));
++
++    // Set 0: both window hits kept, the misses in ways 1 and 2, no way free
++    foreach (owner[way]) begin
++      if (way == 1 || way == 2) continue;
++      kept_tags.push_back(b.send_flow(owner[way], 1));
++      kept_names.push_back($sformatf("way %0d", way));
++    end
++    for (int n = 0; n < 2; n++) begin
++      kept_tags.push_back(b.send_flow(fresh[n], 1));
++      kept_names.push_back(n == 0 ? "the first miss" : "the second miss");
++    end
++    b.drain();
++    foreach (kept_tags[i])
++      check(outcome(kept_tags[i]) == "hit",
++            $sformatf("window: %s of bank %0d set 0 %s after the sweep, expected a hit",
++                      kept_names[i], bank, outcome(kept_tags[i])));
++    tag = b.send_flow(fresh[2], 1);
++    b.drain();
++    check(outcome(tag) == "refused",
++          $sformatf("window: a new flow %s in bank %0d set 0 after the sweep, expected refused",
++                    outcome(tag), bank));
++    for (int way = 1; way < 3; way++) begin
++      tag = b.send_flow(owner[way], 1);
++      b.expect_flags(tag, b.bit_of(F_HIT) | b.bit_of(F_INSERTED) | b.bit_of(F_SLOW_PATH),
++                     b.bit_of(F_SLOW_PATH));
++    end
++
++    // Set 2: way 0, hit one cycle before the write, is the only idle way
++    for (int way = 1; way < WAYS; way++) begin
++      tag = b.send_flow(next_owner[way], 1);
++      b.expect_flags(tag, b.bit_of(F_HIT), b.bit_of(F_HIT));
++    end
++    b.drain();
++    tag = b.send_flow(next_fresh[0], 1);
++    b.drain();
++    check(outcome(tag) == "inserted",
++          $sformatf("window: a new flow %s in bank %0d set 2 with way 0 idle, expected inserted",
++                    outcome(tag), next_bank));
++    tag = b.send_flow(next_fresh[1], 1);
++    b.expect_flags(tag, b.bit_of(F_HIT) | b.bit_of(F_INSERTED) | b.bit_of(F_SLOW_PATH),
++                   b.bit_of(F_SLOW_PATH));
++    tag = b.send_flow(next_owner[0], 1);
++    b.expect_flags(tag, b.bit_of(F_HIT) | b.bit_of(F_INSERTED) | b.bit_of(F_SLOW_PATH),
++                   b.bit_of(F_SLOW_PATH));
++    tag = b.send_flow(next_fresh[0], 1);
++    b.expect_flags(tag, b.bit_of(F_HIT), b.bit_of(F_HIT));
++    b.drain();
++  endtask
++
++  // Outcome of a lookup from its result flags
++  function automatic string outcome(input logic [15:0] tag);
++    logic [9:0] flags;
++    flags = b.model.result_data[int'(tag)][159:150];
++    if (flags[F_HIT])      return "hit";
++    if (flags[F_INSERTED]) return "inserted";
++    return "refused";
++  endfunction
  
    // ==========================================================================
    // Way 0 freed under a pending entry of the first row

@@ -51,7 +51,7 @@
    endtask
  
    // ==========================================================================
-@@ -2260,6 +2278,11 @@
+@@ -2447,6 +2465,11 @@
        for (int address_index = 0; address_index < 8; address_index++)
          b.status_read(bank, address_index, value, accept);
  
@@ -63,7 +63,7 @@
      // Tables are cleared but the member table is kept
      b.update_vip(1, 1, 0, 64);
      foreach (flows[i]) void'(b.send_flow(flows[i], 1));
-@@ -2290,6 +2313,62 @@
+@@ -2477,6 +2500,62 @@
      sweep_count_check(vips, 0);
    endtask
  
