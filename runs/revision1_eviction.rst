@@ -136,10 +136,66 @@ four-state reset check; the scan shift through all 29 chains; the bank's
 outline against the base's, with 48.9% utilization as a figure; and
 ``make REV=rev1 check-revision-top``. Each spoilt case failed.
 
-6. Failed or not checked
+6. A hit inside a sweep step's window
+=====================================
+
+The revision's testbench patch adds a directed case for the last row of
+the table in the Beihai-L4LB Design Specification, section 10.1, to the
+``aging`` run (``window_eviction_round``). Set 0 of bank 2 and set 2 of
+bank 3 are filled, made idle by one sweep and hit again, so that only ways
+0 to 3 of the first set and way 0 of the second stay idle. The next sweep
+is started on a predicted tick. Bank 2's step of set 0 reads the set one
+cycle before four lookups of it: a hit on way 0, two misses, and a hit on
+way 3, which together hold the step's write until the last one has
+compared. The misses must pass over way 0, whose touch is queued, and take
+ways 1 and 2, and the write must expire the old entries of those two ways
+under their claims and keep ways 0 and 3. In bank 3, way 0 of set 2 is hit
+one cycle before its step's write. Once aging has stopped, every entry of
+bank 2's set must hit and a new flow must be refused, which shows that
+the misses took the two lowest ways that no touch or claim held and left
+no way free. The other ways of bank 3's set are hit, and a new flow must
+then evict way 0, which the sweep marked idle after its hit. The case
+also checks each bank's AGED count over the sweep (2 and 0) and that every
+packet was accepted in its planned cycle.
+
+Three faults put into a copy of the patched RTL each made the ``aging``
+run fail in the simulator on the case's own checks. The first failing line
+of the case was::
+
+   evict_vector without ~way_touch_busy   window: way 0 of bank 2 set 0 inserted after the sweep, expected a hit
+   highest evictable way taken            window: way 3 of bank 2 set 0 inserted after the sweep, expected a hit
+   evict_vector without ~way_claimed      window: the first miss of bank 2 set 0 inserted after the sweep, expected a hit
+
+The first two failed in the same way with the earlier eviction case taken
+out of the run. ``make eco-function-rev1 eco-function-rev2`` then passed
+on the bank and the top of both revisions in the sign-off's Verilator
+runs, with the case in the ``aging`` run of each, and ``make
+eco-mutants-rev1`` and ``make eco-mutants-rev2`` kept the revisions'
+figures. Lines and branches are 99.4% and 99.2% covered, and the three
+survivors of each draw are the AGED counter's bit 21, a hit-mask term of
+the sweep write and the version-valid flag, as in the base::
+
+   l4lb_bank.rev1   PASS  bench        15 of 15 items passed, 45 s
+   l4lb_top.rev1    PASS  bench        16 of 16 items passed, 43 s
+   l4lb_bank.rev2   PASS  bench        15 of 15 items passed, 48 s
+   l4lb_top.rev2    PASS  bench        16 of 16 items passed, 45 s
+   l4lb_bank.rev1   PASS  mutants      2 of 2 items passed, 268 s   (all 27 of 30, control 20 of 20)
+   l4lb_bank.rev2   PASS  mutants      2 of 2 items passed, 265 s   (all 27 of 30, control 20 of 20)
+
+The change moves the later hunks of revision 2's testbench patch by 187
+lines, so that patch was written again with the same content, and both
+patches apply with no offset.
+
+7. Failed or not checked
 ========================
 
-The case of a hit inside a sweep step's window whose way is then evicted
-has no directed test. In release 1.0 the revision's top had no
+The new case depends on the predicted start of the sweep. The window of
+a step in an idle bank is two cycles wide, so a sweep that starts one
+cycle later or two cycles earlier than predicted moves the run out of it.
+The case then fails on its AGED count or on the hit of way 0 rather than
+passing without the window, and it prints the position at which the
+sweep was first seen (0 in the simulator and in Verilator). Only the
+testbench patch changed, so neither revision's layout nor its full
+sign-off was run again. In release 1.0 the revision's top had no
 ``[frozen]`` table, and bank 0's insertion delay met its target by 0.4 ps
 only; both are settled in release 1.1 (section 5).

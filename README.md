@@ -222,6 +222,11 @@ Closed:
   ports and pool 20 and 91 equal at the engine's ports, without a depth
   bound, on commit `c267dbe`; `make test-mutant-equiv` fails as it must on
   an observable mutation next to each.
+- Revision 1: a hit inside a sweep step's window whose way is then
+  evicted has a directed case in the revision's `aging` run. It fails when
+  the eviction select ignores a queued touch or a claim, or takes the
+  highest idle way, and the function checks and mutants of both revisions
+  pass with it (Revision 1: eviction ECO, section 6).
 
 Open, or with a caveat (`signoff/pending` is empty):
 
@@ -258,9 +263,6 @@ Open, or with a caveat (`signoff/pending` is empty):
 - Remaining hold buffers in the partitions, by cause (`runs/scan_hold.rst`):
   the memories' 50 ps hold in the bank, the pool's configuration inputs,
   and a few scan and register links that cross clock leaves.
-- Revision 1: the case of a hit inside a sweep step's window whose way is
-  then evicted has no directed test and is reached by the random runs only
-  by chance.
 
 ## Repository
 
