@@ -266,7 +266,7 @@ $(foreach level,$(LEVELS),$(eval $(call layout_rules,$(level))))
 # routing, filler cells and the final report. Every step runs again when the
 # stage's stamp changes. The routed database, its DEF (written before
 # extraction) and netlist are kept at build/<level>/final.*.
-ROUTE_SCRIPTS = parasitics cts_macro_clocks cts_repair scan_restitch grt_timing route_timing report_stage route_report \
+ROUTE_SCRIPTS = parasitics cts_macro_clocks cts_repair tree_walk scan_restitch grt_timing route_timing report_stage route_report \
                 final_timing image
 ROUTE_INPUTS  = $(BUILD)/$(1)/placed.def $(FLOW_DIR)/$(1)/config.mk $(PROJECT_DIR)/tools/tools.mk $(call LAYOUT_SDC,$(1)) $(call LEVEL_SCRIPTS,$(1)) \
                 $(foreach s,$(ROUTE_SCRIPTS),$(FLOW_DIR)/common/$(s).tcl) $(BLOCK_VIEWS_$(1))

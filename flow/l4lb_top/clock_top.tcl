@@ -7,102 +7,7 @@ source $::env(FLOW_COMMON_DIR)/report_stage.tcl
 set block [ord::get_db_block]
 estimate_parasitics -placement
 
-# ----------------------------------------------------------------------------
-# Clock arrivals on the tree
-# ----------------------------------------------------------------------------
-# Midway between early and late arrival of the rising edge at the slow
-# corner, in ps
-proc rise_arrival {pin} {
-  with_output_to_variable text [list report_arrival -scene slow $pin]
-  if {[regexp {\^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-    return [expr {($early + $late) / 2.0}]
-  }
-  return {}
-}
-
-proc driver_iterm {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
-
-proc iterm_point {iterm} {
-  set box [$iterm getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-# The clock port above a net, through buffers and clock gates, and whether
-# a gate stands between
-proc clock_root {net} {
-  set gated 0
-  for {set depth 0} {$depth < 32} {incr depth} {
-    set bterms [$net getBTerms]
-    if {[llength $bterms]} {
-      return [list [[lindex $bterms 0] getName] $gated]
-    }
-    set driver [driver_iterm $net]
-    if {$driver eq "NULL"} {
-      return {}
-    }
-    set inst [$driver getInst]
-    set master_name [[$inst getMaster] getName]
-    if {[string match BUF* $master_name]} {
-      set net [[$inst findITerm A] getNet]
-    } elseif {[string match ICG* $master_name]} {
-      set gated 1
-      set net [[$inst findITerm CLK] getNet]
-    } else {
-      return {}
-    }
-  }
-  return {}
-}
-
-# Candidates to hang a partition on are the ungated nets of the tree, each
-# with its clock port, the arrival at its driver and the places of its
-# pins. The registers' mean arrival is taken for each clock port.
-proc collect_tree {} {
-  set ::candidates [dict create]
-  set sums [dict create]
-  foreach pin [all_registers -clock_pins] {
-    set inst [$pin instance]
-    if {[[[sta::sta_to_db_inst $inst] getMaster] isBlock]} continue
-    if {1 in [lmap output [get_pins -of_objects $inst -filter "direction == output"] {sta::is_clock $output}]} continue
-    set arrival [rise_arrival $pin]
-    if {$arrival eq ""} continue
-    set net [[sta::sta_to_db_pin $pin] getNet]
-    lassign [clock_root $net] root gated
-    if {$root eq ""} continue
-    dict update sums $root sum {
-      lassign [expr {[info exists sum] ? $sum : {0.0 0}}] total count
-      set sum [list [expr {$total + $arrival}] [expr {$count + 1}]]
-    }
-    if {$gated} continue
-
-    while {$net ne "NULL" && ![dict exists $::candidates [$net getName]]} {
-      set points [lmap iterm [$net getITerms] {iterm_point $iterm}]
-      if {[llength [$net getBTerms]]} {
-        set port [get_ports [[lindex [$net getBTerms] 0] getName]]
-        dict set ::candidates [$net getName] [list $root [rise_arrival $port] $points]
-        break
-      }
-      set driver [driver_iterm $net]
-      set driver_inst [$driver getInst]
-      set driver_pin [get_pins [$driver_inst getName]/[[$driver getMTerm] getName]]
-      dict set ::candidates [$net getName] [list $root [rise_arrival $driver_pin] $points]
-      set net [[$driver_inst findITerm A] getNet]
-    }
-  }
-  set ::mean_arrival [dict create]
-  dict for {root sum} $sums {
-    lassign $sum total count
-    dict set ::mean_arrival $root [expr {$total / $count}]
-    utl::info FLW 151 [format "%s: %d register clock pins, mean arrival %.1f ps" $root $count [expr {$total / $count}]]
-  }
-}
+source $::env(FLOW_COMMON_DIR)/tree_walk.tcl
 
 # ----------------------------------------------------------------------------
 # Partition clock pins
@@ -158,8 +63,8 @@ proc partition_buffers {entry} {
   [$local findITerm Y] connect $local_net
   set iterm [[$block findInst $inst_name] findITerm $pin_name]
   $iterm connect $local_net
-  lassign [iterm_point $iterm] x y
-  $local setLocation $x $y
+  set box [$iterm getBBox]
+  $local setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
   $local setPlacementStatus PLACED
   return [list $trunk $local]
 }
