@@ -45,12 +45,14 @@ signoff-early: place-l4lb_bank place-l4lb_pool synth-l4lb_top
 # Every level to GDS and its full sign-off, then the project's own checks
 # of the signed-off layouts. Each functional revision follows: its layout
 # from the base's, the sign-off of the levels that it changes, the same own
-# checks on them, the bank's outline against the base's and the check of
-# its top against the base's layout, the last two with their spoilt cases.
+# checks on them, the bank's outline against the base's, the check of its
+# top against the base's layout and its spare budget, the last three with
+# their spoilt cases.
 # Each step runs even when an earlier one fails, and the target fails at
 # the end if any did.
 REVISION_STEPS := eco-build signoff-all flat-timing clock-tree check-targets xcheck scan-shift \
-                  check-floorplan-l4lb_bank test-floorplan-check-revision check-revision-top test-check-revision-top
+                  check-floorplan-l4lb_bank test-floorplan-check-revision check-revision-top test-check-revision-top \
+                  check-spare-budget test-check-spare-budget
 
 signoff:
 	@failed=""; \

@@ -171,3 +171,34 @@ test-floorplan-check-revision:
 	else \
 	  echo "MISS $$case: failed without the expected line"; tail $$out/result.txt; exit 1; \
 	fi
+
+# ----------------------------------------------------------------------------
+# Spares of a revision
+# ----------------------------------------------------------------------------
+# A revision is a metal-only change of the routed bank: it brings spare
+# cells into use and adds, moves, resizes or removes no cell. The spares
+# that it uses, with any cell added or moved, must stay within 2% of the
+# bank's standard cells without spares, as its ECO report counts them.
+spare_budget = python3 scripts/check_spare_budget.py --name "spare_budget $(REV)" $(1)
+
+.PHONY: check-spare-budget test-check-spare-budget
+check-spare-budget:
+	@test -n "$(REV)" || { echo "check-spare-budget: REV must name a revision"; exit 1; }
+	@$(call spare_budget,$(call rev_layout,l4lb_bank)/eco.rpt)
+
+# The revision's report with its spares in use one past the budget must fail
+test-check-spare-budget:
+	@test -n "$(REV)" || { echo "test-check-spare-budget: REV must name a revision"; exit 1; }
+	@case=spare_budget_over; dir=tests/cases/$$case; out=$(call rev_flow,l4lb_bank)/tests/$$case; \
+	report=$(call rev_layout,l4lb_bank)/eco.rpt; \
+	rm -rf $$out; mkdir -p $$out; \
+	awk -f $$dir/edit.awk $$report > $$out/eco.rpt; \
+	if cmp -s $$out/eco.rpt $$report; then \
+	  echo "MISS $$case: the edit changed nothing"; exit 1; \
+	elif $(call spare_budget,$$out/eco.rpt) > $$out/result.txt 2>&1; then \
+	  echo "MISS $$case: the check passed a spoilt input"; exit 1; \
+	elif grep -q -F -f $$dir/expect $$out/result.txt; then \
+	  echo "OK   $$case: $$(grep -F -f $$dir/expect $$out/result.txt | head -1)"; \
+	else \
+	  echo "MISS $$case: failed without the expected line"; tail $$out/result.txt; exit 1; \
+	fi
