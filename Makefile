@@ -46,13 +46,13 @@ signoff-early: place-l4lb_bank place-l4lb_pool synth-l4lb_top
 # of the signed-off layouts. Each functional revision follows: its layout
 # from the base's, the sign-off of the levels that it changes, the same own
 # checks on them, the bank's outline against the base's, the check of its
-# top against the base's layout and its spare budget, the last three with
-# their spoilt cases.
+# top against the base's layout, its spare budget and its masks against the
+# base's, the last four with their spoilt cases.
 # Each step runs even when an earlier one fails, and the target fails at
 # the end if any did.
 REVISION_STEPS := eco-build signoff-all flat-timing clock-tree check-targets xcheck scan-shift \
                   check-floorplan-l4lb_bank test-floorplan-check-revision check-revision-top test-check-revision-top \
-                  check-spare-budget test-check-spare-budget
+                  check-spare-budget test-check-spare-budget mask-diff test-mask-diff
 
 signoff:
 	@failed=""; \

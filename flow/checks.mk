@@ -173,7 +173,7 @@ test-floorplan-check-revision:
 	fi
 
 # ----------------------------------------------------------------------------
-# Spares of a revision
+# Spares and masks of a revision
 # ----------------------------------------------------------------------------
 # A revision is a metal-only change of the routed bank: it brings spare
 # cells into use and adds, moves, resizes or removes no cell. The spares
@@ -196,6 +196,40 @@ test-check-spare-budget:
 	if cmp -s $$out/eco.rpt $$report; then \
 	  echo "MISS $$case: the edit changed nothing"; exit 1; \
 	elif $(call spare_budget,$$out/eco.rpt) > $$out/result.txt 2>&1; then \
+	  echo "MISS $$case: the check passed a spoilt input"; exit 1; \
+	elif grep -q -F -f $$dir/expect $$out/result.txt; then \
+	  echo "OK   $$case: $$(grep -F -f $$dir/expect $$out/result.txt | head -1)"; \
+	else \
+	  echo "MISS $$case: failed without the expected line"; tail $$out/result.txt; exit 1; \
+	fi
+
+# The revision's bank GDS against the base's, layer by layer, flattened. A
+# metal-only change may differ on M1 to M9 and V0 to V9 alone; the script
+# holds the list of base layers. The list stands beside the revision's
+# routed bank, and its hand-off manifest names the changed masks from it.
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+MASK_DIFF       = $(call rev_layout,l4lb_bank)/mask_diff.txt
+
+# $(call mask_diff,REVISED GDS)
+mask_diff = $(KLAYOUT_PYTHON) scripts/mask_diff.py --name "mask_diff $(REV)" --base-layers \
+  --layer-properties $(ASAP7)/KLayout/asap7.lyp --technology $(ASAP7)/KLayout/asap7.lyt \
+  $(BUILD)/l4lb_bank/final.gds $(1)
+
+.PHONY: mask-diff test-mask-diff
+mask-diff:
+	@test -n "$(REV)" || { echo "mask-diff: REV must name a revision"; exit 1; }
+	@$(call mask_diff,$(call rev_dir,l4lb_bank)/final.gds) > $(MASK_DIFF) 2>&1; status=$$?; \
+	grep -E '^(mask_diff|PASS|FAIL)' $(MASK_DIFF); \
+	test $$status -eq 0 || { tail -3 $(MASK_DIFF); exit 1; }
+
+# A copy of the revision's GDS with one gate moved must fail
+test-mask-diff:
+	@test -n "$(REV)" || { echo "test-mask-diff: REV must name a revision"; exit 1; }
+	@case=mask_base_layer_changed; dir=tests/cases/$$case; out=$(call rev_flow,l4lb_bank)/tests/$$case; \
+	rm -rf $$out; mkdir -p $$out; \
+	$(KLAYOUT_PYTHON) $$dir/edit.py $(call rev_dir,l4lb_bank)/final.gds $$out/spoilt.gds > $$out/edit.log 2>&1 \
+	  || { echo "MISS $$case: edit failed"; tail -3 $$out/edit.log; exit 1; }; \
+	if $(call mask_diff,$$out/spoilt.gds) > $$out/result.txt 2>&1; then \
 	  echo "MISS $$case: the check passed a spoilt input"; exit 1; \
 	elif grep -q -F -f $$dir/expect $$out/result.txt; then \
 	  echo "OK   $$case: $$(grep -F -f $$dir/expect $$out/result.txt | head -1)"; \
