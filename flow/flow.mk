@@ -346,6 +346,10 @@ $(foreach level,$(LEVELS),$(eval $(call view_rules,$(level))))
 # constraints of both modes. A revision's go to build/handoff/REV/<level>/
 # with the routed databases, and its manifest names the source of each file,
 # so that the files that the revision shares with the base can be told apart.
+# Each level's spare cells are listed from its routed DEF in spares.txt, and
+# a revision's manifest names the masks of the bank that the revision
+# changes, from the comparison of its GDS with the base's (mask-diff, in
+# checks.mk), which runs before the hand-off of each revision.
 HANDOFF = $(BUILD)/handoff$(if $(REV),/$(REV))
 
 handoff_files = $(call rev_dir,$(1))/final.gds $(call rev_layout,$(1))/final.v $(call rev_layout,$(1))/$(1).lef \
@@ -360,13 +364,26 @@ define HANDOFF_MANIFEST
 # are the base's, which the revision leaves as they are: the whole pool, and
 # the top's routed database, netlist, parasitics and LEF, since the
 # revision's bank keeps the base's pins and outline. The top's GDS and
-# Liberty hold the revision's bank.
+# Liberty hold the revision's bank. Each level's spares.txt lists its spare
+# cells from its routed DEF. The masks of the bank that the revision
+# changes, each a layer of the GDS with its name and class (metal for M1 to
+# M9 and V0 to V9, base for the others), follow; every other layer of the
+# bank is the base's.
 endef
 
 .PHONY: handoff
-handoff: $(if $(REV),,gds-all $(addprefix views-,$(LEVELS)))
+handoff: $(if $(REV),mask-diff,gds-all $(addprefix views-,$(LEVELS)))
 	$(if $(REV),$(shell mkdir -p $(HANDOFF))$(file >$(HANDOFF)/manifest.txt,$(HANDOFF_MANIFEST)))
+	test -z "$(REV)" || grep -q '^PASS' $(MASK_DIFF)
+	test -z "$(REV)" || { echo "# Masks of l4lb_bank that differ from the base's, from $(patsubst ./%,%,$(MASK_DIFF)):"; \
+	  sed -n 's/^\([0-9]*\/[0-9]*\)  *\(.*[^ ]\)  *\(metal\|base\)  .*  \(differs.*\)$$/#   \1 \2, \3: \4/p' $(MASK_DIFF); \
+	  grep -q '  differs' $(MASK_DIFF) || echo "#   none"; } >> $(HANDOFF)/manifest.txt
 	for level in $(LEVELS); do rm -rf $(HANDOFF)/$$level; mkdir -p $(HANDOFF)/$$level; done
+	for entry in $(foreach level,$(LEVELS),$(level):$(call rev_layout,$(level))/final.def); do \
+	  level=$${entry%%:*}; def=$${entry#*:}; \
+	  python3 scripts/spare_cells.py --level $$level --source $${def#./} $$def > $(HANDOFF)/$$level/spares.txt || exit 1; \
+	  $(if $(REV),printf '%-34s %s\n' $$level/spares.txt "spare cells of $${def#./}" >> $(HANDOFF)/manifest.txt;) \
+	done
 	for entry in $(foreach level,$(LEVELS),$(addprefix $(level):,$(call handoff_files,$(level)))); do \
 	  level=$${entry%%:*}; source=$${entry#*:}; name=$$(basename $$source); \
 	  test $$name != 6_final.spef || name=final.spef; \
