@@ -291,3 +291,40 @@ sign-off of the top, frozen parts              the base top's routed netlist (po
 
 Both revisions pass every one of these in the release 1.1 run (``make
 signoff`` of commit 32ee215).
+
+10.1 Spare cells and changed masks
+----------------------------------
+
+Every level holds spare cells in small islands across its core: gates and
+scan flops named ``spare_<island>_<n>``, whose inputs are tied low by TIELOx1
+cells named ``spare_<island>_tie`` or ``spare_<island>_t<k>_tie``. A
+revision is a metal-only change of the bank. It joins spare cells into its
+logic and adds, moves, resizes or removes no cell, so the layers below the
+first metal stay the base's. The spares that a revision brings into use,
+with any cell that it adds or moves, stay within 2% of the bank's standard
+cells without spares, as its ECO report counts them (``make REV=<rev>
+check-spare-budget``).
+
+``make handoff`` writes ``spares.txt`` beside the views of each level, for
+the base and for each revision. Its first line gives the number of spares
+and the routed DEF that they are listed from. Each further line gives one
+spare's instance name, its cell, the x and y of its origin in um and its
+orientation as the DEF writes it. A revision's list holds the spares that
+it has brought into use and those still free, under the same names.
+
+``make REV=<rev> mask-diff`` compares the revision's bank GDS with the
+base's, layer by layer over the whole flattened layout, and writes
+``mask_diff.txt`` beside the revision's routed bank. It has one line for
+each layer of either file, with its GDS layer and datatype, its name from
+the platform's layer properties, its class, the number of shapes and labels in each
+file, the area of the difference in um2 and the verdict. A layer differs
+when its merged shapes or its labels differ. The shape counts can differ
+where the same metal is cut into other pieces, so only the verdict tells.
+The class is metal for M1 to M9 and V0 to V9, with every datatype (drawing,
+pin, label), and base for all other layers: wells, fins, gates, active,
+implants, local interconnect, threshold layers, cell boundaries, the die
+area and any layer that the platform does not name. V0, which joins the
+cells' local interconnect to M1, is counted as metal, since it is cut with
+the metals. A base layer that differs fails the check. The revision's
+``manifest.txt`` repeats the layers that differ, which are the masks that
+the revision changes; every other mask of the bank is the base's.
