@@ -67,6 +67,11 @@ ECO_FILL_CELLS := $(foreach vt,L R SL,$(addsuffix $(vt),FILLERxp5_ASAP7_75t_ FIL
 
 ECO_SCAN_MAX := 1000
 
+# Both revisions are changes in metal: the patch is mapped by synthesis
+# onto the kinds of spare that are free, and no cell is added or moved
+ECO_METAL_ONLY ?= 1
+ECO_MAP_CMD    := bash $(TOOLS_DIR)/eco_map.sh
+
 # 1: the ECO follows the router's netlist update, whose kept cells pair by
 # name; 0: it takes the cones from the synthesized netlist alone
 ECO_GUIDE ?= 1
@@ -82,6 +87,10 @@ ECO_LEAF_SINKS := 2
 
 # Timing of the start and the revision
 ECO_CORNERS := slow fast
+
+# The bank's setup reserve (a set_max_delay of its layout constraints) is
+# kept by the base alone: a revision is timed without it
+ECO_DROP_RESERVE = awk -f $(FLOW_DIR)/common/drop_reserve.awk
 
 # The stock flow's final report and GDS merge run in the revision's own flow
 # folder, on the database that the ECO script leaves as 6_1_fill.odb.
@@ -145,16 +154,16 @@ $(5)/guided.v: $(5)/synth.v $(PROJECT_DIR)/tools/eco_guide.tcl $(6)
 # The ECO on the start's routed database, then the final report and GDS
 eco-layout-$(1): $(5)/final.def
 
-$(5)/final.def: $(5)/$(if $(filter 1,$(ECO_GUIDE)),guided,synth).v $(FLOW_DIR)/common/eco.tcl $(PROJECT_DIR)/tools/eco.mk $(FLOW_DIR)/$(2)/config.mk $(FUNC_SDC_$(2)) $(call LAYOUT_SDC,$(2)) $(6)
+$(5)/final.def: $(5)/$(if $(filter 1,$(ECO_GUIDE)),guided,synth).v $(FLOW_DIR)/common/eco.tcl $(FLOW_DIR)/common/eco_spares.tcl $(FLOW_DIR)/common/eco_spares_hold.tcl $(PROJECT_DIR)/tools/eco_map.sh $(PROJECT_DIR)/tools/eco.mk $(FLOW_DIR)/$(2)/config.mk $(FUNC_SDC_$(2)) $(call LAYOUT_SDC,$(2)) $(6)
 	rm -rf $(5)/flow
 	mkdir -p $(call eco_results,$(5)/flow,$(2)) $(call eco_reports,$(5)/flow,$(2)) $(5)/flow/logs/asap7/$(2)/base
 	cp $(4)/outline.mk $(5)/flow/
-	sed '/^ *set_case_analysis .*scan_en/d' $(FUNC_SDC_$(2)) $(call LAYOUT_SDC,$(2)) > $(5)/flow/flow.sdc
-	cp $(call eco_results,$(4),$(2))/6_final.sdc $(call eco_results,$(5)/flow,$(2))/6_1_fill.sdc
+	sed '/^ *set_case_analysis .*scan_en/d' $(FUNC_SDC_$(2)) $(call LAYOUT_SDC,$(2)) | $(ECO_DROP_RESERVE) > $(5)/flow/flow.sdc
+	$(ECO_DROP_RESERVE) $(call eco_results,$(4),$(2))/6_final.sdc > $(call eco_results,$(5)/flow,$(2))/6_1_fill.sdc
 	ECO_THREADS=$(PNR_CORES) \
 	ECO_LIBS_SLOW="$(ABSTRACT_LIBS_slow) $(foreach m,$(MACROS_$(2)),$(ASAP7)/lib/NLDM/$(m).lib)" \
 	ECO_LIBS_FAST="$(ABSTRACT_LIBS_fast) $(foreach m,$(MACROS_$(2)),$(ASAP7)/lib/NLDM/$(m).lib)" \
-	ECO_SDC=$(call eco_results,$(4),$(2))/6_final.sdc \
+	ECO_SDC=$(call eco_results,$(5)/flow,$(2))/6_1_fill.sdc \
 	ECO_RC=$(abspath $(FLOW_DIR))/common/parasitics.tcl PLATFORM_DIR=$(ASAP7) \
 	ECO_SETUP_MARGIN=$(or $(ECO_SETUP_MARGIN_$(1)),$(call config_setting,$(2),SETUP_SLACK_MARGIN)) \
 	ECO_HOLD_MARGIN=$(call config_setting,$(2),HOLD_SLACK_MARGIN) ECO_DONT_USE="$(ECO_DONT_USE)" \
@@ -164,6 +173,9 @@ $(5)/final.def: $(5)/$(if $(filter 1,$(ECO_GUIDE)),guided,synth).v $(FLOW_DIR)/c
 	ECO_NETLIST=$(5)/$(if $(filter 1,$(ECO_GUIDE)),guided,synth).v ECO_PAIR_BY_NAME=$(ECO_GUIDE) \
 	ECO_PREFIX=eco_$(1)_ \
 	ECO_CELL_SHARE=$(ECO_CELL_SHARE) \
+	ECO_METAL_ONLY=$(ECO_METAL_ONLY) ECO_MAP_CMD="$(ECO_MAP_CMD)" ECO_MAP_LIBS="$(ABSTRACT_LIBS_slow)" \
+	ECO_FLOW_DIR=$(abspath $(FLOW_DIR))/common \
+	ECO_SPARE_FLOPS=$(5)/spare_flops.txt ECO_SPARE_FLOPS_START=$(4)/../spare_flops.txt \
 	ECO_SCAN_MAX=$(ECO_SCAN_MAX) \
 	ECO_FILL_CELLS="$(ECO_FILL_CELLS)" \
 	ECO_REPORT=$(5)/eco.rpt \
@@ -205,7 +217,7 @@ $(5)/$(2).lef: $(5)/final.def $(FLOW_DIR)/common/abstract.tcl $(FLOW_DIR)/common
 # the slow corner's.
 eco-timing-$(1): $(5)/final.def $(FLOW_DIR)/common/eco_timing.tcl
 	printf '%-8s %-6s %10s %12s %10s %12s\n' design corner setup_wns setup_tns hold_wns hold_tns > $(5)/timing.rpt
-	sed 's/ -library [^ ]*//' $(call eco_results,$(4),$(2))/6_final.sdc > $(5)/flow/timing_start.sdc
+	$(ECO_DROP_RESERVE) $(call eco_results,$(4),$(2))/6_final.sdc | sed 's/ -library [^ ]*//' > $(5)/flow/timing_start.sdc
 	sed 's/ -library [^ ]*//' $(call eco_results,$(5)/flow,$(2))/6_final.sdc > $(5)/flow/timing_eco.sdc
 	for corner in $(ECO_CORNERS); do \
 	  case $$$$corner in slow) libs="$(ABSTRACT_LIBS_slow)";; fast) libs="$(ABSTRACT_LIBS_fast)";; esac; \
@@ -219,6 +231,7 @@ eco-equiv-$(1): $(5)/final.def
 	EQUIV_TOP=$(2) EQUIV_SOURCES="$$$$(cat $(5)/sources.txt)" EQUIV_NETLIST=$(5)/final.v \
 	EQUIV_LIBS="$(call EQUIV_LIBS,$(2))" EQUIV_HINTS=$(5)/synth/stages \
 	EQUIV_CONSTANTS="scan_en=0" EQUIV_REMOVE_PORTS="scan_out" EQUIV_DIR=$(5)/equiv \
+	EQUIV_RENAME=$(5)/spare_flops.txt \
 	  $(EQUIV_CMD)
 endef
 $(foreach rev,$(ECO_REVISIONS),$(eval $(call eco_rules,$(rev),$(ECO_LEVEL_$(rev)),$(ECO_TREE_$(rev)),$(ECO_START_$(rev)),$(ECO_OUT_$(rev)),$(ECO_AFTER_$(rev)))))

@@ -14,5 +14,14 @@ foreach lib $::env(GUIDE_LIBS) {
 }
 read_db $::env(GUIDE_START_DB)
 
+# Spares and their tie nets are under dont_touch, which update_netlist
+# refuses to change. Only the netlist of this session is kept.
+foreach inst [[ord::get_db_block] getInsts] {
+  $inst setDoNotTouch 0
+}
+foreach net [[ord::get_db_block] getNets] {
+  $net setDoNotTouch 0
+}
+
 update_netlist $::env(GUIDE_NETLIST)
 write_verilog -remove_cells {FILLER* DECAP* TAPCELL*} $::env(GUIDE_OUT)

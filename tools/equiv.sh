@@ -11,6 +11,7 @@
 #   EQUIV_HINTS         synthesis stages folder
 #   EQUIV_CONSTANTS     inputs held, as name=value
 #   EQUIV_REMOVE_PORTS  outputs that only the layout drives
+#   EQUIV_RENAME        lines of register name and spare flop, after an ECO
 #   EQUIV_DIR           working folder
 #   EQUIV_WALL          time budget in seconds
 
@@ -42,13 +43,24 @@ gatesyn ref --top "$EQUIV_TOP" "${lib_options[@]}" "${remove_options[@]}" \
 # ----------------------------------------------------------------------------
 # Tap cells have no logic and no Liberty view. The removed outputs become
 # inner wires, as the reference lacks them.
-python3 - "$EQUIV_NETLIST" "$work/in/net.v" ${EQUIV_REMOVE_PORTS:-} <<'EOF'
+python3 - "$EQUIV_NETLIST" "$work/in/net.v" "${EQUIV_RENAME:-}" ${EQUIV_REMOVE_PORTS:-} <<'EOF'
 import re
 import sys
 
-source, target, *ports = sys.argv[1:]
+source, target, renames, *ports = sys.argv[1:]
 text = open(source).read()
 text = re.sub(r'^\s*TAPCELL_\w+\s+\S+\s*\(\);\n', '', text, flags=re.M)
+
+# A register that an ECO put on a spare flop takes back its RTL name
+if renames:
+    for line in open(renames):
+        if not line.strip():
+            continue
+        name, spare = line.split()
+        text, count = re.subn(r'(^\s*\w+\s+)' + re.escape(spare) + r'(\s*\()',
+                              lambda m: m.group(1) + '\\' + name + ' ' + m.group(2), text, flags=re.M)
+        if count != 1:
+            sys.exit(f'no instance {spare} in {source}')
 for port in ports:
     text, count = re.subn(r'^(\s*)output(\s+\[\d+:\d+\])?\s+' + re.escape(port) + ';',
                           r'\1wire\2 ' + port + ';', text, flags=re.M)
