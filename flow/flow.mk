@@ -214,7 +214,7 @@ ORFS_NETLIST = -o $(abspath $(call RESULTS,$(1)))/1_2_yosys.v -o $(abspath $(cal
 # A level's own scripts stand beside its config.mk
 LEVEL_SCRIPTS = $(sort $(wildcard $(FLOW_DIR)/$(1)/*.tcl))
 
-PLACE_SCRIPTS = pin_place scan_swap macro_place partition_place pdn_partition \
+PLACE_SCRIPTS = pin_place scan_swap macro_place partition_place pdn_partition spares global_place_post \
                 scan_stitch placed_report write_def image
 PLACE_INPUTS  = $(BUILD)/$(1)/synth.v $(FUNC_SDC_$(1)) $(call LAYOUT_SDC,$(1)) $(BUILD_FLOW)/$(1)/outline.mk \
                 $(FLOW_DIR)/$(1)/config.mk $(foreach s,$(PLACE_SCRIPTS),$(FLOW_DIR)/common/$(s).tcl) $(call LEVEL_SCRIPTS,$(1)) \
@@ -297,6 +297,8 @@ $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.def $(foreach p,$(BLOCKS_$(1)),$(BU
 	$(call ORFS,$(1)) do-gds > $(BUILD_FLOW)/$(1)/gds_run.log 2>&1 || (tail -30 $(BUILD_FLOW)/$(1)/gds_run.log; exit 1)
 	cd $(call RESULTS,$(1)) && LEVEL_LEFS="$(call LEVEL_LEFS,$(1))" IMAGE_DEF=6_final.def IMAGE_FILE=6_final.png IMAGE_SIZE=2000 \
 	  $(IMAGE_CMD) $(abspath $(FLOW_DIR))/common/image.tcl > image_final.log 2>&1
+	cd $(call RESULTS,$(1)) && LEVEL_LEFS="$(call LEVEL_LEFS,$(1))" IMAGE_DEF=6_final.def IMAGE_FILE=6_final_spares.png IMAGE_SIZE=2000 IMAGE_ONLY='spare_*' \
+	  $(IMAGE_CMD) $(abspath $(FLOW_DIR))/common/image.tcl > image_spares.log 2>&1
 	cp $(call RESULTS,$(1))/6_final.gds $$@
 endef
 $(foreach level,$(LEVELS),$(eval $(call route_rules,$(level))))
@@ -602,7 +604,8 @@ record-$(1): $(BUILD)/$(1)/placed.def
 endef
 $(foreach level,$(LEVELS),$(eval $(call record_rules,$(level))))
 
-# runs/<level>_routed.png from the routed picture, and the verdict lines of
+# runs/<level>_routed.png from the routed picture, runs/<level>_spares.png
+# with the spare cells alone, and the verdict lines of
 # the level's last whole sign-off run under its line naming the run and the
 # synthesis inputs. Nothing is rebuilt: the record is of the files as they
 # stand, so the picture and the run must be of the same layout.
@@ -611,10 +614,11 @@ define record_route_rules
 record-route-$(1):
 	mkdir -p runs
 	convert $(call RESULTS,$(1))/6_final.png -resize $(RECORD_IMAGE_SIZE)x$(RECORD_IMAGE_SIZE) -colors 64 PNG8:runs/$(1)_routed.png
+	convert $(call RESULTS,$(1))/6_final_spares.png -resize $(RECORD_IMAGE_SIZE)x$(RECORD_IMAGE_SIZE) -colors 64 PNG8:runs/$(1)_spares.png
 	{ head -1 $(BUILD_FLOW)/$(1)/signoff_full.log; \
 	  echo; \
 	  grep -E '^(PASS|FAIL|ERROR|N/A|OPEN|SIGNOFF|figures|  )' $(BUILD_FLOW)/$(1)/signoff_full.log | sed 's|$(abspath $(BUILD))/|build/|g; s|$(realpath $(BUILD))/|build/|g'; \
 	} > runs/$(1)_signoff.txt
-	ls -l runs/$(1)_routed.png runs/$(1)_signoff.txt
+	ls -l runs/$(1)_routed.png runs/$(1)_spares.png runs/$(1)_signoff.txt
 endef
 $(foreach level,$(LEVELS),$(eval $(call record_route_rules,$(level))))

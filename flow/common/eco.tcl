@@ -41,10 +41,16 @@ proc note {text} {
 # ============================================================================
 # Fill gives way to the new cells and comes back at the end. The router keeps
 # its view of the wires from here on, so that only changed nets are routed
-# again.
-remove_fillers
+# again. A change in metal alone (ECO_METAL_ONLY) keeps every cell and the
+# fill where they are, and takes its gates from the spares.
+set metal_only [expr {[info exists ::env(ECO_METAL_ONLY)] && $::env(ECO_METAL_ONLY)}]
+if {!$metal_only} {
+  remove_fillers
+}
 
 set start_cells 0
+set start_spares 0
+set start_pins [dict create]
 set start_place [dict create]
 set start_master [dict create]
 foreach inst [$block getInsts] {
@@ -52,6 +58,11 @@ foreach inst [$block getInsts] {
   if {[$master isFiller]} continue
   dict set start_place [$inst getName] [$inst getLocation]
   dict set start_master [$inst getName] [$master getName]
+  if {[string match spare_* [$inst getName]]} {
+    dict set start_pins [$inst getName] [lmap iterm [$inst getITerms] {
+      expr {[$iterm getNet] eq "NULL" ? "-" : [[$iterm getNet] getName]}}]
+    incr start_spares
+  }
   if {![$master isBlock] && ![string match TAPCELL* [$master getName]]} {
     incr start_cells
   }
@@ -170,6 +181,9 @@ proc is_buffer {master_name} {
 # their kind, which an enable added by the change may alter.
 proc register_key {name} {
   set name [string map {\\ {}} $name]
+  if {[info exists ::register_alias($name)]} {
+    set name $::register_alias($name)
+  }
   regsub {\$_[A-Z0-9_]+_$} $name {} name
   return $name
 }
@@ -370,6 +384,7 @@ proc old_pin_net {inst pin} {
 }
 
 foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} continue
   set key [register_key [$inst getName]]
   if {[is_flop [[$inst getMaster] getName]]} {
     set old_register($key) $inst
@@ -617,6 +632,7 @@ proc resolve {net} {
         if {$target ne $old_net} {
           reconnect $iterm $target
           incr ::rewired
+          note "  joined anew: [$twin getName]/$input"
         }
       }
       return $resolved($net)
@@ -789,6 +805,9 @@ proc chain_terminal {flop} {
 }
 
 set chains [trace_chains]
+if {$metal_only && [llength $removed_registers]} {
+  utl::error FLW 76 "[llength $removed_registers] flops are removed, which a change in metal can't do"
+}
 
 # Removed flops leave their chain: the next pin takes the removed flop's
 # scan input
@@ -808,7 +827,34 @@ foreach flop $removed_registers {
 # ============================================================================
 # Dead logic
 # ============================================================================
-# Gates whose outputs drive nothing are removed, back along their inputs.
+# Gates whose outputs drive nothing are removed, back along their inputs. In
+# metal, a cell of the start stays as an unused gate: its output is freed
+# and its inputs go to the tie net of the nearest spare island.
+set retired {}
+proc retire_cell {inst} {
+  lassign [$inst getLocation] x y
+  set best ""
+  foreach tie [[ord::get_db_block] getInsts] {
+    if {![string match spare_*_tie [$tie getName]]} continue
+    lassign [$tie getLocation] tie_x tie_y
+    set distance [expr {abs($tie_x - $x) + abs($tie_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best [[$tie findITerm L] getNet]
+      set best_distance $distance
+    }
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    $iterm disconnect
+    touch $net
+    if {[$iterm isInputSignal]} {
+      $iterm connect $best
+      touch $best
+    }
+  }
+  lappend ::retired [$inst getName]
+}
 set removed_cells 0
 set work $loose_nets
 while {[llength $work]} {
@@ -845,7 +891,11 @@ while {[llength $work]} {
   }
   dict unset touched_nets [$net getName]
   set outputs [lmap iterm [$driver getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getNet] : [continue]}}]
-  odb::dbInst_destroy $driver
+  if {$metal_only && [dict exists $start_place [$driver getName]]} {
+    retire_cell $driver
+  } else {
+    odb::dbInst_destroy $driver
+  }
   foreach output $outputs {
     if {$output ne "NULL" && [llength [$output getITerms]] == 0 && [llength [$output getBTerms]] == 0} {
       dict unset touched_nets [$output getName]
@@ -861,245 +911,47 @@ while {[llength $work]} {
 # Every endpoint of the patched database must now have the signature and
 # support of the new netlist. Cells that are kept by name and joined anew
 # change the function of all their loads, which this check covers too.
-read_database patched
-set differing 0
-foreach inst [lsort [array names new_master]] {
-  set master_name $new_master($inst)
-  if {[is_flop $master_name]} {
-    set pins {D}
-  } elseif {[string match ICG* $master_name] || [[$db findMaster $master_name] isBlock]} {
-    set pins [expr {[[$db findMaster $master_name] isBlock] ? [dict keys $new_inputs($inst)] : {ENA}}]
-  } else {
-    continue
+# A register that stands on a spare flop is found under the spare's name.
+proc check_patch {tag} {
+  global new_master new_inputs new_ports db block
+  read_database $tag
+  set differing 0
+  foreach inst [lsort [array names new_master]] {
+    set master_name $new_master($inst)
+    if {[is_flop $master_name]} {
+      set pins {D}
+    } elseif {[string match ICG* $master_name] || [[$db findMaster $master_name] isBlock]} {
+      set pins [expr {[[$db findMaster $master_name] isBlock] ? [dict keys $new_inputs($inst)] : {ENA}}]
+    } else {
+      continue
+    }
+    set name [database_name $inst]
+    if {[info exists ::spare_of($inst)]} {
+      set name $::spare_of($inst)
+    }
+    set patched_inst [$block findInst $name]
+    foreach pin $pins {
+      set net [[$patched_inst findITerm $pin] getNet]
+      if {[net_identity new [dict get $new_inputs($inst) $pin]] ne [net_identity $tag [$net getName]]} {
+        incr differing
+        note "  still differs: [$patched_inst getName]/$pin"
+      }
+    }
   }
-  set patched_inst [$block findInst [database_name $inst]]
-  foreach pin $pins {
-    set net [[$patched_inst findITerm $pin] getNet]
-    if {[net_identity new [dict get $new_inputs($inst) $pin]] ne [net_identity patched [$net getName]]} {
+  foreach port [array names new_ports] {
+    if {$new_ports($port) ne "output" || [string match scan_out* $port]} continue
+    if {[net_identity new $port] ne [net_identity $tag [[[$block findBTerm $port] getNet] getName]]} {
       incr differing
-      note "  still differs: [$patched_inst getName]/$pin"
+      note "  still differs: $port"
     }
   }
-}
-foreach port [array names new_ports] {
-  if {$new_ports($port) ne "output" || [string match scan_out* $port]} continue
-  if {[net_identity new $port] ne [net_identity patched [[[$block findBTerm $port] getNet] getName]]} {
-    incr differing
-    note "  still differs: $port"
+  if {$differing} {
+    utl::error FLW 74 "$differing endpoints still differ from the new netlist"
   }
 }
-if {$differing} {
-  utl::error FLW 74 "$differing endpoints still differ from the new netlist"
-}
+check_patch patched
 
-# ============================================================================
-# Placement
-# ============================================================================
-# New cells that the hand edit has not placed start at the mean place of the
-# cells they connect to, then the detailed placer makes them legal with
-# every other cell held.
-global_connect
-
-proc centre {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-set core [$block getCoreArea]
-set unplaced [dict create]
-foreach inst $added_cells {
-  if {[$inst isPlaced]} continue
-  dict set unplaced $inst [list [expr {([$core xMin] + [$core xMax]) / 2}] [expr {([$core yMin] + [$core yMax]) / 2}]]
-}
-for {set round 0} {$round < 8} {incr round} {
-  dict for {inst place} $unplaced {
-    set sum_x 0
-    set sum_y 0
-    set points 0
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] ni {SIGNAL}} continue
-      if {[llength [$net getITerms]] > 30} continue
-      foreach other [$net getITerms] {
-        set neighbour [$other getInst]
-        if {$neighbour eq $inst} continue
-        if {[dict exists $unplaced $neighbour]} {
-          lassign [dict get $unplaced $neighbour] x y
-        } else {
-          lassign [centre $neighbour] x y
-        }
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
-        incr points
-      }
-    }
-    if {$points} {
-      dict set unplaced $inst [list [expr {$sum_x / $points}] [expr {$sum_y / $points}]]
-    }
-  }
-}
-dict for {inst place} $unplaced {
-  $inst setLocation {*}$place
-  $inst setPlacementStatus PLACED
-}
-
-# ============================================================================
-# Clock and scan of new flops
-# ============================================================================
-# A new flop joins the nearest leaf of the tree behind the same clock gate,
-# or of the ungated tree, and takes scan_en from its nearest scan flop. No
-# clock cell is added.
-set scan_flops {}
-foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]] || [lsearch -exact $added_cells $inst] >= 0} continue
-  lappend scan_flops $inst
-  set clock_net [[$inst findITerm CLK] getNet]
-  dict lappend leaves [clock_source $clock_net] [list $clock_net $inst]
-}
-
-proc distance {a b} {
-  lassign [centre $a] ax ay
-  lassign [centre $b] bx by
-  return [expr {abs($ax - $bx) + abs($ay - $by)}]
-}
-
-proc nearest {inst candidates} {
-  set best ""
-  foreach candidate $candidates {
-    set length [distance $inst [lindex $candidate end]]
-    if {$best eq "" || $length < $best_length} {
-      set best $candidate
-      set best_length $length
-    }
-  }
-  return $best
-}
-
-set chain_of [dict create]
-set index 0
-foreach chain $chains {
-  foreach flop $chain {
-    dict set chain_of $flop $index
-  }
-  incr index
-}
-set max_length $::env(ECO_SCAN_MAX)
-set leaf_sinks [dict create]
-
-foreach name $new_registers {
-  set flop [$block findInst [database_name $name]]
-  set source [new_clock_source $name]
-  if {![dict exists $leaves $source]} {
-    utl::error FLW 69 "No clock leaf behind $source for $name"
-  }
-  set candidates {}
-  foreach candidate [dict get $leaves $source] {
-    set leaf_name [[lindex $candidate 0] getName]
-    if {![dict exists $leaf_sinks $leaf_name] || [dict get $leaf_sinks $leaf_name] < $::env(ECO_LEAF_SINKS)} {
-      lappend candidates $candidate
-    }
-  }
-  lassign [nearest $flop $candidates] leaf neighbour
-  dict incr leaf_sinks [$leaf getName]
-  [$flop findITerm CLK] connect $leaf
-  touch $leaf
-  [$flop findITerm SE] connect [[$neighbour findITerm SE] getNet]
-  touch [[$neighbour findITerm SE] getNet]
-
-  # Into the nearest chain that has room, after its nearest flop on the same
-  # clock leaf if there is one, since a link between leaves has their skew
-  # against its hold
-  set candidates {}
-  set same_leaf {}
-  foreach chained [dict keys $chain_of] {
-    if {[llength [lindex $chains [dict get $chain_of $chained]]] < $max_length} {
-      lappend candidates [list $chained]
-      if {[[$chained findITerm CLK] getNet] eq $leaf} {
-        lappend same_leaf [list $chained]
-      }
-    }
-  }
-  if {![llength $candidates]} {
-    utl::error FLW 70 "Every chain holds $max_length flops"
-  }
-  if {[llength $same_leaf]} {
-    set candidates $same_leaf
-  }
-  set before [lindex [nearest $flop $candidates] 0]
-  set terminal [chain_terminal $before]
-  [$flop findITerm SI] connect [$terminal getNet]
-  touch [$terminal getNet]
-  reconnect $terminal [[$flop findITerm QN] getNet]
-  set chain [dict get $chain_of $before]
-  set members [lindex $chains $chain]
-  set position [lsearch -exact $members $before]
-  lset chains $chain [linsert $members [expr {$position + 1}] $flop]
-  dict set chain_of $flop $chain
-  note "  added [$flop getName] on [$leaf getName], chain $chain after [$before getName]"
-}
-
-# ============================================================================
-# Legal places
-# ============================================================================
-# Every cell of the start is held while the placer and the repair work, so
-# that only new ones move.
-proc hold_start_cells {} {
-  set ::held [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[dict exists $::start_place [$inst getName]]} {
-      set status [$inst getPlacementStatus]
-      if {$status in {PLACED FIRM}} {
-        dict set ::held $inst $status
-        $inst setPlacementStatus LOCKED
-      }
-    }
-  }
-}
-
-proc release_start_cells {} {
-  dict for {inst status} $::held {
-    $inst setPlacementStatus $status
-  }
-}
-
-hold_start_cells
-detailed_placement
-global_route -end_incremental
-
-# ============================================================================
-# Timing repair
-# ============================================================================
-# Only new cells are sized, and buffers may go on any net unless the
-# revision's repair settings bar them. Cells of the start are untouchable
-# for the repair.
-estimate_parasitics -global_routing
-note [format "after the patch: setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
-
-# The change's own nets and input pins, by name, since the setup repair may
-# rebuild its cells
-set change_nets {}
-set change_pins [dict create]
-foreach inst [$block getInsts] {
-  if {[dict exists $start_place [$inst getName]]} {
-    set_dont_touch [sta::db_inst_to_sta $inst]
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-      lappend change_nets [[$iterm getNet] getName]
-    } elseif {[$iterm isInputSignal]} {
-      dict set change_pins "[$inst getName]/[[$iterm getMTerm] getName]" 1
-    }
-  }
-}
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) {*}$::env(ECO_REPAIR_ARGS)
-
-# Hold is mended only on paths through the change's own cells. Endpoints
-# that none of them reaches keep the slack they were signed off with, since
-# padding each one that lies near the margin would put buffers on many of
-# the start's nets.
+# Endpoints that a change's nets and input pins reach
 proc new_endpoints {nets pins} {
   set block [ord::get_db_block]
   set reached $pins
@@ -1134,45 +986,262 @@ proc new_endpoints {nets pins} {
   }
   return $reached
 }
+set max_length $::env(ECO_SCAN_MAX)
+if {$metal_only} {
+  source $::env(ECO_FLOW_DIR)/eco_spares.tcl
+  check_patch spared
+  source $::env(ECO_FLOW_DIR)/eco_spares_hold.tcl
+} else {
+  # ============================================================================
+  # Placement
+  # ============================================================================
+  # New cells that the hand edit has not placed start at the mean place of the
+  # cells they connect to, then the detailed placer makes them legal with
+  # every other cell held.
+  global_connect
 
-set reached [new_endpoints $change_nets $change_pins]
-set old_endpoints {}
-foreach pin [all_registers -data_pins] {
-  set iterm [sta::sta_to_db_pin $pin]
-  if {![dict exists $reached "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]} {
-    lappend old_endpoints $pin
+  proc centre {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
   }
-}
-foreach port [all_outputs] {
-  if {![dict exists $reached [get_full_name $port]]} {
-    lappend old_endpoints $port
-  }
-}
-set_false_path -hold -to $old_endpoints
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$::env(ECO_REPAIR_ARGS)
-unset_path_exceptions -hold -to $old_endpoints
-note "hold mended on [expr {[llength [all_registers -data_pins]] + [llength [all_outputs]] - [llength $old_endpoints]}] endpoints that the change reaches"
-detailed_placement
-release_start_cells
-check_placement
-global_route -end_incremental
-foreach inst [$block getInsts] {
-  if {[dict exists $start_place [$inst getName]]} {
-    unset_dont_touch [sta::db_inst_to_sta $inst]
-  }
-}
-estimate_parasitics -global_routing
-note [format "after repair: setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
 
-set added_cells {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {![dict exists $start_place [$inst getName]] && ![$master isFiller] && ![string match TAPCELL* [$master getName]]} {
-    lappend added_cells $inst
-    foreach iterm [$inst getITerms] {
-      touch [$iterm getNet]
+  set core [$block getCoreArea]
+  set unplaced [dict create]
+  foreach inst $added_cells {
+    if {[$inst isPlaced]} continue
+    dict set unplaced $inst [list [expr {([$core xMin] + [$core xMax]) / 2}] [expr {([$core yMin] + [$core yMax]) / 2}]]
+  }
+  for {set round 0} {$round < 8} {incr round} {
+    dict for {inst place} $unplaced {
+      set sum_x 0
+      set sum_y 0
+      set points 0
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ni {SIGNAL}} continue
+        if {[llength [$net getITerms]] > 30} continue
+        foreach other [$net getITerms] {
+          set neighbour [$other getInst]
+          if {$neighbour eq $inst} continue
+          if {[dict exists $unplaced $neighbour]} {
+            lassign [dict get $unplaced $neighbour] x y
+          } else {
+            lassign [centre $neighbour] x y
+          }
+          set sum_x [expr {$sum_x + $x}]
+          set sum_y [expr {$sum_y + $y}]
+          incr points
+        }
+      }
+      if {$points} {
+        dict set unplaced $inst [list [expr {$sum_x / $points}] [expr {$sum_y / $points}]]
+      }
     }
   }
+  dict for {inst place} $unplaced {
+    $inst setLocation {*}$place
+    $inst setPlacementStatus PLACED
+  }
+
+  # ============================================================================
+  # Clock and scan of new flops
+  # ============================================================================
+  # A new flop joins the nearest leaf of the tree behind the same clock gate,
+  # or of the ungated tree, and takes scan_en from its nearest scan flop. No
+  # clock cell is added.
+  set scan_flops {}
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]] || [lsearch -exact $added_cells $inst] >= 0} continue
+    lappend scan_flops $inst
+    set clock_net [[$inst findITerm CLK] getNet]
+    dict lappend leaves [clock_source $clock_net] [list $clock_net $inst]
+  }
+
+  proc distance {a b} {
+    lassign [centre $a] ax ay
+    lassign [centre $b] bx by
+    return [expr {abs($ax - $bx) + abs($ay - $by)}]
+  }
+
+  proc nearest {inst candidates} {
+    set best ""
+    foreach candidate $candidates {
+      set length [distance $inst [lindex $candidate end]]
+      if {$best eq "" || $length < $best_length} {
+        set best $candidate
+        set best_length $length
+      }
+    }
+    return $best
+  }
+
+  set chain_of [dict create]
+  set index 0
+  foreach chain $chains {
+    foreach flop $chain {
+      dict set chain_of $flop $index
+    }
+    incr index
+  }
+  set max_length $::env(ECO_SCAN_MAX)
+  set leaf_sinks [dict create]
+
+  foreach name $new_registers {
+    set flop [$block findInst [database_name $name]]
+    set source [new_clock_source $name]
+    if {![dict exists $leaves $source]} {
+      utl::error FLW 69 "No clock leaf behind $source for $name"
+    }
+    set candidates {}
+    foreach candidate [dict get $leaves $source] {
+      set leaf_name [[lindex $candidate 0] getName]
+      if {![dict exists $leaf_sinks $leaf_name] || [dict get $leaf_sinks $leaf_name] < $::env(ECO_LEAF_SINKS)} {
+        lappend candidates $candidate
+      }
+    }
+    lassign [nearest $flop $candidates] leaf neighbour
+    dict incr leaf_sinks [$leaf getName]
+    [$flop findITerm CLK] connect $leaf
+    touch $leaf
+    [$flop findITerm SE] connect [[$neighbour findITerm SE] getNet]
+    touch [[$neighbour findITerm SE] getNet]
+
+    # Into the nearest chain that has room, after its nearest flop on the same
+    # clock leaf if there is one, since a link between leaves has their skew
+    # against its hold
+    set candidates {}
+    set same_leaf {}
+    foreach chained [dict keys $chain_of] {
+      if {[llength [lindex $chains [dict get $chain_of $chained]]] < $max_length} {
+        lappend candidates [list $chained]
+        if {[[$chained findITerm CLK] getNet] eq $leaf} {
+          lappend same_leaf [list $chained]
+        }
+      }
+    }
+    if {![llength $candidates]} {
+      utl::error FLW 70 "Every chain holds $max_length flops"
+    }
+    if {[llength $same_leaf]} {
+      set candidates $same_leaf
+    }
+    set before [lindex [nearest $flop $candidates] 0]
+    set terminal [chain_terminal $before]
+    [$flop findITerm SI] connect [$terminal getNet]
+    touch [$terminal getNet]
+    reconnect $terminal [[$flop findITerm QN] getNet]
+    set chain [dict get $chain_of $before]
+    set members [lindex $chains $chain]
+    set position [lsearch -exact $members $before]
+    lset chains $chain [linsert $members [expr {$position + 1}] $flop]
+    dict set chain_of $flop $chain
+    note "  added [$flop getName] on [$leaf getName], chain $chain after [$before getName]"
+  }
+
+  # ============================================================================
+  # Legal places
+  # ============================================================================
+  # Every cell of the start is held while the placer and the repair work, so
+  # that only new ones move.
+  proc hold_start_cells {} {
+    set ::held [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[dict exists $::start_place [$inst getName]]} {
+        set status [$inst getPlacementStatus]
+        if {$status in {PLACED FIRM}} {
+          dict set ::held $inst $status
+          $inst setPlacementStatus LOCKED
+        }
+      }
+    }
+  }
+
+  proc release_start_cells {} {
+    dict for {inst status} $::held {
+      $inst setPlacementStatus $status
+    }
+  }
+
+  hold_start_cells
+  detailed_placement
+  global_route -end_incremental
+
+  # ============================================================================
+  # Timing repair
+  # ============================================================================
+  # Only new cells are sized, and buffers may go on any net unless the
+  # revision's repair settings bar them. Cells of the start are untouchable
+  # for the repair.
+  estimate_parasitics -global_routing
+  note [format "after the patch: setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
+
+  # The change's own nets and input pins, by name, since the setup repair may
+  # rebuild its cells
+  set change_nets {}
+  set change_pins [dict create]
+  foreach inst [$block getInsts] {
+    if {[dict exists $start_place [$inst getName]]} {
+      set_dont_touch [sta::db_inst_to_sta $inst]
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend change_nets [[$iterm getNet] getName]
+      } elseif {[$iterm isInputSignal]} {
+        dict set change_pins "[$inst getName]/[[$iterm getMTerm] getName]" 1
+      }
+    }
+  }
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) {*}$::env(ECO_REPAIR_ARGS)
+
+  # Hold is mended only on paths through the change's own cells. Endpoints
+  # that none of them reaches keep the slack they were signed off with, since
+  # padding each one that lies near the margin would put buffers on many of
+  # the start's nets.
+
+
+  set reached [new_endpoints $change_nets $change_pins]
+  set old_endpoints {}
+  foreach pin [all_registers -data_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {![dict exists $reached "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]} {
+      lappend old_endpoints $pin
+    }
+  }
+  foreach port [all_outputs] {
+    if {![dict exists $reached [get_full_name $port]]} {
+      lappend old_endpoints $port
+    }
+  }
+  set_false_path -hold -to $old_endpoints
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$::env(ECO_REPAIR_ARGS)
+  unset_path_exceptions -hold -to $old_endpoints
+  note "hold mended on [expr {[llength [all_registers -data_pins]] + [llength [all_outputs]] - [llength $old_endpoints]}] endpoints that the change reaches"
+  detailed_placement
+  release_start_cells
+  check_placement
+  global_route -end_incremental
+  foreach inst [$block getInsts] {
+    if {[dict exists $start_place [$inst getName]]} {
+      unset_dont_touch [sta::db_inst_to_sta $inst]
+    }
+  }
+  estimate_parasitics -global_routing
+  note [format "after repair: setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
+
+  set added_cells {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![dict exists $start_place [$inst getName]] && ![$master isFiller] && ![string match TAPCELL* [$master getName]]} {
+      lappend added_cells $inst
+      foreach iterm [$inst getITerms] {
+        touch [$iterm getNet]
+      }
+    }
+  }
+
 }
 
 # ============================================================================
@@ -1195,7 +1264,9 @@ proc clear_wires {names} {
 
 set touched [lsort [dict keys $touched_nets]]
 clear_wires $touched
-repair_antennas
+if {!$metal_only} {
+  repair_antennas
+}
 
 set route_args [list -output_drc $::env(ECO_DRC_REPORT) -verbose 1]
 for {set attempt 1} {1} {incr attempt} {
@@ -1217,7 +1288,7 @@ for {set attempt 1} {1} {incr attempt} {
   clear_wires $blocked
 }
 
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+for {set round 0} {!$metal_only && $round < 3 && [check_antennas]} {incr round} {
   repair_antennas
   detailed_route {*}$route_args
 }
@@ -1228,7 +1299,9 @@ if {[file size $::env(ECO_DRC_REPORT)] > 0} {
   utl::error FLW 75 "Detailed routing left violations, see $::env(ECO_DRC_REPORT)"
 }
 
-filler_placement $::env(ECO_FILL_CELLS)
+if {!$metal_only} {
+  filler_placement $::env(ECO_FILL_CELLS)
+}
 global_connect
 check_placement
 
@@ -1269,9 +1342,24 @@ set by_master [dict create]
 foreach inst $added_cells {
   dict incr by_master [[$inst getMaster] getName]
 }
-set budget [expr {int($start_cells * $::env(ECO_CELL_SHARE) / 100.0)}]
+# Spares whose pins joined other nets are in use. The share counts the
+# start's cells without its spares.
+set spares_in_use 0
+dict for {name pins} $start_pins {
+  set inst [$block findInst $name]
+  set now [lmap iterm [$inst getITerms] {expr {[$iterm getNet] eq "NULL" ? "-" : [[$iterm getNet] getName]}}]
+  if {$now ne $pins} {
+    incr spares_in_use
+  }
+}
+set own_cells [expr {$start_cells - $start_spares}]
+set budget [expr {int($own_cells * $::env(ECO_CELL_SHARE) / 100.0)}]
 note ""
 note [format "%-32s %8d" "standard cells at the start" $start_cells]
+note [format "%-32s %8d" "spare cells at the start" $start_spares]
+note [format "%-32s %8d" "standard cells without spares" $own_cells]
+note [format "%-32s %8d" "spares brought into use" $spares_in_use]
+note [format "%-32s %8d" "cells left unused" [llength $retired]]
 note [format "%-32s %8d" "cells added" [llength $added_cells]]
 # Names that the sign-off's frozen check will list, for its except key
 set removed 0
@@ -1299,7 +1387,7 @@ note [format "%-32s %8d" "cells removed" $removed]
 note [format "%-32s %8d" "cells moved" $moved]
 note [format "%-32s %8d" "cells resized" $resized]
 note [format "%-32s %8d" "kept cell inputs joined anew" $rewired]
-note [format "%-32s %8d" "added and moved, at most" $budget]
+note [format "%-32s %8d" "spares, added and moved, at most" $budget]
 note [format "%-32s %8d" "nets routed again" [llength $touched]]
 dict for {master_name number} $by_master {
   note [format "  %-30s %8d" $master_name $number]
@@ -1308,6 +1396,7 @@ close $report
 
 write_db $::env(ECO_OUT_DB)
 
-if {[llength $added_cells] + $moved > $budget} {
-  utl::error FLW 72 "[expr {[llength $added_cells] + $moved}] cells added or moved, over $budget"
+set spent [expr {$spares_in_use + [llength $added_cells] + $moved}]
+if {$spent > $budget} {
+  utl::error FLW 72 "$spent spares used or cells added or moved, over $budget"
 }

@@ -111,6 +111,17 @@ foreach chain_set $::env(SCAN_CHAINS) {
     lappend flops $inst
   }
 
+  # Flops added on the clock port's net since the timer last searched the
+  # clock network (spares) are not among its registers yet
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]] || [dict exists $chained [$inst getName]]} continue
+    set clock_net [[$inst findITerm CLK] getNet]
+    if {$clock_net ne "NULL" && [$clock_net getName] eq $clock && [llength [$clock_net getBTerms]]} {
+      dict set chained [$inst getName] $clock
+      lappend flops $inst
+    }
+  }
+
   set count [expr {$last - $first + 1}]
   set length [expr {int(ceil(double([llength $flops]) / $count))}]
   if {$length > $max_length} {

@@ -67,8 +67,40 @@ export PDN_TCL = $(COMMON_DIR)/pdn_partition.tcl
 # ----------------------------------------------------------------------------
 export PLACE_DENSITY = 0.60
 
+# Spare islands, one column down the cell strip, placed after global
+# placement and before the scan chains are stitched. Two groups of SLVT
+# spares stand by the way allocation and the status read.
+export SPARE_ISLAND_MIX = INVx2_ASAP7_75t_R 2 SDFHx1_ASAP7_75t_R 3 AO32x1_ASAP7_75t_R 1 \
+                          AND2x2_ASAP7_75t_R 2 OR2x2_ASAP7_75t_R 1 AND3x1_ASAP7_75t_R 1 \
+                          OR3x1_ASAP7_75t_R 1 AO21x1_ASAP7_75t_R 1 OA21x2_ASAP7_75t_R 1 \
+                          AO22x1_ASAP7_75t_R 1 NAND2x1_ASAP7_75t_R 1 NOR2x1_ASAP7_75t_R 1 \
+                          XOR2x1_ASAP7_75t_R 1 BUFx2_ASAP7_75t_R 1 BUFx4_ASAP7_75t_R 1
+export SPARE_ISLAND_WIDTH  = 5.0
+export SPARE_CLUSTER_WIDTH = 10.0
+export SPARE_CELL_GAP      = 2
+export SPARE_PITCH         = 46.0 16.8
+export SPARE_CLUSTERS      = {23.3 106.2} \
+                               {NAND2x1_ASAP7_75t_SL 22 NAND2x2_ASAP7_75t_SL 2 INVx2_ASAP7_75t_SL 14 \
+                                INVx4_ASAP7_75t_SL 2 OR5x1_ASAP7_75t_SL 11 OR4x1_ASAP7_75t_SL 10 \
+                                AND3x1_ASAP7_75t_SL 9 AND3x2_ASAP7_75t_SL 2 AO22x2_ASAP7_75t_SL 8 \
+                                AND2x2_ASAP7_75t_SL 8 OR2x2_ASAP7_75t_SL 7 NAND3x1_ASAP7_75t_SL 5 \
+                                AND4x1_ASAP7_75t_SL 5 OA21x2_ASAP7_75t_SL 4 AO32x1_ASAP7_75t_SL 4 \
+                                AO21x2_ASAP7_75t_SL 3 NOR3x1_ASAP7_75t_SL 3 AO332x1_ASAP7_75t_SL 3 \
+                                AO331x1_ASAP7_75t_SL 2 OR3x1_ASAP7_75t_SL 3 OA33x2_ASAP7_75t_SL 2 \
+                                OA211x2_ASAP7_75t_SL 2 BUFx4_ASAP7_75t_SL 4} \
+                             {23.7 34.0} \
+                               {SDFHx1_ASAP7_75t_SL 9 INVx2_ASAP7_75t_SL 12 AO332x1_ASAP7_75t_SL 8 \
+                                AND2x2_ASAP7_75t_SL 8 AO221x1_ASAP7_75t_SL 6 OR3x1_ASAP7_75t_SL 4 \
+                                AO32x1_ASAP7_75t_SL 4 AOI21x1_ASAP7_75t_SL 2 AND3x1_ASAP7_75t_SL 2 \
+                                OA21x2_ASAP7_75t_SL 2 XOR2x1_ASAP7_75t_SL 2 NOR2x1_ASAP7_75t_SL 2 \
+                                OR5x1_ASAP7_75t_SL 1 NAND2x1_ASAP7_75t_SL 1 AO331x1_ASAP7_75t_SL 1 \
+                                OR4x1_ASAP7_75t_SL 1 AO21x1_ASAP7_75t_SL 1 OAI21x1_ASAP7_75t_SL 1 \
+                                BUFx2_ASAP7_75t_SL 4}
+export SPARE_TIE          = TIELOx1_ASAP7_75t_R
+export SPARE_CLOCK        = clk
+export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/global_place_post.tcl
+
 # Scan chains by location, as {clock first last} of the scan ports
-export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/scan_stitch.tcl
 export SCAN_CHAINS           = {clk 0 3}
 export SCAN_SYNC_FIRST       = *stage1*
 

@@ -71,9 +71,20 @@ export PDN_TCL = $(COMMON_DIR)/pdn_partition.tcl
 # ----------------------------------------------------------------------------
 export PLACE_DENSITY = 0.60
 
+# Spare islands, two columns over the cell area, placed after global
+# placement and before the scan chains are stitched
+export SPARE_ISLAND_MIX = INVx2_ASAP7_75t_R 3 SDFHx1_ASAP7_75t_R 3 AO32x1_ASAP7_75t_R 1 \
+                          AND2x2_ASAP7_75t_R 1 NOR2x1_ASAP7_75t_R 1 OA21x2_ASAP7_75t_R 1 \
+                          BUFx2_ASAP7_75t_R 1 BUFx4_ASAP7_75t_R 1
+export SPARE_ISLAND_WIDTH = 5.0
+export SPARE_CELL_GAP     = 2
+export SPARE_PITCH        = 10.0 14.0
+export SPARE_TIE          = TIELOx1_ASAP7_75t_R
+export SPARE_CLOCK        = clk
+export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/global_place_post.tcl
+
 # Scan chains by location, as {clock first last} of the scan ports. The
 # pool's flops need five chains of at most 1,000.
-export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/scan_stitch.tcl
 export SCAN_CHAINS           = {clk 0 4}
 export SCAN_SYNC_FIRST       = *stage1*
 

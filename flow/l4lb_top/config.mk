@@ -77,8 +77,22 @@ export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
 # ----------------------------------------------------------------------------
 export PLACE_DENSITY = 0.60
 
+# Spare islands on a grid over both strips, in a line along the spine's
+# south rows and below each channel, placed after global placement and
+# before the scan chains are stitched
+export SPARE_ISLAND_MIX = BUFx2_ASAP7_75t_R 2 BUFx4_ASAP7_75t_R 1 SDFHx1_ASAP7_75t_R 3 \
+                          INVx2_ASAP7_75t_R 2 AO32x1_ASAP7_75t_R 1 XOR2x1_ASAP7_75t_R 1 \
+                          AND2x2_ASAP7_75t_R 1 OA21x2_ASAP7_75t_R 1
+export SPARE_ISLAND_WIDTH = 5.0
+export SPARE_CELL_GAP     = 2
+export SPARE_PITCH        = 27.0 44.0
+export SPARE_LINES        = {1.5 40.0}
+export SPARE_CHANNEL_ENDS = 3.5
+export SPARE_TIE          = TIELOx1_ASAP7_75t_R
+export SPARE_CLOCK        = clk
+export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/global_place_post.tcl
+
 # Scan chains by location, as {clock first last} of the scan ports
-export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/scan_stitch.tcl
 # Ports 0-20 lead through the partitions' own chains
 export SCAN_CHAINS           = {clk 21 27} {aging_clk 28 28}
 export SCAN_SYNC_FIRST       = *stage1*
