@@ -15,18 +15,21 @@ gds   = "build/eco/rev1/l4lb_bank/final.gds"
 # ----------------------------------------------------------------------------
 # Frozen parts
 # ----------------------------------------------------------------------------
-# The change starts from the frozen design's routed bank. The eviction adds
-# gates beside the frozen ones and no flop, and removes, moves or resizes no
-# cell, so its frozen_except.toml lists nothing.
+# A change in metal: the revision joins spares of the base's routed bank to
+# its logic and adds, moves, resizes or removes no cell, so that every cell,
+# its place and the fill stay the base's. Revision 2 is held to the base
+# too, not to revision 1, so that it counts as a change in metal only if
+# both are.
 [frozen]
 start  = "build/l4lb_bank/final.def"
-keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "base_layers"]
 
-# At most 2% of the start's 8,164 standard cells are added or moved
+# No cell is added or moved. The spares that the change brings into use are
+# held to 2% of the bank's cells without spares by the project's own check.
 [[goal]]
 figure = "eco_cells"
 value  = "cells_added + cells_moved"
-max    = 163
+max    = 0
 
 # ----------------------------------------------------------------------------
 # Timing

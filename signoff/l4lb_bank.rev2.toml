@@ -15,33 +15,21 @@ gds   = "build/eco/rev2/l4lb_bank/final.gds"
 # ----------------------------------------------------------------------------
 # Frozen parts
 # ----------------------------------------------------------------------------
-# The change starts from the routed bank of the eviction revision. The names
-# under except are those that the ECO writes to its frozen_except.toml.
+# A change in metal: the revision joins spares of the base's routed bank to
+# its logic and adds, moves, resizes or removes no cell, so that every cell,
+# its place and the fill stay the base's. Revision 2 is held to the base
+# too, not to revision 1, so that it counts as a change in metal only if
+# both are.
 [frozen]
-start  = "build/eco/rev1/l4lb_bank/final.def"
-keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = [
-    # gates of the status logic that the change replaces
-    "_12383_", "_12407_", "_12408_", "_12409_", "_12410_", "_12427_", "_12428_",
-    "_12438_", "_12439_", "_12440_", "_12823_", "_12826_", "_12828_",
-    # the new flops, on existing clock leaves
-    "u_status.refused_count[0]$_SDFFE_PP0P_",
-    "u_status.refused_count[1]$_SDFFE_PP0P_",
-    "u_status.refused_count[2]$_SDFFE_PP0P_",
-    "u_status.refused_count[3]$_SDFFE_PP0P_",
-    "u_status.refused_count[4]$_SDFFE_PP0P_",
-    "u_status.refused_count[5]$_SDFFE_PP0P_",
-    "u_status.refused_count[6]$_SDFFE_PP0P_",
-    "u_status.refused_count[7]$_SDFFE_PP0P_",
-    "u_status.refused_seen$_SDFF_PP0_",
-]
-reason = "the nine telemetry flops join existing clock leaves, and the gates that the new count replaces leave"
+start  = "build/l4lb_bank/final.def"
+keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "base_layers"]
 
-# At most 2% of the start's 8,319 standard cells are added or moved
+# No cell is added or moved. The spares that the change brings into use are
+# held to 2% of the bank's cells without spares by the project's own check.
 [[goal]]
 figure = "eco_cells"
 value  = "cells_added + cells_moved"
-max    = 166
+max    = 0
 
 # ----------------------------------------------------------------------------
 # Timing
