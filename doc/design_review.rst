@@ -316,9 +316,80 @@ and corrected before any layout work. The findings are listed below.
        edge. At 374.112 um both edges keep 3.3 um.
      - sign-off ``drc`` of the top
 
-4. Open points
+4. Review of the release 1.2 plan
+=================================
+
+The plan for release 1.2, spare cells at every level and both revisions as
+changes in metal, was read against the requirements and the release 1.1
+project for breaks against budgets, limits, error cases and mode changes.
+The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 7 32 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E1
+     - Revision 1 came out at -25.0 ps after its hand edit with its new
+       gates made SLVT, and met setup only by resizing its own cells.
+       Revision 2 needed 36 new buffers and resizing. A change in metal can
+       neither resize nor change a threshold voltage, a mix from the bank's
+       histogram is almost all RVT and LVT, and the compare stage's reserve
+       starts at the macros' read data, not at the pending rows.
+     - high
+     - Both revisions were mapped onto a trial base with spares and timed
+       at SS and FF before the mix was fixed. Their mappings set two SLVT
+       groups by the allocation and status logic, and the base keeps a
+       200 ps setup reserve at SS into the pending rows, the responses and
+       the status read (Beihai-L4LB Design Specification, sections 8.5 and
+       9.9).
+     - record Spare cells, section 1; sign-off ``slack`` of both revision
+       banks
+   * - E2
+     - The revisions' goal ``cells_added + cells_moved`` reads 0 when every
+       gate is a spare, so the 2% limit would pass unchecked. An inverting
+       mix takes two cells for each non-inverting gate, and a histogram mix
+       holds too few buffers.
+     - high
+     - The ECO report counts the spares brought into use, and the project's
+       own check holds them, with any cell added or moved, to 2% of the
+       bank's cells without spares. The mix holds AND, OR, AO and OA gates
+       and buffers of two drives.
+     - ``make check-spare-budget`` and its spoilt case
+   * - E3
+     - Spare flops with a tied clock fall outside the scan chains, the
+       re-stitch takes only flops clocked by ``clk``, and hanging a spare on
+       a frozen leaf later needs an ``except`` entry that also takes it out
+       of the base-layer check.
+     - medium
+     - Spare flops are clocked from the clock port's net before the tree is
+       built, take ``scan_en`` and stand in the chains with only D tied. A
+       revision changes only D and the output's loads.
+     - ``make scan-shift``; sign-off ``frozen`` of both revision banks
+   * - E4
+     - Revision 2 starts from revision 1's routed bank. Had revision 1 fallen
+       back to an ECO that adds cells, revision 2 would pass its base-layer
+       check against a bank whose base layers differ from the release's.
+     - medium
+     - Both revisions' frozen tables hold ``base_layers`` against the
+       release 1.2 base's routed bank.
+     - sign-off ``frozen`` of both revision banks; ``make mask-diff``
+   * - E5
+     - The spine holds about 6,760 of the top's cells. A cell under the pool
+       lies about 130 um from either strip, so a change there needs long
+       wire in the only east-west path.
+     - medium
+     - Islands also stand in a line along the spine's south rows and below
+       the south end of each channel, inside the 70,000 um2 outline.
+     - record Spare cells, section 2; sign-off of the top
+
+5. Open points
 ==============
 
-Every finding is closed by its fix and its runs, except R5, which is
-covered only by the compare stage's reserve until the eviction revision and
-its test exist.
+Every finding is closed by its fix and its runs. R5 is covered by the
+revision 1 bench cases of the Beihai-L4LB Design Specification, section
+10.4, the sweep-window case among them.

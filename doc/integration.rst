@@ -275,10 +275,14 @@ checks below, which ``make signoff`` runs after the revision's layout.
 ============================================== ==================================================
 Check                                          Holds the revision to
 ============================================== ==================================================
-sign-off of the bank, frozen parts             the routed bank that the revision starts from
-                                               (ports, pins, pin order, outline, clock tree and
-                                               placement), with at most 2% of its standard cells
-                                               added or moved
+sign-off of the bank, frozen parts             the base's routed bank, for both revisions
+                                               (ports, pins, pin order, outline, clock tree,
+                                               placement and base layers: the same cells in the
+                                               same places, fill too), with no cell added or moved
+``make REV=<rev> check-spare-budget``          at most 2% of the bank's cells without spares
+                                               brought into use, added or moved
+``make REV=<rev> mask-diff``                   the base bank's GDS on every layer below the first
+                                               metal
 ``make REV=<rev> check-floorplan-l4lb_bank``   the base bank's die and core. The bank's
                                                utilization is reported as a figure only
 sign-off of the top, frozen parts              the base top's routed netlist (ports, every cell

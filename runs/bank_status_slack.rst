@@ -210,3 +210,44 @@ not listed, and why the repair chose slower cells on paths that met was not
 traced inside the tool. The global-route estimate that asked for a second
 hold buffer on ``request_set[7]`` was not reproduced. The stage estimates
 use placement parasitics, not the router's.
+
+8. Mended in release 1.2
+========================
+
+The bank's base layout changes in release 1.2 for its spare cells, so the
+fault was mended at its cause in the same release. The re-stitch now ends
+each chain on the leaf that holds the flop nearest the chain's scan output,
+and walks that leaf so that the chain ends on that flop. Ending the chains
+near their ports alone removed the three misses at the scan outputs, but
+the repair after the tree still started from 25 misses (worst -89.1 ps at
+``u_maintenance.aged_count[3]``): links of up to 144 um between leaves hung
+on flop outputs and slowed the flops' own paths. A link longer than 10 um
+is therefore driven by a BUFx2 beside its flop. The figures below come from
+the bank built from an empty folder with this change and no spares
+(sign-off ``--only slack``), against the release 1.1 run.
+
+======================================================= ============ ==========
+Figure                                                  Release 1.1  Mended
+======================================================= ============ ==========
+sign-off setup at SS                                    +47.2 ps     +79.0 ps
+sign-off hold at FF                                     +12.8 ps     +12.0 ps
+repair after the tree: setup misses at its start        28           0
+repair after the tree: cells resized                    2,574        3,735
+last flop to its port, chains 0 to 3 (um)               23.7 / 79.1  4.8 / 15.4
+                                                        / 114.1 /    / 31.5 /
+                                                        87.7         1.7
+hold buffers                                            287          284, and 93
+                                                                     link buffers
+worst slack into ``stat_data`` (status read)            +50.1 ps     +79.0 ps
+======================================================= ============ ==========
+
+The repair now starts from no miss, and the status read gets back its
+slack. It still resizes many cells on paths that meet timing: 3,735 with
+the 10 um link limit, 2,590 without link buffers, 2,726 at 5 um and 757 at
+20 um, with setup of +62.4, +53.2, +79.0 and +57.2 ps in that order. Part
+of the spread is the run-to-run noise of the repair, and the count was not
+traced further inside the tool. Each chain crosses into a later leaf once,
+at its last leaf, and the four crossings carry three hold buffers. The pool
+takes the same script: setup +44.0 ps (release 1.1 +46.0 ps), hold +9.7 ps.
+The release 1.2 figures of the bank, with spares and the setup reserve of
+the specification's section 9.9, are in the record Spare cells.
