@@ -125,12 +125,14 @@ export CLOCK_TRUNK_BUFFERS    = BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP
 
 # The far banks' clock pins are reached about 110 ps after the port, so
 # buffers at the register tree's root delay the top's registers by as much
-# as the latest partition lacks. The partitions aim 15 ps later than the
-# top's registers, since the top's registers came about 18 ps later after
-# routing than estimated at the tree, and the partitions' pins within 6 ps.
+# as the latest partition lacks. The partitions aim 30 ps later than the
+# top's registers, since the top's registers come about 18 ps later after
+# routing than estimated at the tree, and its spare flops, far out in the
+# islands, a further 15 ps later on average, while the partitions' pins
+# land within 6 ps of their aim.
 export CLOCK_ROOT_DELAY_BUFFER = BUFx4_ASAP7_75t_L
 export CLOCK_ROOT_DELAY_NET    = clk
-export MACRO_CLOCK_OFFSET      = 15
+export MACRO_CLOCK_OFFSET      = 30
 
 # Hold at the fast corner fell 4.7 ps from global to detailed routing in
 # the release build, so the margin covers that.
