@@ -874,6 +874,84 @@ edge, because the M4 landing pads of their vias break the end-of-line
 spacing to the 0.24 um deep edge pins where a pair stands within about
 0.3 um of an edge. The static drop is shared out as in section 9.6.
 
+8.5 Spare cells
+---------------
+
+Every level holds spare cells in its base layout, so that a late change can
+be made in metal alone. Spares are placed after global placement of the
+design's own cells and before the clock tree, and stay where they were put
+(placement status FIRM). Each gate's inputs are tied to a tie cell of its
+island, one tie cell for each twelve spares, and its output is left
+unloaded. Each spare flop (SDFHx1) is clocked from the clock port's own net,
+so that the tree builder takes it as a sink of the ungated tree, takes
+``scan_en`` and stands in a scan chain with only D tied. A change then
+joins D and the output's loads, and full scan, the chain lengths of section
+7.4 and the scan shift stay as they are.
+
+Most spares form islands of one fixed mix on a grid over the rows of a
+level. The mix follows the level's own cell histogram by function (drive and
+threshold set aside): inverters, flops and the AO32 that synthesis favours,
+with AND, OR, AO and OA gates and buffers of two drives added, since a
+change built from inverting gates alone takes two cells where one
+non-inverting gate serves. The islands are RVT. The mix of each level is
+listed below.
+
+===== ======================================================================
+Level Island mix (cells each)
+===== ======================================================================
+bank  INVx2 2, SDFHx1 3, AND2x2 2, AO32x1, OR2x2, AND3x1, OR3x1, AO21x1,
+      OA21x2, AO22x1, NAND2x1, NOR2x1, XOR2x1, BUFx2, BUFx4 (19)
+pool  INVx2 3, SDFHx1 3, AO32x1, AND2x2, NOR2x1, OA21x2, BUFx2, BUFx4 (12)
+top   BUFx2 2, BUFx4, SDFHx1 3, INVx2 2, AO32x1, XOR2x1, AND2x2, OA21x2
+      (12)
+===== ======================================================================
+
+The bank also holds two groups of SLVT spares that the revisions of section
+10 were mapped onto in a trial base before the mix was fixed (run record
+Spare cells, section 1). One stands at the centre of the allocation
+change, (23.3, 106.2) um, with the kinds and drives of the copied priority
+encoder, its select and the six output multiplexers. The other stands at the
+centre of the telemetry change, (23.7, 34.0) um, with nine flops and the
+gates of the count and the read multiplexer. Each group holds the cells
+that its revision took in the trial and a few more of each kind, since a
+spare of the right kind a few rows away is slower than one beside the
+logic. SLVT is used there because a change in metal can't resize a cell or
+change its threshold voltage. The groups add 206 cells, within the 35% SLVT
+cap of section 9.5.
+
+The counts are set as listed below, as placed in the release 1.2 run
+(``make signoff`` of commit 1094b8e), with the share of the level's routed
+standard cells. A bank holds about 5% of its cells because each revision may take up to 2%, and spares lie where they
+were put, not where a change needs them. The pool and the top hold about 2%.
+At the top, islands also stand in a line along the spine's south rows and
+below the south end of each channel, because a cell under the row of
+partitions lies about 130 um from either strip and the spine is the only
+east-west path. An island of the spine spreads its 12
+cells over three of the spine's 40 rows, and while its spares are unused it
+adds only their tie nets to the spine's tracks.
+
+===== ================== =================== ======= ======= ===========
+Level Islands            Pitch (um)          Gates   Ties    Share of
+                                             and               routed
+                                             flops             cells
+===== ================== =================== ======= ======= ===========
+bank  10, and 2 groups   46.0 x 16.8, one    396     38      4.9%
+                         column
+pool  27                 10.0 x 14.0         324     27      2.1%
+top   16 in the strips,  27.0 x 44.0 in the  372     31      2.1%
+      9 on the spine, 6  strips, 40.0 on the
+      below the channels spine
+===== ================== =================== ======= ======= ===========
+
+The largest distance from any cell of a level to a spare of a given kind
+follows from the pitch: half the pitch in each direction, plus half an
+island. It is measured after global placement for each kind (``spares.rpt``
+of the placement step, release 1.2 run), and the largest over the islands'
+kinds is 16.2 um in the bank, 15.2 um in the pool and 38.3 um in the top,
+where the strips' grid is coarsest. Kinds that stand only in the bank's groups are farther from
+the rest of the bank (up to 143 um), which is why they serve the two
+revisions and not a change elsewhere.
+
 9. Budgets
 ==========
 
@@ -1062,6 +1140,34 @@ run, with the busy VIP in PENDING as well. The run fails when any of its
 three figures is below 99%. In the one-bank run every insert costs the two
 withdrawn cycles of section 3.5, so eight packets take ten cycles.
 
+9.9 Setup reserve for changes in metal
+--------------------------------------
+
+A change in metal is built from spares that stand some rows away, at a
+drive and threshold that can't be changed, so the base bank keeps a setup
+reserve at SS on the paths that the revisions change: from any register
+into the pending rows (way allocation), the response registers and the
+status read. The layout's constraints hold these paths to 800 ps, a reserve
+of 200 ps, while sign-off times them against the full period. The reserve
+follows from the trial of the run record Spare cells, section 1, whose
+main steps are listed below (revision 1's setup at SS on the ECO's
+global-route estimate).
+
+=================================================== ==============
+Trial base                                          Revision 1
+=================================================== ==============
+spares of the change's kinds, no reserve            -98.3 ps
+the same, 120 ps reserve                            +19.6 ps
+mended scan re-stitch, 160 ps reserve               -68.2 ps
+200 ps reserve, spares of the change's drives       +16.9 ps
+=================================================== ==============
+
+Revision 1 copies the allocation encoder beside the kept one and selects
+between them at its outputs, so the path from a pending row through the
+compare into the allocation gains the multiplexer and the wire to the
+group. The reserve leaves the base's compare stage at its own 100 ps
+reserve of section 9.4.
+
 10. Planned functional changes
 ==============================
 
@@ -1182,17 +1288,23 @@ aging_rst_n         unchanged, because the reset does not reach the banks. A
                     rises again reads the values from before the reset
 =================== ==============================================================
 
-The nine new flops take an existing clock leaf with a hold enable in their
-data path, because no new clock gate may be added.
+The nine new flops stand on spare flops of the bank (section 8.5), which
+are clocked from the ungated tree, with a hold enable in their data path,
+because no new clock gate may be added.
 
 10.3 Constraints
 ----------------
 
-The clock tree, the macros and the pins stay frozen. Each change adds or
-moves at most 2% of its partition's cells, about 150 cells in a bank at the
-placed size of section 11, and its new flops join existing clock leaves and
-scan chains. Each change is a script on the routed database of the frozen
-design. It is proved equivalent to the changed RTL and signed off again with
+The clock tree, the macros, the pins and every layer below the first metal
+stay frozen: each change is made in metal alone. It joins spare cells of the
+base bank (section 8.5) into its logic and adds, moves, resizes or removes
+no cell. Gates that a change leaves without loads stay in place with their
+inputs tied. The spares that a change brings into use stay within 2% of the
+bank's cells without spares, about 167 in a bank at the placed size of
+section 11, and its new flops are spare flops, which stand in the scan
+chains already. Both changes are held to the base's routed bank, so
+revision 2 is a change in metal only if revision 1 is. Each change is a
+script on the routed database of the frozen design. It is proved equivalent to the changed RTL and signed off again with
 the same limits. The frozen RTL and scripts stay as they are, and the
 changes to the RTL and the tests are kept as patches.
 
