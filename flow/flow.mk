@@ -605,7 +605,7 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call record_rules,$(level))))
 
 # runs/<level>_routed.png from the routed picture, runs/<level>_spares.png
-# with the spare cells alone, and the verdict lines of
+# with the spare cells drawn over the floorplan, and the verdict lines of
 # the level's last whole sign-off run under its line naming the run and the
 # synthesis inputs. Nothing is rebuilt: the record is of the files as they
 # stand, so the picture and the run must be of the same layout.
@@ -614,7 +614,7 @@ define record_route_rules
 record-route-$(1):
 	mkdir -p runs
 	convert $(call RESULTS,$(1))/6_final.png -resize $(RECORD_IMAGE_SIZE)x$(RECORD_IMAGE_SIZE) -colors 64 PNG8:runs/$(1)_routed.png
-	convert $(call RESULTS,$(1))/6_final_spares.png -resize $(RECORD_IMAGE_SIZE)x$(RECORD_IMAGE_SIZE) -colors 64 PNG8:runs/$(1)_spares.png
+	python3 scripts/spares_map.py $(BUILD)/$(1)/final.def runs/$(1)_spares.png --lef $(call LEVEL_LEFS,$(1)) --title $(1) --size $(RECORD_IMAGE_SIZE)
 	{ head -1 $(BUILD_FLOW)/$(1)/signoff_full.log; \
 	  echo; \
 	  grep -E '^(PASS|FAIL|ERROR|N/A|OPEN|SIGNOFF|figures|  )' $(BUILD_FLOW)/$(1)/signoff_full.log | sed 's|$(abspath $(BUILD))/|build/|g; s|$(realpath $(BUILD))/|build/|g'; \
@@ -622,3 +622,39 @@ record-route-$(1):
 	ls -l runs/$(1)_routed.png runs/$(1)_spares.png runs/$(1)_signoff.txt
 endef
 $(foreach level,$(LEVELS),$(eval $(call record_route_rules,$(level))))
+
+# runs/bank_compare_stage.txt: the bank's compare stage (section 9.4 of the
+# specification) of the base and of each built revision, timed at SS
+# against the period. The layout's constraints hold the pending rows and
+# the responses to the setup reserve's 800 ps, so the flow's own report
+# of the stage reads against that limit; here the reserve is left out.
+STAGE_BANKS = base:$(BUILD_FLOW)/l4lb_bank $(foreach rev,$(RECORD_REVISIONS),$(rev):$(BUILD)/eco/$(rev)/l4lb_bank/flow)
+.PHONY: record-compare-stage
+record-compare-stage:
+	mkdir -p runs $(BUILD_FLOW)/l4lb_bank/stage
+	echo "# make -f flow/flow.mk record-compare-stage: slack of the bank's compare stage at SS, without the layout's setup reserve" > $(BUILD_FLOW)/l4lb_bank/stage/compare.txt
+	for entry in $(STAGE_BANKS); do \
+	  label=$${entry%%:*}; folder=$${entry#*:}; \
+	  results=$$folder/results/asap7/l4lb_bank/base; \
+	  test -f $$results/6_final.odb || { echo "no routed bank for $$label in $$folder"; exit 1; }; \
+	  awk -f $(FLOW_DIR)/common/drop_reserve.awk $$results/6_final.sdc | sed 's/ -library [^ ]*//' > $(BUILD_FLOW)/l4lb_bank/stage/$$label.sdc; \
+	  STAGE_LABEL=$$label STAGE_OUT=$(BUILD_FLOW)/l4lb_bank/stage/compare.txt \
+	  STAGE_LIBS="$(ABSTRACT_LIBS_slow) $(foreach m,$(MACROS_l4lb_bank),$(ASAP7)/lib/NLDM/$(m).lib)" \
+	  STAGE_DB=$$results/6_final.odb STAGE_SPEF=$$results/6_final.spef STAGE_SDC=$(BUILD_FLOW)/l4lb_bank/stage/$$label.sdc \
+	  STAGE_REPORT=compare STAGE_REPORT_FROM='u_way_macro*.u_macro/rd_out*' STAGE_REPORT_TO='rsp_* u_pending.*' \
+	    $(PNR_SCRIPT_CMD) $(FLOW_DIR)/common/stage_timing.tcl > $(BUILD_FLOW)/l4lb_bank/stage/$$label.log 2>&1 \
+	    || { tail -20 $(BUILD_FLOW)/l4lb_bank/stage/$$label.log; exit 1; }; \
+	done
+	cp $(BUILD_FLOW)/l4lb_bank/stage/compare.txt runs/bank_compare_stage.txt
+	cat runs/bank_compare_stage.txt
+
+# runs/l4lb_bank_<rev>_spares.png: each revision's routed bank with the
+# spares that it brought into use drawn in green.
+RECORD_REVISIONS := rev1 rev2
+.PHONY: record-spares-revisions
+record-spares-revisions:
+	mkdir -p runs
+	for rev in $(RECORD_REVISIONS); do \
+	  python3 scripts/spares_map.py $(BUILD)/eco/$$rev/l4lb_bank/final.def runs/l4lb_bank_$${rev}_spares.png \
+	    --lef $(call LEVEL_LEFS,l4lb_bank) --title "l4lb_bank $$rev" --size $(RECORD_IMAGE_SIZE) || exit 1; \
+	done
