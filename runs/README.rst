@@ -155,6 +155,20 @@ No. Level     Stage reached   WNS (ps)  TNS (ps)  Hold (ps) Overflow DRC   Area 
                                                                                        49.2% as a figure; --release PASS
 68  top       sign-off        +141.5    0         +6.0      0        0     3,091.4     PASS, revision 2's top: banks' insertion
                                                                                        275.3 to 275.9 ps; --release PASS
+69  bank      sign-off        +70.0     0         +10.6     0        0     1,217.7     PASS, release 1.2 run (make signoff of
+                                                                                       1094b8e): 434 spares, 200 ps reserve,
+                                                                                       chains end at their ports; --release PASS
+70  pool      sign-off        +49.6     0         +9.9      0        0     2,720.8     PASS, release 1.2 run: 351 spares;
+                                                                                       --release PASS
+71  top       sign-off        +76.1     0         +6.2      3        0     3,163.7     PASS, release 1.2 run: 403 spares; 3 gcell
+                                                                                       edges short of tracks at global route,
+                                                                                       detailed route clean; --release PASS
+72  bank      sign-off        +70.9     0         +10.6     0        0     1,217.7     PASS, revision 1 in metal: 111 spares in
+                                                                                       use, base layers kept; --release PASS
+73  top       sign-off        +76.1     0         +6.2      3        0     3,163.7     PASS, revision 1's top; --release PASS
+74  bank      sign-off        +63.2     0         +10.7     0        0     1,217.7     PASS, revision 2 in metal: 67 spares in
+                                                                                       use, nine on spare flops; --release PASS
+75  top       sign-off        +76.1     0         +6.2      3        0     3,163.7     PASS, revision 2's top; --release PASS
 === ========= =============== ========= ========= ========= ======== ===== =========== ==========================================
 
 2. Records
@@ -168,18 +182,18 @@ The runs that decided something have a record of their own:
 - Routing and sign-off of each level (``<level>_route.rst``), with the
   verdict lines of its last sign-off run (``<level>_signoff.txt``) and a
   picture of that routed layout (``<level>_routed.png``). The verdict lines,
-  pictures and ``signoff.csv`` are now those of the release 1.1 run (runs
-  62 to 68; ``signoff.csv`` holds the figures of every level of the base
+  pictures and ``signoff.csv`` are now those of the release 1.2 run (runs
+  69 to 75; ``signoff.csv`` holds the figures of every level of the base
   and of both revisions).
 - Clock alignment across the hierarchy (run 22 and the release build).
 - Transit filter bandwidth at 50% new flows (bench runs before and after the
   blocked filter, laid out in runs 24 and 26).
-- The project's own checks of the release 1.1 run, on the base and on each
+- The project's own checks of the release 1.2 run, on the base and on each
   revision (``own_checks.txt``, excerpted from the run's log by
   ``scripts/log_excerpt.sh``), and the head of each level's final timing
   report from its flow (``closing_flow_reports.txt``).
 - The verdict lines of ``signoff run ... --release`` on every configuration
-  after the release 1.1 run (``release_verdicts.txt``, excerpted by
+  after the release 1.2 run (``release_verdicts.txt``, excerpted by
   ``scripts/release_verdicts.sh``).
 - Hold buffers on the scan paths: classification, cause, fix and the
   figures before and after (``scan_hold.rst``; runs 28 to 37).
@@ -194,7 +208,16 @@ The runs that decided something have a record of their own:
   release 1.1 (``top_spine.rst``; run 61).
 - The top's clock for the smaller outline and the hold buffers at the
   descriptor inputs (``top_clock.rst``; runs 52 to 60, trials A to I).
-- The records of the release 1.1 run (runs 62 to 68): the verdict lines,
+- The records of the release 1.1 run (runs 62 to 68) stand in the history
+  at commit 2d4f7ab.
+- Spare cells of every level, the trial that fixed their mix and the
+  bank's setup reserve, and both revisions laid onto them in metal
+  (``spare_cells.rst``; runs 69 to 75, with pictures of each level's
+  spares, ``<level>_spares.png``, and of each revision's spares in use,
+  ``l4lb_bank_<rev>_spares.png``). The bank's compare stage of the base
+  and of each revision, timed against the period
+  (``bank_compare_stage.txt``).
+- The records of the release 1.2 run (runs 69 to 75): the verdict lines,
   pictures, ``signoff.csv``, ``own_checks.txt``,
   ``closing_flow_reports.txt`` and ``release_verdicts.txt`` are now those
   of that run and of the ``--release`` runs after it.

@@ -249,5 +249,16 @@ of the spread is the run-to-run noise of the repair, and the count was not
 traced further inside the tool. Each chain crosses into a later leaf once,
 at its last leaf, and the four crossings carry three hold buffers. The pool
 takes the same script: setup +44.0 ps (release 1.1 +46.0 ps), hold +9.7 ps.
-The release 1.2 figures of the bank, with spares and the setup reserve of
-the specification's section 9.9, are in the record Spare cells.
+In the release 1.2 run (``make signoff`` of commit 1094b8e), with the
+spares and the 200 ps setup reserve of the specification's section 9.9,
+the four chains end 5.6, 2.6, 3.9 and 1.8 um from their scan outputs, 85
+links are driven by a buffer, and the sign-off gives setup +70.0 ps at SS
+and hold +10.6 ps at FF. The repair after the tree starts from 79
+endpoints below the reserve (worst -169.7 ps at ``stat_data[13]`` against
+the reserve's 800 ps, so about +30 ps against the period; the other 78
+endpoints were not listed) and ends at +46.0 ps against the reserve. It resizes
+3,067 cells, 2,509 of them to another threshold voltage, and the bank's
+SLVT share is 9.8% (release 1.1: 0.9%), of which the spares' two groups
+are 2.3 points. The repair's log notes that it sizes all cells together
+before detailed routing and that an option limits it to the cells of
+failing paths; that option was not tried in this release.

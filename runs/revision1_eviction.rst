@@ -13,9 +13,12 @@ holds. Its RTL is ``eco/rev1_eviction/rtl.patch``: two masks and a select in
 front of the allocation encoder of ``l4lb_bank_compare.sv``. The stage
 ``make REV=rev1 eco-build`` applied it to the routed bank of the release
 1.0 run (``make signoff`` of commit ``24d6296`` in an empty build folder),
-as part of that run. The figures below come from that run; the bank's
-base layout and the revision's are the same as in the first closing run
-(commit ``64642d9``, scripts of ``3e018b6``), whose figures they repeat.
+as part of that run. The figures of sections 1 to 4 come from that run;
+the bank's base layout and the revision's are the same as in the first
+closing run (commit ``64642d9``, scripts of ``3e018b6``), whose figures
+they repeat. In releases 1.0 and 1.1 the revision added cells. From
+release 1.2 it is a change in metal onto the base bank's spare cells
+(section 7).
 
 1. What the script changed
 ==========================
@@ -186,7 +189,110 @@ The change moves the later hunks of revision 2's testbench patch by 187
 lines, so that patch was written again with the same content, and both
 patches apply with no offset.
 
-7. Failed or not checked
+7. Release 1.2: a change in metal
+=================================
+
+In release 1.2 the base bank holds spare cells (Beihai-L4LB Design
+Specification, section 8.5) and a 200 ps setup reserve at SS into the
+pending rows, the responses and the status read (section 9.9), and the
+revision joins spares into its logic instead of adding cells. The stage
+``make REV=rev1 eco-build`` starts from the base's routed bank of the
+release 1.2 run (``make signoff`` of commit 1094b8e in an empty build
+folder), and the figures below come from that run.
+
+The hand edit of section 1 builds the second encoder, the "any way free"
+tree and the six output multiplexers as before, 110 gates. The stage then
+takes each gate from the free spare of its own kind nearest to the
+placed cells that it joins, growing the patch out from them; a spare of
+another drive counts 10 um farther and an RVT spare 40 um farther, so the
+SLVT group at (23.3, 106.2) um serves first. A gate with no free spare of
+its kind is mapped by synthesis onto the kinds still free. The patch is
+then routed in metal, and hold is mended with spare buffers on the pins
+that the change reaches, where needed. The stage's report
+(``build/eco/rev1/l4lb_bank/eco.rpt``) reads::
+
+   encoder: 50 gates, 6 outputs chosen, 110 cells in all
+   Patch cells: 110 gates, 0 flops, 0 ties
+   Gates on spares of their own kind: 109, left to map: 1 (AND4 1)
+   Patch mapped onto spare kinds: 2 gates, 0 assigns
+   Patch centre at (21.2, 106.0) um
+   after the patch: setup 16.9 ps, hold 10.7 ps
+   hold mended with 0 spare buffers on 2998 pins that the change reaches
+   standard cells without spares        8392
+   spares brought into use               111
+   cells added                             0
+   cells removed                           0
+   cells moved                             0
+   cells resized                           0
+   spares, added and moved, at most      167
+   nets routed again                     265
+
+The setup and hold after the patch are the global-route estimate at SS
+and FF against the period, without the base's reserve. The figures of the
+base and of the revision are listed below.
+
+============================== ============== ==============
+Figure                         Base 1.2       Revision 1 1.2
+============================== ============== ==============
+spares in use (limit 167)      -              111
+cells added / moved / resized  -              0 / 0 / 0
+setup at SS (flow, routed)     +65.0 ps       +50.4 ps
+setup at SS (sign-off)         +70.0 ps       +70.9 ps
+hold at FF (sign-off)          +10.6 ps       +10.6 ps
+compare stage at SS (flow)     +254.8 ps      +223.2 ps
+power at TT (sign-off)         29.13 mW       29.17 mW
+wire length (sign-off)         81,683 um      86,656 um
+mutants caught (all, control)  90%, 100%      90%, 100%
+============================== ============== ==============
+
+The flow's setup is ``timing.rpt`` of the stage, both against the period
+with the parasitics of the routed layout. The compare stage is
+``runs/bank_compare_stage.txt`` (``make -f flow/flow.mk
+record-compare-stage`` on the run's build folder), also without the
+reserve, and keeps 123 ps more than its 100 ps target after the change.
+The equivalence checker proved the routed netlist equal to the patched RTL
+(``eco-equiv-rev1``, EQUIVALENT). ``signoff run
+signoff/l4lb_bank.rev1.toml --record`` gave::
+
+   PASS  slack        36 of 36 items passed, 68 s
+   PASS  frozen       7 of 7 items passed, 78 s
+   PASS  equiv        6 of 6 items passed, 136 s
+   PASS  rtl          7 of 7 items passed, 259 s
+   PASS  drc          3 of 3 items passed, 306 s
+   PASS  mutants      2 of 2 items passed, 388 s
+   PASS  goals        2 of 2 items passed, 0 s
+   SIGNOFF PASS l4lb_bank.rev1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The ``[frozen]`` table starts from the base's routed bank and keeps
+ports, pins, pin order, outline, clock tree, placement and base layers,
+each with 0 changes, and the goal ``eco_cells`` (cells added and moved)
+is 0. ``make REV=rev1 check-spare-budget`` read 111 spares in use, 0
+added and 0 moved, within 167, and failed on its spoilt case (168 in
+use). ``make REV=rev1 mask-diff`` compared the revision's bank GDS with
+the base's layer by layer: M2 to M6 and V1 to V5 differ, and every base
+layer, V0 and M1 are the same; its spoilt case
+(``tests/cases/mask_base_layer_changed``) failed on the gate layer. The revision's top gave::
+
+   SIGNOFF PASS l4lb_top.rev1: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+with setup +76.1 ps at SS, hold +6.2 ps at FF and 160.61 mW at TT. The
+project's own checks of the revision passed, and the spoilt cases of the
+revision's own checks failed:
+flat timing +48.7 ps setup at SS and +6.2 ps hold at FF, the same as the
+base, since the revision's paths keep the base's reserve; the clock check
+with the banks' insertion delay at 255.4 to 256.1 ps, offsets of -3.2 to
++18.7 ps at SS and an engine insertion delay of 389.0 ps; SLVT share and
+IR split; the four-state reset check; the scan shift through all 29
+chains; the bank's outline against the base's; and ``make REV=rev1
+check-revision-top``. The spares that the revision brought into use are
+drawn green in ``l4lb_bank_rev1_spares.png``.
+
+.. figure:: l4lb_bank_rev1_spares.png
+
+   Revision 1's bank: the 111 spares in use, 109 of them in the
+   allocation group.
+
+8. Failed or not checked
 ========================
 
 The new case depends on the predicted start of the sweep. The window of

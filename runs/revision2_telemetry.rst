@@ -14,9 +14,11 @@ applied after revision 1's: nine flops (``u_status.refused_count[7:0]`` and
 path, and register 7 in the status read mux. The stage
 ``make REV=rev2 eco-build`` applied it to revision 1's routed bank in the
 release 1.0 run (``make signoff`` of commit ``24d6296`` in an empty build
-folder). The figures below come from that run; the layouts are the same
-as in the first closing run (commit ``64642d9``, scripts of ``3e018b6``),
-whose figures they repeat.
+folder). The figures of sections 1 to 4 come from that run; the layouts
+are the same as in the first closing run (commit ``64642d9``, scripts of
+``3e018b6``), whose figures they repeat. In releases 1.0 and 1.1 the
+revision added cells. From release 1.2 it is a change in metal onto the
+base bank's spare cells (section 6).
 
 1. What the script changed
 ==========================
@@ -134,7 +136,106 @@ utilization at synthesis, 49.2%, as a figure only, since the starting
 utilization sized the outline at the freeze and a revision adds at most 2%
 of the bank's cells; ``make signoff`` ended with every step passed.
 
-6. Failed or not checked
+6. Release 1.2: a change in metal
+=================================
+
+In release 1.2 the stage ``make REV=rev2 eco-build`` starts from revision
+1's routed bank of the release 1.2 run (``make signoff`` of commit
+1094b8e in an empty build folder), which is the base bank with revision
+1's spares joined, and the figures below come from that run. The stage
+compares the resynthesized netlist with the database as in section 1 and
+finds the same nine changed endpoints and nine new registers. Each new
+register stands on a spare flop of the status group at (23.7, 34.0) um,
+which is clocked from the ungated tree and stands in a scan chain
+already, so no chain or clock leaf changes. The cones are built from free
+spares of their own kinds, nearest first, and the 13 gates of the read
+mux that the change replaces stay in place, their outputs freed and
+their inputs tied to the tie cell of the nearest island. The stage's report (``build/eco/rev2/l4lb_bank/eco.rpt``) reads::
+
+   Endpoints changed: 9, registers new: 9, removed: 0
+   Patch cells: 58 gates, 9 flops, 1 ties
+   Gates on spares of their own kind: 58, left to map: 0 ()
+     u_status.refused_count[0]$_SDFFE_PP0P_ on spare flop spare_12_5
+     ...
+     u_status.refused_seen$_SDFF_PP0_ on spare flop spare_12_7
+   after the patch: setup 16.9 ps, hold 10.9 ps
+   hold mended with 0 spare buffers on 1261 pins that the change reaches
+   standard cells without spares        8392
+   spares brought into use                67
+   cells left unused                      13
+   cells added                             0
+   cells removed                           0
+   cells moved                             0
+   cells resized                           0
+   kept cell inputs joined anew           12
+   spares, added and moved, at most      167
+   nets routed again                     165
+
+The 67 spares are revision 2's own; with revision 1's 111, the bank holds
+178 spares in use after both, which the 2% limit does not count together,
+since each revision is held to it alone. The setup after the patch is the
+global-route estimate of revision 1's worst path, which revision 2 does
+not change. The figures are listed below.
+
+============================== ============== ==============
+Figure                         Revision 1 1.2 Revision 2 1.2
+============================== ============== ==============
+spares in use (limit 167)      111            67
+cells added / moved / resized  0 / 0 / 0      0 / 0 / 0
+setup at SS (flow, routed)     +50.4 ps       +41.7 ps
+setup at SS (sign-off)         +70.9 ps       +63.2 ps
+hold at FF (sign-off)          +10.6 ps       +10.7 ps
+compare stage at SS (flow)     +223.2 ps      +222.2 ps
+power at TT (sign-off)         29.17 mW       29.17 mW
+wire length (sign-off)         86,656 um      88,359 um
+mutants caught (all, control)  90%, 100%      90%, 100%
+============================== ============== ==============
+
+The equivalence checker proved the routed netlist equal to the patched RTL
+(``eco-equiv-rev2``, EQUIVALENT) once the nine spare flops were named back
+by the registers that they stand for (``spare_flops.txt`` of the stage);
+the sign-off's ``equiv`` and ``rtl`` checks passed (``rtl``: 2 compare
+points rest on random cycles, the AGED counter's bits 1 and 2, as in the
+base). ``signoff run signoff/l4lb_bank.rev2.toml --record`` gave::
+
+   PASS  slack        36 of 36 items passed, 54 s
+   PASS  frozen       7 of 7 items passed, 64 s
+   PASS  equiv        6 of 6 items passed, 74 s
+   PASS  rtl          7 of 7 items passed, 272 s
+   PASS  drc          3 of 3 items passed, 332 s
+   PASS  mutants      2 of 2 items passed, 444 s
+   PASS  goals        2 of 2 items passed, 0 s
+   SIGNOFF PASS l4lb_bank.rev2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The ``[frozen]`` table starts from the base's routed bank, not from
+revision 1's, and keeps ports, pins, pin order, outline, clock tree,
+placement and base layers, each with 0 changes, so revision 2 counts as a
+change in metal only because revision 1 is one too. The goal
+``eco_cells`` is 0. ``make REV=rev2 check-spare-budget`` read 67 spares in use, 0
+added and 0 moved, within 167, and ``make REV=rev2 mask-diff`` found M2
+to M6 and V1 to V5 changed against the base's bank and every base layer,
+V0 and M1 the same; both failed on their spoilt cases. The revision's top
+gave::
+
+   SIGNOFF PASS l4lb_top.rev2: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+with setup +76.1 ps at SS, hold +6.2 ps at FF and 160.64 mW at TT. The
+project's own checks of the revision passed, and the spoilt cases of the
+revision's own checks failed: flat timing +48.7 ps setup at SS and
++6.2 ps hold at FF; the clock check with the banks' insertion delay at
+256.1 to 256.8 ps, 43.2 ps under the 300 ps target, partition offsets of
+-2.0 to +20.0 ps at SS and an engine insertion delay of 389.8 ps; SLVT
+share (bank 9.8%) and IR split; the four-state reset check; the scan
+shift through all 29 chains; the bank's outline against the base's, with
+49.2% utilization at synthesis as a figure; and ``make REV=rev2
+check-revision-top``.
+
+.. figure:: l4lb_bank_rev2_spares.png
+
+   Revision 2's bank: the spares in use of both revisions, 66 of
+   revision 2's 67 in the status group.
+
+7. Failed or not checked
 ========================
 
 In release 1.0 the floorplan check compared the revision's utilization with

@@ -141,7 +141,52 @@ is 1.94% in release 1.0 and 1.92% in release 1.1.
 
    Release 1.1, spine of 52 rows.
 
-4. Not checked
+4. Release 1.2
+==============
+
+Release 1.2 keeps the spine of 52 rows and adds spare cells to the top:
+16 islands in the strips, 9 in a line along the spine's south rows and 6
+below the south ends of the channels, 403 cells in all (record Spare
+cells). The figures below come from the same script on the top of the
+release 1.2 run (``make signoff`` of commit 1094b8e).
+
+========================= ====== ======== ========== ======= ======= ======= ======
+Cut                       x (um) Crossing of them    Bank    Pool    Routed  Share
+                                 nets     dispatch   request config  tracks  used
+========================= ====== ======== ========== ======= ======= ======= ======
+west edge of bank 0       57.0   569      446        37      7       571     71%
+middle of bank 0          80.1   388      254        70      7       388     48%
+bank 0 to bank 1          105.4  441      243        69      16      429     53%
+middle of bank 1          130.7  434      201        57      43      432     54%
+bank 1 to pool            156.0  456      144        54      54      448     56%
+middle of the pool        187.1  236      9          42      25      227     28%
+pool to bank 2            218.2  331      0          39      0       331     41%
+middle of bank 2          243.4  322      0          38      0       314     39%
+bank 2 to bank 3          268.7  291      0          38      0       290     36%
+middle of bank 3          294.0  238      0          0       0       238     30%
+east edge of bank 3       317.1  188      0          0       0       183     23%
+========================= ====== ======== ========== ======= ======= ======= ======
+
+Under the row the largest cut is 456 nets and takes 448 of the 802
+tracks (release 1.1: 455 and 445), so the spine's islands, whose spares
+are unused and carry only their tie nets, leave the spine's budget as it
+was. The west edge of bank 0, where the spine meets the west strip, now
+carries 569 nets on 571 tracks (release 1.1: 514 on 510), 51 more of them
+from the dispatch. The router's global route went over the adjusted
+capacity by 609 tracks on 531 gcell edges, 3 of them short of their real
+tracks (release 1.1: 176 tracks on 167 edges, none short). 277 of the 280
+gcells in its report lie at x = 50 to 75 um, 44 of them under the row.
+Detailed routing ended with no violation and the sign-off's routing check
+passed. Why the dispatch's nets crowd that corner more than in release
+1.1 was not traced; the island below the west channel (x = 52.3 um) and
+a spine island (x = 57.8 um) stand in that corner. In the picture below, 2.09% of
+the gcells are over 80% (release 1.1: 1.92%).
+
+.. figure:: l4lb_top_congestion_release12.png
+
+   Release 1.2, spine of 52 rows with spare islands.
+
+5. Not checked
 ==============
 
 The cut count is a lower bound: a net with its pins on both sides takes at
