@@ -1046,7 +1046,13 @@ the stage as listed below. The first two fell short of the reserve, and the
 OR of the table and pending versions (section 3.1) brought the stage to
 +186.0 ps. Routed, the stage holds +138.4 ps in the release 1.0 run
 (``make signoff`` of commit 24d6296), +126.8 ps after the eviction revision
-and +126.5 ps after the telemetry revision.
+and +126.5 ps after the telemetry revision. In release 1.2, with the setup
+reserve of section 9.9 and both revisions made in metal, it holds +254.8
+ps at SS against the period in the base, +223.2 ps after the eviction
+revision and +222.2 ps after the telemetry revision (release 1.2 run,
+``make signoff`` of commit 1094b8e, timed without the reserve). The
+layout's own report of the stage reads against the reserve's 800 ps
+instead, +54.8 ps in the base.
 
 =========================== ============= ========= ============
 RTL state                   Compare stage WNS       Cells placed
