@@ -123,9 +123,9 @@ routed cells, tie cells aside   8,788        16,819       19,188
 
 The spares by cell are listed below. The bank's islands hold 10 of each
 RVT cell and 20 of the INVx2 and AND2x2 and 30 SDFHx1 flops; its two
-groups hold all of its SLVT spares. The pool's and the top's islands hold
-the mix of section 8.5 of the specification, one set in each island (the
-top's 62 BUFx2 and INVx2 are two in each).
+groups hold all of its SLVT spares. Each island of the pool and of the
+top holds its level's mix of section 8.5 of the specification (12 cells
+and a tie cell).
 
 ===================== ================================================================
 Level                 Spare cells (count)
