@@ -206,7 +206,7 @@ RESULTS = $(BUILD_FLOW)/$(1)/results/asap7/$(1)/base
 # A level's own flow/<level>/layout.sdc follows with exceptions that only
 # the free scan_en needs.
 FLOW_SDC       = $(BUILD_FLOW)/$(1)/flow.sdc
-LAYOUT_SDC     = $(wildcard $(FLOW_DIR)/$(1)/layout.sdc)
+LAYOUT_SDC     = $(wildcard $(FLOW_DIR)/$(1)/spare_reserve.sdc $(FLOW_DIR)/$(1)/layout.sdc)
 write_flow_sdc = mkdir -p $(BUILD_FLOW)/$(1) && sed '/^ *set_case_analysis .*scan_en/d' $(FUNC_SDC_$(1)) $(call LAYOUT_SDC,$(1)) > $(call FLOW_SDC,$(1))
 REPORTS = $(BUILD_FLOW)/$(1)/reports/asap7/$(1)/base
 ORFS_NETLIST = -o $(abspath $(call RESULTS,$(1)))/1_2_yosys.v -o $(abspath $(call RESULTS,$(1)))/1_2_yosys.sdc
@@ -215,7 +215,7 @@ ORFS_NETLIST = -o $(abspath $(call RESULTS,$(1)))/1_2_yosys.v -o $(abspath $(cal
 LEVEL_SCRIPTS = $(sort $(wildcard $(FLOW_DIR)/$(1)/*.tcl))
 
 PLACE_SCRIPTS = pin_place scan_swap macro_place partition_place pdn_partition spares global_place_post \
-                scan_stitch placed_report write_def image
+                scan_stitch placed_report repair_helpers write_def image
 PLACE_INPUTS  = $(BUILD)/$(1)/synth.v $(FUNC_SDC_$(1)) $(call LAYOUT_SDC,$(1)) $(BUILD_FLOW)/$(1)/outline.mk \
                 $(FLOW_DIR)/$(1)/config.mk $(foreach s,$(PLACE_SCRIPTS),$(FLOW_DIR)/common/$(s).tcl) $(call LEVEL_SCRIPTS,$(1)) \
                 $(PROJECT_DIR)/tools/tools.mk $(BLOCK_VIEWS_$(1))
@@ -267,9 +267,10 @@ $(foreach level,$(LEVELS),$(eval $(call layout_rules,$(level))))
 # stage's stamp changes. The routed database, its DEF (written before
 # extraction) and netlist are kept at build/<level>/final.*.
 ROUTE_SCRIPTS = parasitics cts_macro_clocks cts_repair tree_walk scan_restitch grt_timing route_timing report_stage route_report \
-                final_timing image
+                repair_helpers final_timing image
 ROUTE_INPUTS  = $(BUILD)/$(1)/placed.def $(FLOW_DIR)/$(1)/config.mk $(PROJECT_DIR)/tools/tools.mk $(call LAYOUT_SDC,$(1)) $(call LEVEL_SCRIPTS,$(1)) \
-                $(foreach s,$(ROUTE_SCRIPTS),$(FLOW_DIR)/common/$(s).tcl) $(BLOCK_VIEWS_$(1))
+                $(foreach s,$(ROUTE_SCRIPTS),$(FLOW_DIR)/common/$(s).tcl) $(BLOCK_VIEWS_$(1)) \
+                $(wildcard $(FLOW_DIR)/$(1)/revision_nets.txt)
 
 define route_rules
 .PHONY: route-$(1) gds-$(1)
@@ -658,3 +659,44 @@ record-spares-revisions:
 	  python3 scripts/spares_map.py $(BUILD)/eco/$$rev/l4lb_bank/final.def runs/l4lb_bank_$${rev}_spares.png \
 	    --lef $(call LEVEL_LEFS,l4lb_bank) --title "l4lb_bank $$rev" --size $(RECORD_IMAGE_SIZE) || exit 1; \
 	done
+
+# runs/bank_spare_cones.txt: the endpoints in the fan-out of the spares that
+# each built revision brings into use, timed at SS without the layout's
+# setup reserve, in each revision and in the base (specification 9.9). Each
+# revision's own endpoints are found first, then all are timed everywhere.
+# With CONE_SDC_OUT, the reserve on those endpoints is written there: the
+# largest loss plus CONE_MARGIN (ps), as section 9.9 derives it.
+CONE_MARGIN ?= 30
+CONE_DIR  = $(BUILD_FLOW)/l4lb_bank/cones
+CONE_LIBS = $(ABSTRACT_LIBS_slow) $(foreach m,$(MACROS_l4lb_bank),$(ASAP7)/lib/NLDM/$(m).lib)
+cone_timing = results=$(2)/results/asap7/l4lb_bank/base; \
+  test -f $$results/6_final.odb || { echo "no routed bank for $(1) in $(2)"; exit 1; }; \
+  awk -f $(FLOW_DIR)/common/drop_reserve.awk $$results/6_final.sdc | sed 's/ -library [^ ]*//' > $(CONE_DIR)/$(1).sdc; \
+  CONE_LABEL=$(1) CONE_OUT=$(CONE_DIR)/$(1)$(3).txt CONE_ENDS=$(4) CONE_LIBS="$(CONE_LIBS)" \
+  CONE_DB=$$results/6_final.odb CONE_SPEF=$$results/6_final.spef CONE_SDC=$(CONE_DIR)/$(1).sdc \
+    $(PNR_SCRIPT_CMD) $(FLOW_DIR)/common/spare_cone_ends.tcl > $(CONE_DIR)/$(1)$(3).log 2>&1 \
+    || { tail -20 $(CONE_DIR)/$(1)$(3).log; exit 1; }
+
+.PHONY: record-spare-cones
+record-spare-cones:
+	rm -rf $(CONE_DIR); mkdir -p runs $(CONE_DIR)
+	$(foreach rev,$(RECORD_REVISIONS),$(call cone_timing,$(rev),$(BUILD)/eco/$(rev)/l4lb_bank/flow,_own,) &&) true
+	cat $(foreach rev,$(RECORD_REVISIONS),$(CONE_DIR)/$(rev)_own.txt) | grep -v '^#' | awk '{print $$1}' | sort -u > $(CONE_DIR)/ends.txt
+	$(call cone_timing,base,$(BUILD_FLOW)/l4lb_bank,,$(CONE_DIR)/ends.txt)
+	$(foreach rev,$(RECORD_REVISIONS),$(call cone_timing,$(rev),$(BUILD)/eco/$(rev)/l4lb_bank/flow,,$(CONE_DIR)/ends.txt) &&) true
+	python3 scripts/spare_cones.py --base $(CONE_DIR)/base.txt $(foreach rev,$(RECORD_REVISIONS),--revision $(rev)=$(CONE_DIR)/$(rev).txt --own $(rev)=$(CONE_DIR)/$(rev)_own.txt) \
+	  --title "make -f flow/flow.mk record-spare-cones" $(if $(CONE_SDC_OUT),--sdc $(CONE_SDC_OUT) --margin $(CONE_MARGIN)) > runs/bank_spare_cones.txt
+	head -30 runs/bank_spare_cones.txt
+
+# flow/l4lb_bank/revision_nets.txt: the nets that each built revision loads
+# or routes again, with the base cell that drives each, from the revisions'
+# ECO reports. The base's recovery step keeps those drivers as they are.
+.PHONY: record-revision-nets
+record-revision-nets:
+	{ echo "# Generated by make -f flow/flow.mk record-revision-nets from the ECO reports of $(RECORD_REVISIONS)"; \
+	  echo "# net, base driver, its cell, revision"; \
+	  for rev in $(RECORD_REVISIONS); do \
+	    test -f $(BUILD)/eco/$$rev/l4lb_bank/eco.rpt || { echo "no ECO report of $$rev" >&2; exit 1; }; \
+	    awk -v rev=$$rev '/^  base driver /{print $$6, $$3, $$4, rev}' $(BUILD)/eco/$$rev/l4lb_bank/eco.rpt; \
+	  done | sort -k1,1 -k4,4 | awk '{if ($$1 == last) next; last = $$1; print}'; } > flow/l4lb_bank/revision_nets.txt
+	wc -l flow/l4lb_bank/revision_nets.txt

@@ -3,6 +3,7 @@
 # ============================================================================
 
 source $::env(FLOW_COMMON_DIR)/report_stage.tcl
+source $::env(FLOW_COMMON_DIR)/repair_helpers.tcl
 
 set block [ord::get_db_block]
 estimate_parasitics -placement
@@ -142,7 +143,14 @@ read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-repair_timing_helper
+# Hold waits for global routing, behind recovery, where HOLD_AFTER_RECOVERY
+# is set.
+set ::recovery_before_hold 0
+if {[info exists ::env(HOLD_AFTER_RECOVERY)] && $::env(HOLD_AFTER_RECOVERY)} {
+  repair_timing_helper -setup
+} else {
+  repair_timing_helper
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

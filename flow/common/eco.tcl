@@ -1392,6 +1392,27 @@ note [format "%-32s %8d" "nets routed again" [llength $touched]]
 dict for {master_name number} $by_master {
   note [format "  %-30s %8d" $master_name $number]
 }
+
+# Base cells on those nets
+# A later base must keep these drivers as strong as here, since the
+# revision's loads and wire on their nets were timed against them.
+set base_drivers {}
+foreach name $touched {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} continue
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set inst_name [$inst getName]
+    if {[string match spare_* $inst_name] || [string match $::env(ECO_PREFIX)* $inst_name]} continue
+    lappend base_drivers [list $inst_name [[$inst getMaster] getName] $name]
+  }
+}
+note [format "%-32s %8d" "base cells driving those nets" [llength $base_drivers]]
+foreach entry [lsort -unique -index 0 $base_drivers] {
+  lassign $entry inst_name master_name net_name
+  note "  base driver $inst_name $master_name net $net_name"
+}
 close $report
 
 write_db $::env(ECO_OUT_DB)

@@ -9,6 +9,7 @@
 # again, and hold is mended on the routed layout (route_timing.tcl). Setup
 # repair stays, because the long wires from the partitions' ports missed
 # setup by 68 ps without it.
+source $::env(FLOW_COMMON_DIR)/repair_helpers.tcl
 rename repair_timing_helper repair_timing_helper_both
 
 proc grt_hold_buffers {} {

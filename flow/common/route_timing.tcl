@@ -48,7 +48,15 @@ for {set round 1} {$round <= 3 && ($setup_worst < $setup_margin || $worst < $mar
   if {$setup_worst < $setup_margin} {
     repair_timing -setup -setup_margin $setup_margin -skip_cell_moves -verbose
   }
+  set hold_cells {}
+  if {[info exists ::env(HOLD_REPAIR_CELLS)]} {
+    set hold_cells [get_lib_cells $::env(HOLD_REPAIR_CELLS)]
+    unset_dont_use $hold_cells
+  }
   repair_timing -hold -hold_margin $margin -hold_missed_only -skip_cell_moves -skip_size_down -verbose
+  if {[llength $hold_cells]} {
+    set_dont_use $hold_cells
+  }
 
   # --------------------------------------------------------------------------
   # New and resized cells between unchanged cells

@@ -106,6 +106,12 @@ export SCAN_SYNC_FIRST       = *stage1*
 
 export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/placed_report.tcl
 
+# The setup reserve is met once after placement, ahead of the tree. Repairs
+# take no SLVT cell, so that the bank keeps SLVT to its spare groups.
+export PLACE_SETUP_REPAIR = 1
+export PLACE_SETUP_MARGIN = 10
+export REPAIR_DONT_USE    = *_ASAP7_75t_SL
+
 # The compare stage, from the macros' read data into the response and
 # pending registers, keeps 100 ps at SS and is reported on its own.
 export STAGE_REPORT      = compare
@@ -129,6 +135,7 @@ export CTS_ARGS = -sink_clustering_enable -balance_levels -repair_clock_nets \
 export PRE_CTS_TCL            = $(COMMON_DIR)/cts_macro_clocks.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(COMMON_DIR)/cts_repair.tcl
+export HOLD_AFTER_RECOVERY    = 1
 
 # Each memory's clock pin gets its own buffer, aimed 50 ps before the
 # registers' mean arrival at the slow corner. Every memory input holds
@@ -145,8 +152,26 @@ export MACRO_CLOCK_OFFSET = -50
 export HOLD_SLACK_MARGIN  = 8
 export SETUP_SLACK_MARGIN = 10
 
+# Hold repair may take the library's hold cells, which the platform's
+# don't-use list bars, so that one cell stands where a chain of buffers
+# stood. Their pin access and DRC were clean at sign-off in release 1.2's
+# routed top, where the router's last hold repair had placed 244 of them.
+export HOLD_REPAIR_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
+export PRE_GLOBAL_ROUTE_TCL  = $(COMMON_DIR)/repair_helpers.tcl
 export POST_GLOBAL_ROUTE_TCL = $(COMMON_DIR)/route_report.tcl
+
+# Recovery after the global-route setup repair returns cells on paths with
+# slack to RVT and smaller drives, ahead of hold repair. Its margin at SS
+# is 15 ps here, against 40 ps at the pool and the top, because the bank's
+# worst slack at global routing stays under 40 ps where the reserve binds,
+# and recovery changes nothing while an endpoint is below its margin.
+export RECOVER_POWER         = 100
+export RECOVERY_SETUP_MARGIN = 15
+# The cells that drive a net which either revision loads or routes again
+# stay as they are (specification, section 9.9).
+export RECOVERY_KEEP_NETS    = $(LEVEL_DIR)/revision_nets.txt
 export POST_FINAL_REPORT_TCL = $(COMMON_DIR)/final_timing.tcl

@@ -10,10 +10,20 @@
 set_multicycle_path 2 -setup -from [get_ports scan_en]
 set_multicycle_path 1 -hold -from [get_ports scan_en]
 
-# Setup reserve on the paths that the revisions change in metal: from the
-# registers into the pending rows (way allocation) and into the status
-# read. Spares are slower than the cells they stand for and can't be
-# resized, so the base keeps this reserve at the slow corner.
-set reserve_ps 200
-set reserve_ends [get_pins {u_pending.*/D stat_data*/D rsp_*/D}]
-set_max_delay [expr {1000 - $reserve_ps}] -from [all_registers] -to $reserve_ends
+# Compare stage
+# Every endpoint of the compare stage keeps 100 ps at the slow corner, as
+# a revised eviction policy may reach any of them. The endpoints behind the
+# revisions' spares keep the larger reserve of spare_reserve.sdc, read
+# ahead of this file, and are left out here.
+set compare_reserve_ps 100
+set reserved [dict create]
+foreach pin $spare_reserve_ends {
+  dict set reserved [get_full_name $pin] 1
+}
+set compare_ends {}
+foreach pin [get_pins {u_pending.*/D rsp_*/D}] {
+  if {![dict exists $reserved [get_full_name $pin]]} {
+    lappend compare_ends $pin
+  }
+}
+set_max_delay [expr {1000 - $compare_reserve_ps}] -from [all_registers] -to $compare_ends

@@ -123,8 +123,22 @@ export MACRO_CLOCK_OFFSET = -50
 export HOLD_SLACK_MARGIN  = 8
 export SETUP_SLACK_MARGIN = 10
 
+# Hold repair may take the library's hold cells, which the platform's
+# don't-use list bars, so that one cell stands where a chain of buffers
+# stood. Their pin access and DRC were clean at sign-off in release 1.2's
+# routed top, where the router's last hold repair had placed 244 of them.
+export HOLD_REPAIR_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
+export PRE_GLOBAL_ROUTE_TCL  = $(COMMON_DIR)/repair_helpers.tcl
 export POST_GLOBAL_ROUTE_TCL = $(COMMON_DIR)/route_report.tcl
+
+# Recovery after the global-route repair returns cells on paths with
+# slack to RVT and smaller drives, ahead of hold repair. It changes nothing
+# while an endpoint is below its margin, and the pool's worst slack at
+# global routing stayed under 40 ps: 15 ps here.
+export RECOVER_POWER         = 100
+export RECOVERY_SETUP_MARGIN = 15
 export POST_FINAL_REPORT_TCL = $(COMMON_DIR)/final_timing.tcl

@@ -3,6 +3,7 @@
 # ============================================================================
 
 source $::env(FLOW_COMMON_DIR)/report_stage.tcl
+source $::env(FLOW_COMMON_DIR)/repair_helpers.tcl
 
 set block [ord::get_db_block]
 estimate_parasitics -placement

@@ -139,6 +139,12 @@ export MACRO_CLOCK_OFFSET      = 30
 export HOLD_SLACK_MARGIN  = 8
 export SETUP_SLACK_MARGIN = 10
 
+# Hold repair may take the library's hold cells, which the platform's
+# don't-use list bars, so that one cell stands where a chain of buffers
+# stood. Their pin access and DRC were clean at sign-off in release 1.2's
+# routed top, where the router's last hold repair had placed 244 of them.
+export HOLD_REPAIR_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+
 # ----------------------------------------------------------------------------
 # Routing and stream out
 # ----------------------------------------------------------------------------
@@ -154,6 +160,13 @@ export ROUTE_HOLD_MARGIN     = $(HOLD_SLACK_MARGIN)
 export ROUTE_HOLD_RCX_RULES  = $(RCX_RULES)
 export ROUTE_SETUP_MARGIN    = $(SETUP_SLACK_MARGIN)
 export POST_FINAL_REPORT_TCL = $(COMMON_DIR)/final_timing.tcl
+
+# Recovery after the global-route repair returns cells on paths with
+# slack to RVT and smaller drives. It leaves 40 ps at SS in hand for
+# detailed routing and for the levels timed flat, since the top's paths
+# run into the partitions.
+export RECOVER_POWER         = 100
+export RECOVERY_SETUP_MARGIN = 40
 
 # The partitions' own layouts, with their memories as empty cells
 export ADDITIONAL_GDS = $(foreach p,$(PARTITIONS),$(WORK_HOME)/../../$(p)/final.gds)
