@@ -62,17 +62,29 @@ test-clock-tree:
 	  echo "MISS clock_slow_bank: failed without the expected line"; tail $(FLAT_REPORTS)/clock_spoilt.log; exit 1; \
 	fi
 
-# SLVT share and the IR-drop split, from the levels' sign-off runs
+# SLVT shares, the IR-drop split, hold buffers and the own cells' power and
+# area, from the levels' sign-off runs
 .PHONY: check-targets test-check-targets
 check-targets:
-	@python3 scripts/check_targets.py --runs $(SIGNOFF_OUT) $(if $(REV),$(foreach level,$(REV_LEVELS),--run $(level)=$(call flat_run,$(level))))
+	@python3 scripts/check_targets.py --runs $(SIGNOFF_OUT) \
+	  $(if $(REV),--revision $(REV) $(foreach level,$(REV_LEVELS),--run $(level)=$(call flat_run,$(level))))
 
-# Every line of the case's expect file must be printed, and the check fail
+# Every line of the case's expect file must be printed, and the check fail.
+# The case's cells are drawn from its own LEF.
 test-check-targets:
-	@if python3 scripts/check_targets.py --runs tests/cases/targets_over > $(FLAT_REPORTS)_targets.log 2>&1; then \
+	@if python3 scripts/check_targets.py --runs tests/cases/targets_over --lef-dir tests/cases/targets_over/lef \
+	    > $(FLAT_REPORTS)_targets.log 2>&1; then \
 	  echo "MISS targets_over: passed"; exit 1; fi; \
 	missing=0; while read -r line; do grep -q -F "$$line" $(FLAT_REPORTS)_targets.log || { echo "MISS targets_over: no '$$line'"; missing=1; }; done < tests/cases/targets_over/expect; \
 	test $$missing -eq 0 && echo "OK   targets_over: $$(grep -c '^FAIL' $(FLAT_REPORTS)_targets.log) failures found"
+
+# Power and area of each level's own cells, partitions and macros left out
+OWN_POWER = build/flat/own_power$(if $(REV),_$(REV))
+
+.PHONY: own-power
+own-power:
+	@python3 scripts/own_power.py $(foreach level,$(LEVELS),--run $(level)=$(call flat_run,$(level))) \
+	  --text $(OWN_POWER).txt --json $(OWN_POWER).json
 
 # The top's outline and channel checks on a spoilt placed DEF
 .PHONY: test-floorplan-check-top
