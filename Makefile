@@ -50,7 +50,7 @@ signoff-early: place-l4lb_bank place-l4lb_pool synth-l4lb_top
 # base's, the last four with their spoilt cases.
 # Each step runs even when an earlier one fails, and the target fails at
 # the end if any did.
-REVISION_STEPS := eco-build signoff-all flat-timing clock-tree check-targets xcheck scan-shift \
+REVISION_STEPS := eco-build signoff-all flat-timing clock-tree check-targets own-power xcheck scan-shift \
                   check-floorplan-l4lb_bank test-floorplan-check-revision check-revision-top test-check-revision-top \
                   check-spare-budget test-check-spare-budget mask-diff test-mask-diff
 
@@ -58,7 +58,7 @@ signoff:
 	@failed=""; \
 	for step in signoff-all flat-timing test-flat-timing clock-tree test-clock-tree check-targets test-check-targets \
 	            xcheck test-xcheck scan-shift test-scan-shift check-floorplan-l4lb_bank check-floorplan-l4lb_pool check-floorplan-l4lb_top test-floorplan-check-top \
-	            hold-classes; do \
+	            hold-classes own-power; do \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
 	for rev in $(ECO_REVS); do \

@@ -1150,29 +1150,38 @@ withdrawn cycles of section 3.5, so eight packets take ten cycles.
 --------------------------------------
 
 A change in metal is built from spares that stand some rows away, at a
-drive and threshold that can't be changed, so the base bank keeps a setup
-reserve at SS on the paths that the revisions change: from any register
-into the pending rows (way allocation), the response registers and the
-status read. The layout's constraints hold these paths to 800 ps, a reserve
-of 200 ps, while sign-off times them against the full period. The reserve
-follows from the trial of the run record Spare cells, section 1, whose
-main steps are listed below (revision 1's setup at SS on the ECO's
-global-route estimate).
+drive and threshold that can't be changed, so the base bank keeps an extra
+setup reserve at SS at the endpoints that the revisions' spares reach. These
+are the endpoints whose fan-in cone holds a spare that either revision
+brings into use, found in the routed revisions of release 1.2 and timed
+there and in their base without any reserve (record Release 1.3 trials,
+section 1).
+Revision 2 is measured from the base, not from revision 1. The largest
+loss of each revision is listed below.
 
-=================================================== ==============
-Trial base                                          Revision 1
-=================================================== ==============
-spares of the change's kinds, no reserve            -98.3 ps
-the same, 120 ps reserve                            +19.6 ps
-mended scan re-stitch, 160 ps reserve               -68.2 ps
-200 ps reserve, spares of the change's drives       +16.9 ps
-=================================================== ==============
+=================================== ======== ============ ============
+Endpoint group                      Count    Revision 1   Revision 2
+=================================== ======== ============ ============
+pending rows                        40       216.6 ps     225.3 ps
+responses and allocation            3        216.2 ps     225.3 ps
+status read                         9        8.1 ps       102.5 ps
+=================================== ======== ============ ============
 
-Revision 1 copies the allocation encoder beside the kept one and selects
-between them at its outputs, so the path from a pending row through the
-compare into the allocation gains the multiplexer and the wire to the
-group. The reserve leaves the base's compare stage at its own 100 ps
-reserve of section 9.4.
+The reserve is the largest loss, 225.3 ps, plus a margin of 30 ps, so 255
+ps on those 52 endpoints. The layout holds them to 745 ps at SS, while
+sign-off times them against the full period. The margin covers one driver
+on the path that is weaker in a later base than in the base the loss was
+measured on. About 4 fF of added wire and spare input costs about 35 ps on
+an RVT x1 driver and about 5 ps on an SLVT x4. The base's recovery step
+keeps every cell on a net that either revision loads or routes again, and
+gives each such driver back the cell that release 1.2 gave it, so no more
+than one weaker driver is expected on a path.
+
+Every other endpoint of the compare stage keeps the 100 ps of section 9.4,
+because the eviction policy still awaits approval and a changed policy may
+reach any of them. Release 1.2 held every path into the pending rows, the
+responses and the status read to 800 ps, from a trial on a global-route
+estimate.
 
 10. Planned functional changes
 ==============================

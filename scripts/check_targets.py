@@ -25,10 +25,12 @@ BANK_SLVT_OUTSIDE_CLUSTERS_PCT = 2.0
 HOLD_BUFFERS_MAX = {"l4lb_top": 629, "l4lb_bank": 287, "l4lb_pool": 357}
 
 # Own cells of release 1.2, from the release 1.2 rebuild, signoff --only power.
-# Keyed by run name. A revision without its own entry is held to its base's
-# figures, since no revision was measured this way.
-OWN_POWER_MW = {"l4lb_top": 6.5618, "l4lb_bank": 1.6410, "l4lb_pool": 3.3508}
-OWN_AREA_UM2 = {"l4lb_top": 3288.01, "l4lb_bank": 1254.13, "l4lb_pool": 2759.47}
+# Keyed by run name. The revisions' tops keep the base top's cells and were
+# not measured alone, so they are held to the base top's figures.
+OWN_POWER_MW = {"l4lb_top": 6.5618, "l4lb_bank": 1.6410, "l4lb_pool": 3.3508,
+                "l4lb_bank.rev1": 1.6723, "l4lb_bank.rev2": 1.6768}
+OWN_AREA_UM2 = {"l4lb_top": 3288.01, "l4lb_bank": 1254.13, "l4lb_pool": 2759.47,
+                "l4lb_bank.rev1": 1254.13, "l4lb_bank.rev2": 1254.13}
 
 BANK_CONFIG = Path(__file__).resolve().parent.parent / "flow" / "l4lb_bank" / "config.mk"
 

@@ -3,7 +3,6 @@
 # ============================================================================
 
 source $::env(FLOW_COMMON_DIR)/report_stage.tcl
-source $::env(FLOW_COMMON_DIR)/repair_helpers.tcl
 
 set block [ord::get_db_block]
 estimate_parasitics -placement
@@ -145,6 +144,7 @@ estimate_parasitics -placement
 
 # Hold waits for global routing, behind recovery, where HOLD_AFTER_RECOVERY
 # is set.
+source $::env(FLOW_COMMON_DIR)/repair_helpers.tcl
 set ::recovery_before_hold 0
 if {[info exists ::env(HOLD_AFTER_RECOVERY)] && $::env(HOLD_AFTER_RECOVERY)} {
   repair_timing_helper -setup

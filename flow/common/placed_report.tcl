@@ -6,21 +6,6 @@ set report_file $::env(REPORTS_DIR)/3_placed_timing.rpt
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
-# Setup repair ahead of the tree
-# ----------------------------------------------------------------------------
-# With PLACE_SETUP_REPAIR, the setup reserve is met here on placement
-# estimates, so that the repairs after the clock tree start from smaller
-# misses. Recovery after global routing returns what was not needed.
-if {[info exists ::env(PLACE_SETUP_REPAIR)] && $::env(PLACE_SETUP_REPAIR)} {
-  source $::env(FLOW_COMMON_DIR)/repair_helpers.tcl
-  estimate_parasitics -placement
-  repair_timing -setup -setup_margin $::env(PLACE_SETUP_MARGIN) -repair_tns 100 -verbose
-  detailed_placement
-  check_placement -verbose
-  estimate_parasitics -placement
-}
-
-# ----------------------------------------------------------------------------
 # Cells by threshold
 # ----------------------------------------------------------------------------
 set counts [dict create L 0 R 0 SL 0]

@@ -10,6 +10,41 @@ if {[env_var_exists_and_non_empty REPAIR_DONT_USE]} {
 }
 
 # ----------------------------------------------------------------------------
+# Nets of the revisions
+# ----------------------------------------------------------------------------
+# REVISION_NETS lists the nets that a revision loads or routes again. The
+# repairs add no buffer on them, since each revision was mapped onto these
+# nets as they stand, and recovery keeps their cells. They are free again
+# once the stage's repairs are done, for the scan re-stitch and the ECO.
+proc ::revision_nets_kept {flag} {
+  foreach net $::revision_nets {
+    $net setDoNotTouch $flag
+  }
+}
+
+set ::revision_nets {}
+set ::revision_drivers {}
+if {[env_var_exists_and_non_empty REVISION_NETS]} {
+  set channel [open $::env(REVISION_NETS) r]
+  set listed 0
+  foreach line [split [read $channel] "\n"] {
+    if {$line eq "" || [string match "#*" $line]} continue
+    incr listed
+    lassign $line net_name driver_name driver_master
+    if {$driver_name ne "-" && [string match *_ASAP7_75t_* $driver_master]} {
+      lappend ::revision_drivers $driver_name $driver_master
+    }
+    set net [[ord::get_db_block] findNet $net_name]
+    if {$net ne "NULL"} {
+      lappend ::revision_nets $net
+    }
+  }
+  close $channel
+  revision_nets_kept 1
+  utl::info FLW 160 "[llength $::revision_nets] of $listed listed revision nets found and kept from buffering"
+}
+
+# ----------------------------------------------------------------------------
 # Setup, then hold
 # ----------------------------------------------------------------------------
 # Hold repair may also use the library's hold cells
@@ -44,6 +79,9 @@ proc ::repair_timing_helper {args} {
       set_dont_use $hold_cells
     }
   }
+
+  # The revisions' ECO joins spares to these nets later
+  revision_nets_kept 0
 }
 
 # ----------------------------------------------------------------------------
@@ -51,9 +89,9 @@ proc ::repair_timing_helper {args} {
 # ----------------------------------------------------------------------------
 # Once timing is repaired, cells on paths with slack go back to RVT and to
 # smaller drives, within RECOVERY_SETUP_MARGIN and the hold margin. Spares
-# and the clock tree stay as placed. So does every cell that drives a net
-# listed in RECOVERY_KEEP_NETS: a revision loads or routes again each of
-# those nets, and its timing was taken with the driver as it stands.
+# and the clock tree stay as placed. So does every cell on a net of
+# REVISION_NETS, driver and loads, since each revision's timing was taken
+# with these cells as they stand and its load slows their edges.
 # Each change goes to recovery.rpt among the reports.
 # Recovery runs between the setup and hold repairs of global routing, so
 # that hold is mended on the cells as they stay.
@@ -80,28 +118,34 @@ proc ::recover_cells {} {
     }
   }
 
-  set listed 0
-  set found 0
-  if {[env_var_exists_and_non_empty RECOVERY_KEEP_NETS]} {
-    set channel [open $::env(RECOVERY_KEEP_NETS) r]
-    foreach line [split [read $channel] "\n"] {
-      if {$line eq "" || [string match "#*" $line]} continue
-      incr listed
-      set net [$block findNet [lindex $line 0]]
-      if {$net eq "NULL"} continue
-      incr found
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-          dict set kept [[$iterm getInst] getName] 1
+  foreach net $::revision_nets {
+    foreach iterm [$net getITerms] {
+      dict set kept [[$iterm getInst] getName] 1
+    }
+  }
+
+  # A listed driver takes back the cell that the revisions were timed
+  # against, since a net that the repairs named can't be found again. It
+  # and the loads of its net stay as they are.
+  set restored 0
+  foreach {name master_name} $::revision_drivers {
+    set inst [$block findInst $name]
+    set master [[ord::get_db] findMaster $master_name]
+    if {$inst eq "NULL" || $master eq "NULL"} continue
+    if {[[$inst getMaster] getName] ne $master_name} {
+      $inst swapMaster $master
+      incr restored
+    }
+    dict set kept $name 1
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        foreach load [[$iterm getNet] getITerms] {
+          dict set kept [[$load getInst] getName] 1
         }
       }
     }
-    close $channel
-    utl::info FLW 160 "Recovery keeps the drivers of $found of $listed listed revision nets"
-    if {$found < $listed} {
-      utl::warn FLW 161 "[expr {$listed - $found}] listed revision nets are not in this netlist"
-    }
   }
+  utl::info FLW 164 "$restored drivers of the revisions' nets restored to their listed cells"
 
   set touch_names {}
   foreach name [dict keys $kept] {

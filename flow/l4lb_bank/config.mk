@@ -67,6 +67,12 @@ export PDN_TCL = $(COMMON_DIR)/pdn_partition.tcl
 # ----------------------------------------------------------------------------
 export PLACE_DENSITY = 0.60
 
+# Timing-driven placement weighs nets by slack but keeps none of its own
+# buffers, which the setup reserve would place on the read data that
+# revision 1's hand edit traces from each way's valid bit. Repair after
+# placement buffers for slew and load alone.
+export GPL_KEEP_OVERFLOW = 0
+
 # Spare islands, one column down the cell strip, placed after global
 # placement and before the scan chains are stitched. Two groups of SLVT
 # spares stand by the way allocation and the status read.
@@ -106,11 +112,9 @@ export SCAN_SYNC_FIRST       = *stage1*
 
 export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/placed_report.tcl
 
-# The setup reserve is met once after placement, ahead of the tree. Repairs
-# take no SLVT cell, so that the bank keeps SLVT to its spare groups.
-export PLACE_SETUP_REPAIR = 1
-export PLACE_SETUP_MARGIN = 10
-export REPAIR_DONT_USE    = *_ASAP7_75t_SL
+# Repairs take no SLVT cell, so that the bank keeps SLVT to its spare
+# groups.
+export REPAIR_DONT_USE = *_ASAP7_75t_SL
 
 # The compare stage, from the macros' read data into the response and
 # pending registers, keeps 100 ps at SS and is reported on its own.
@@ -154,8 +158,9 @@ export SETUP_SLACK_MARGIN = 10
 
 # Hold repair may take the library's hold cells, which the platform's
 # don't-use list bars, so that one cell stands where a chain of buffers
-# stood. Their pin access and DRC were clean at sign-off in release 1.2's
-# routed top, where the router's last hold repair had placed 244 of them.
+# stood. Release 1.2's routed top held 244 of the two smaller ones from the
+# router's last hold repair, and its routing and DRC were clean at
+# sign-off.
 export HOLD_REPAIR_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 
 # ----------------------------------------------------------------------------
@@ -165,13 +170,13 @@ export PRE_GLOBAL_ROUTE_TCL  = $(COMMON_DIR)/repair_helpers.tcl
 export POST_GLOBAL_ROUTE_TCL = $(COMMON_DIR)/route_report.tcl
 
 # Recovery after the global-route setup repair returns cells on paths with
-# slack to RVT and smaller drives, ahead of hold repair. Its margin at SS
-# is 15 ps here, against 40 ps at the pool and the top, because the bank's
-# worst slack at global routing stays under 40 ps where the reserve binds,
-# and recovery changes nothing while an endpoint is below its margin.
+# slack to RVT and smaller drives, ahead of hold repair. It changes nothing
+# while an endpoint is below its margin, and the bank's reserve keeps its
+# worst slack there near the repair's own 10 ps, so the margin is 10 ps
+# (40 ps at the top). At 5 ps it changed more cells but left more area.
 export RECOVER_POWER         = 100
-export RECOVERY_SETUP_MARGIN = 15
-# The cells that drive a net which either revision loads or routes again
-# stay as they are (specification, section 9.9).
-export RECOVERY_KEEP_NETS    = $(LEVEL_DIR)/revision_nets.txt
+export RECOVERY_SETUP_MARGIN = 10
+# The nets that either revision loads or routes again get no buffer, and
+# recovery keeps their drivers (specification, section 9.9).
+export REVISION_NETS         = $(LEVEL_DIR)/revision_nets.txt
 export POST_FINAL_REPORT_TCL = $(COMMON_DIR)/final_timing.tcl

@@ -3,7 +3,6 @@
 # ============================================================================
 
 source $::env(FLOW_COMMON_DIR)/report_stage.tcl
-source $::env(FLOW_COMMON_DIR)/repair_helpers.tcl
 
 set block [ord::get_db_block]
 estimate_parasitics -placement
@@ -235,6 +234,7 @@ read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+source $::env(FLOW_COMMON_DIR)/repair_helpers.tcl
 repair_timing_helper
 detailed_placement
 check_placement -verbose

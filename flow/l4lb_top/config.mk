@@ -139,11 +139,13 @@ export MACRO_CLOCK_OFFSET      = 30
 export HOLD_SLACK_MARGIN  = 8
 export SETUP_SLACK_MARGIN = 10
 
-# Hold repair may take the library's hold cells, which the platform's
-# don't-use list bars, so that one cell stands where a chain of buffers
-# stood. Their pin access and DRC were clean at sign-off in release 1.2's
-# routed top, where the router's last hold repair had placed 244 of them.
-export HOLD_REPAIR_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+# Hold repair may take the library's two slowest hold cells, which the
+# platform's don't-use list bars, so that one cell stands where a chain of
+# buffers stood. With the two smaller ones too, the top took 843 hold cells
+# and buffers, against 766 without them. Release 1.2's routed top held 244
+# of the two smaller ones from the router's last hold repair, and its
+# routing and DRC were clean at sign-off.
+export HOLD_REPAIR_CELLS = HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 
 # ----------------------------------------------------------------------------
 # Routing and stream out
