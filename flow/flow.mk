@@ -668,6 +668,7 @@ record-spares-revisions:
 # largest loss plus CONE_MARGIN (ps), as section 9.9 derives it.
 CONE_MARGIN ?= 30
 CONE_RUN    ?=
+CONE_RECORD ?= runs/bank_spare_cones.txt
 CONE_DIR  = $(BUILD_FLOW)/l4lb_bank/cones
 CONE_LIBS = $(ABSTRACT_LIBS_slow) $(foreach m,$(MACROS_l4lb_bank),$(ASAP7)/lib/NLDM/$(m).lib)
 cone_timing = results=$(2)/results/asap7/l4lb_bank/base; \
@@ -686,8 +687,8 @@ record-spare-cones:
 	$(call cone_timing,base,$(BUILD_FLOW)/l4lb_bank,,$(CONE_DIR)/ends.txt)
 	$(foreach rev,$(RECORD_REVISIONS),$(call cone_timing,$(rev),$(BUILD)/eco/$(rev)/l4lb_bank/flow,,$(CONE_DIR)/ends.txt) &&) true
 	python3 scripts/spare_cones.py --base $(CONE_DIR)/base.txt $(foreach rev,$(RECORD_REVISIONS),--revision $(rev)=$(CONE_DIR)/$(rev).txt --own $(rev)=$(CONE_DIR)/$(rev)_own.txt) \
-	  --title "make -f flow/flow.mk record-spare-cones$(if $(CONE_RUN), on $(CONE_RUN))" $(if $(CONE_SDC_OUT),--sdc $(CONE_SDC_OUT) --margin $(CONE_MARGIN)) > runs/bank_spare_cones.txt
-	head -30 runs/bank_spare_cones.txt
+	  --title "make -f flow/flow.mk record-spare-cones$(if $(CONE_RUN), on $(CONE_RUN))" $(if $(CONE_SDC_OUT),--sdc $(CONE_SDC_OUT) --margin $(CONE_MARGIN)) > $(CONE_RECORD)
+	tail -5 $(CONE_RECORD)
 
 # flow/l4lb_bank/revision_nets.txt: the nets that each built revision loads
 # or routes again, with the base cell that drives each, and the nets that
