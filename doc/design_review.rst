@@ -387,7 +387,63 @@ The findings are listed below.
        the south end of each channel, inside the 70,000 um2 outline.
      - record Spare cells, section 2; sign-off of the top
 
-5. Open points
+5. Review of the release 1.3 plan
+=================================
+
+The plan for release 1.3, recovery of the area and power that release 1.2
+spent and the causes of its falls, was read against the requirements and
+the release 1.2 figures for breaks against budgets, corners, modes and the
+two revisions. The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 7 32 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - F1
+     - The reserve is sized on release 1.2's drivers, which recovery then
+       returns to RVT and small drives. About 4 fF of added wire and spare
+       input costs about 35 ps on an RVT x1 driver against about 5 ps on
+       an SLVT x4, so a reserve of the measured loss misses by about 30 ps
+       a driver.
+     - high
+     - Recovery keeps every cell on a net that either revision loads or
+       routes again, from the revisions' ECO reports, and gives each
+       listed driver back its release 1.2 cell. The repairs add no buffer
+       on those nets. The margin of 30 ps is derived in the specification,
+       and revision 2's loss is taken from the base.
+     - ``flow/l4lb_bank/revision_nets.txt``; recovery's report (no kept
+       cell changed); sign-off of both revision banks at SS
+   * - F2
+     - Early clock leaves at the ingress registers gain hold at the inputs
+       but lose as much on every path that those registers launch, and
+       widen the skew at the port registers.
+     - medium
+     - The leaves stay and the minimum input delay stays 0. The inputs
+       are mended with the library's hold cells.
+     - ``make hold-classes``; ``make clock-tree``; sign-off ``slack`` of
+       the top in both modes
+   * - F3
+     - The top's power figure holds the whole engine, so a cut in the
+       banks would hide a rise in the top's own cells.
+     - medium
+     - Power and cell area are given and held per level for the level's
+       own cells, without partitions and macros, split by group.
+     - ``make own-power``; ``make check-targets`` and its spoilt case
+   * - F4
+     - A reserve kept only at the endpoints of the release 1.2 mapping
+       leaves another compare-stage endpoint with only recovery's margin
+       while the eviction policy awaits approval.
+     - medium
+     - Every other compare-stage endpoint keeps the 100 ps of section 9.4
+       of the specification in the layout's constraints.
+     - ``runs/bank_compare_stage.txt`` of the base and both revisions
+
+6. Open points
 ==============
 
 Every finding is closed by its fix and its runs. R5 is covered by the

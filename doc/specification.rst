@@ -1052,7 +1052,11 @@ ps at SS against the period in the base, +223.2 ps after the eviction
 revision and +222.2 ps after the telemetry revision (release 1.2 run,
 ``make signoff`` of commit 1094b8e, timed without the reserve). The
 layout's own report of the stage reads against the reserve's 800 ps
-instead, +54.8 ps in the base.
+instead, +54.8 ps in the base. In release 1.3, with the narrowed reserve
+of section 9.9 and every other endpoint of the stage held to 900 ps, it
+holds +175.8 ps in the base, +163.8 ps after the eviction revision and
++163.4 ps after the telemetry revision (release 1.3 run, ``make signoff``
+of commit 35432e1, timed without the reserve).
 
 =========================== ============= ========= ============
 RTL state                   Compare stage WNS       Cells placed
@@ -1069,7 +1073,11 @@ Cells are RVT by default, with LVT and SLVT where paths need them. SLVT
 cells stay at or below 35% of the cells at every level. At placement they
 are 6.3% of the bank, 6.4% of the pool and 0.7% of the top. Routed, in the
 release 1.1 run (``make check-targets``), they are 0.9% of the bank, 3.2%
-of the pool and 2.3% of the top.
+of the pool and 2.3% of the top. In release 1.3 the bank's repairs take no
+SLVT cell, so that the bank keeps SLVT to its two spare groups and at most
+2% of its cells outside them. In the release 1.3 run SLVT cells are 3.5%
+of the bank (1.1% outside the spare groups), 2.3% of the pool and 0.2% of
+the top.
 
 9.6 IR drop
 -----------
@@ -1175,7 +1183,9 @@ measured on. About 4 fF of added wire and spare input costs about 35 ps on
 an RVT x1 driver and about 5 ps on an SLVT x4. The base's recovery step
 keeps every cell on a net that either revision loads or routes again, and
 gives each such driver back the cell that release 1.2 gave it, so no more
-than one weaker driver is expected on a path.
+than one weaker driver is expected on a path. Both revisions made again on
+the release 1.3 base lost at most 249.0 ps at these endpoints (release 1.3
+run, ``make signoff`` of commit 35432e1), within the reserve.
 
 Every other endpoint of the compare stage keeps the 100 ps of section 9.4,
 because the eviction policy still awaits approval and a changed policy may

@@ -169,6 +169,47 @@ No. Level     Stage reached   WNS (ps)  TNS (ps)  Hold (ps) Overflow DRC   Area 
 74  bank      sign-off        +63.2     0         +10.7     0        0     1,217.7     PASS, revision 2 in metal: 67 spares in
                                                                                        use, nine on spare flops; --release PASS
 75  top       sign-off        +76.1     0         +6.2      3        0     3,163.7     PASS, revision 2's top; --release PASS
+76  bank      routed          -114.6    -3,754.0  +11.9     0        -     -           repair after the tree on failing paths
+                                                                                       alone, with the narrowed reserve
+77  bank      routed          -83.9     -2,653.0  +11.1     0        -     -           full repair after placement, failing
+                                                                                       paths alone after the tree
+78  bank      routed          -29.3     -745.9    +6.0      0        -     -           the same, placement repair aimed 150 ps
+                                                                                       further; full repair stays
+79  bank      routed          +26.6     0         +11.8     0        -     1,213.8     full repair without SLVT, recovery before
+                                                                                       hold: 226 hold buffers; revision 1's hand
+                                                                                       edit finds no allocation gate
+80  bank      routed          +16.0     0         +8.6      0        -     1,219.9     release 1.3 setting: revision nets kept,
+                                                                                       revisions +22.8 and +11.2 ps at SS
+81  top       routed          +57.4     0         +8.1      0        -     -           spare flops on their nearest leaf: 1,088
+                                                                                       hold buffers, spares up to 421.7 ps
+82  top       routed          +55.7     0         +8.2      0        -     3,084.7     a clock buffer each spare island: 665,
+                                                                                       spares from 253.1 ps
+83  top       routed          +65.1     0         +8.1      0        -     -           the same, wire weighed 3 ps a um: 579,
+                                                                                       spares up to 400.4 ps
+84  top       routed          +28.9     0         +8.3      0        -     3,110.0     all four hold cells allowed: 843
+85  top       routed          +47.2     0         +8.3      0        -     3,101.5     the two slowest hold cells: 793; release
+                                                                                       1.3 setting
+86  top       routed          +52.5     0         +8.2      0        -     3,117.6     ordinary buffers barred from hold repair:
+                                                                                       767 (earlier partition views)
+87  bank      routed          +34.5     0         +11.2     0        -     1,208.3     full setup repair at placement: 178 hold
+                                                                                       buffers, 1.6215 mW own; hand edit fails
+88  bank      routed          +31.7     0         +11.0     0        -     1,178.2     as 87 with the revisions' nets kept: 63
+                                                                                       hold buffers; revision 1 -34.2 ps at SS,
+                                                                                       revision 2's ECO fails (FLW-0074)
+89  bank      sign-off        +31.3     0         +7.8      0        0     1,219.9     PASS, release 1.3 run (make signoff of
+                                                                                       35432e1): reserve at 52 endpoints,
+                                                                                       recovery, 240 hold buffers; --release PASS
+90  pool      sign-off        +54.0     0         +9.9      0        0     2,700.4     PASS, release 1.3 run: 338 hold buffers;
+                                                                                       --release PASS
+91  top       sign-off        +48.7     0         +8.4      0        0     3,101.5     PASS, release 1.3 run: 793 hold cells and
+                                                                                       buffers, 279 gcell edges over adjusted
+                                                                                       capacity, none short; --release PASS
+92  bank      sign-off        +30.0     0         +7.8      0        0     1,219.9     PASS, revision 1 in metal: 109 spares in
+                                                                                       use, base layers kept; --release PASS
+93  top       sign-off        +48.7     0         +8.4      0        0     3,101.5     PASS, revision 1's top; --release PASS
+94  bank      sign-off        +30.0     0         +12.9     0        0     1,219.9     PASS, revision 2 in metal: 68 spares in
+                                                                                       use; --release PASS
+95  top       sign-off        +48.7     0         +8.4      0        0     3,101.5     PASS, revision 2's top; --release @R2TOP@
 === ========= =============== ========= ========= ========= ======== ===== =========== ==========================================
 
 2. Records
@@ -221,3 +262,18 @@ The runs that decided something have a record of their own:
   pictures, ``signoff.csv``, ``own_checks.txt``,
   ``closing_flow_reports.txt`` and ``release_verdicts.txt`` are now those
   of that run and of the ``--release`` runs after it.
+- Release 1.3's trials of the bank's narrowed reserve, its repair after
+  the tree, recovery and the revisions' nets, the hold buffers by cause,
+  the top's setup fall and its spare flops' clock, and its global route
+  (``release13_trials.rst``; runs 76 to 88). The endpoints behind the
+  revisions' spares with their slack in release 1.2
+  (``bank_spare_cones.txt``). Own power and area of each level
+  (``own_power.rst``).
+- The records of the release 1.3 run (runs 89 to 95): the verdict lines,
+  pictures, ``signoff.csv``, ``own_checks.txt``,
+  ``closing_flow_reports.txt``, ``bank_compare_stage.txt`` and
+  ``release_verdicts.txt`` are now those of that run and of the
+  ``--release`` runs after it. The hold buffers by class before and after
+  (``hold_classes.txt``), the endpoints behind the revisions' spares timed
+  in that run (``bank_spare_cones_release13.txt``) and the top's
+  global-route use (``l4lb_top_congestion_release13.png``).

@@ -91,28 +91,38 @@ The clock tree, the registers, and the combinational logic with the hold
 buffers equal the sign-off's clock, sequential and combinational figures of
 each run, to rounding.
 
-3. Release 1.2 figures
-======================
+3. Figures
+==========
 
-The own cells of each level in the release 1.2 rebuild are given below, at
-TT on the workload's activity. The release 1.3 columns stay empty until
-its sign-off runs are made.
+The own cells of each level are given below, at TT on the workload's
+activity: release 1.2 from the rebuild of section 1, release 1.3 from the
+release 1.3 run (``make signoff SIGNOFF_FLAGS=--record`` of commit
+35432e1, ``make own-power``).
 
 =================================== ========= ========= ========= ========= ========= =========
 Figure                              Bank 1.2  Bank 1.3  Pool 1.2  Pool 1.3  Top 1.2   Top 1.3
 =================================== ========= ========= ========= ========= ========= =========
-clock tree (mW)                     0.3624              1.0474              1.3020
-registers (mW)                      0.5544              1.6102              2.3679
-combinational (mW)                  0.7043              0.6661              2.8239
-hold buffers (mW)                   0.0198              0.0272              0.0680
-own power (mW)                      1.6410              3.3508              6.5618
-of it leakage (mW)                  0.0119              0.0119              0.0114
-own cell area (um2)                 1,254.13            2,759.47            3,288.01
-sign-off power_mw, run alone        29.128              37.387              6.5618
-sign-off power_mw, release run      29.128              37.387              160.461
+clock tree (mW)                     0.3624    0.3633    1.0474    1.0462    1.3020    1.3490
+registers (mW)                      0.5544    0.5429    1.6102    1.6101    2.3679    2.3744
+combinational (mW)                  0.7043    0.7494    0.6661    0.6521    2.8239    2.7799
+hold buffers (mW)                   0.0198    0.0096    0.0272    0.0123    0.0680    0.0251
+own power (mW)                      1.6410    1.6652    3.3508    3.3207    6.5618    6.5285
+of it leakage (mW)                  0.0119    0.0067    0.0119    0.0111    0.0114    0.0049
+own cell area (um2)                 1,254.13  1,256.27  2,759.47  2,739.04  3,288.01  3,225.87
+sign-off power_mw, run alone        29.128    -         37.387    -         6.5618    -
+sign-off power_mw, release run      29.128    29.152    37.387    37.358    160.461   160.495
 =================================== ========= ========= ========= ========= ========= =========
 
-The cell counts and areas of each group are given below.
+The pool's and the top's own power and area fell. The bank's leakage fell
+by 44%, with SLVT outside its spare groups down from 7.5% to 1.1% of its
+cells, but its combinational power rose by 0.045 mW, so its own power
+rose by 0.0242 mW and its area by 2.14 um2 (``signoff/pending``, record
+Release 1.3 trials, section 3). The top's clock tree draws 0.047 mW more,
+with 317 cells against 281. The top's sign-off figure rose by 0.034 mW,
+because the four banks' rise outweighs the fall of the pool and the top's
+own cells.
+
+The cell counts and areas of each group in release 1.2 are given below.
 
 =============== ======= ========== ======= ========== ======= ==========
 Group           Bank    Bank um2   Pool    Pool um2   Top     Top um2
@@ -166,13 +176,30 @@ holds twice its aim of hold buffers and the bank 463 against 287.
 The spoilt case of the check fails every new aim, each level's line
 included (``make test-check-targets``, 13 failures found).
 
+In the release 1.3 run the check printed the lines below for the base.
+
+::
+
+   PASS  slvt_outside_spare_clusters l4lb_bank: 1.1% of 8860 cells, spare_11_ and spare_12_ left out (at most 2.0%)
+   FAIL  hold_buffers l4lb_top: 793 (at most 629)
+   PASS  hold_buffers l4lb_bank: 240 (at most 287)
+   PASS  hold_buffers l4lb_pool: 338 (at most 357)
+   PASS  own_power l4lb_top: 6.5285 mW (at most 6.5618 mW, release 1.2)
+   PASS  own_area l4lb_top: 3225.87 um2 (at most 3288.01 um2, release 1.2)
+   FAIL  own_power l4lb_bank: 1.6652 mW (at most 1.6410 mW, release 1.2)
+   FAIL  own_area l4lb_bank: 1256.27 um2 (at most 1254.13 um2, release 1.2)
+   PASS  own_power l4lb_pool: 3.3207 mW (at most 3.3508 mW, release 1.2)
+   PASS  own_area l4lb_pool: 2739.04 um2 (at most 2759.47 um2, release 1.2)
+
 5. Not checked
 ==============
 
-The IR drops above come from runs that count the partitions at nothing, so
-the top's 0.43% is well below the 1.07% of the release run. They only show
-that the check reads its inputs, and the release run's figures stand.
+The IR drops of section 4 come from runs that count the partitions at
+nothing, so the top's 0.43% is well below the 1.07% of the release run.
+They only show that the check reads its inputs, and the release runs'
+figures stand.
 
-No revision was measured this way. When ``check-targets`` runs with a
-revision, the revision's bank and top are held to the base's release 1.2
-figures until the revisions' own figures are added.
+The revisions' banks of release 1.2 were measured with the power check
+alone (1.6723 and 1.6768 mW, 1,254.13 um2 each). The revisions' tops were
+not, since their power check fails alone. Each revision's top keeps the
+base top's cells and is held to the base top's release 1.2 figures.

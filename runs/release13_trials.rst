@@ -10,7 +10,7 @@ Release 1.3 trials before the release
 Release 1.2 left the bank with 9.8% SLVT and 463 hold buffers, the top with
 1,258 hold buffers, and the repair after the bank's clock tree resizing
 3,067 cells. This record covers the flow builds that set release 1.3's
-layout settings (runs 76 to 86 of the run table). Each is a build of every
+layout settings (runs 76 to 88 of the run table). Each is a build of every
 stage from placement to GDS with the flow's own timing report at SS and FF.
 The sign-off figures of the chosen settings are those of the release 1.3
 run, in the README.
@@ -105,13 +105,33 @@ Run Bank settings                                     WNS (ps) Hold    SLVT outs
 === ================================================= ======== ======= ============ =========
 -   release 1.2 (rebuilt)                             +54.2    463     7.5%         1,217.74
 79  full repair, no SLVT, recovery before hold        +26.6    226     1.1%         1,213.83
-80  as 79, placement keeps no buffer, revision nets   +16.0    240     -            1,219.88
+80  as 79, placement keeps no buffer, revision nets   +16.0    240     1.1%         1,219.88
     kept, drivers restored, recovery margin 10 ps
 === ================================================= ======== ======= ============ =========
 
 Run 79 failed revision 1's hand edit (FLW-0082), so run 80 is the release
 setting. Revision 1 then meets setup at SS by 22.8 ps and revision 2 by
 11.2 ps on the flow's own timing of the routed ECO, without the reserve.
+
+Run 80's own cells draw more than release 1.2's (1.6652 against 1.6410 mW
+in the release run, ``own_power.rst``) and cover 2.14 um2 more. Repair
+without SLVT takes larger LVT cells, and placement without its own
+buffers leaves more for the repair after the tree (8,081 cells resized
+there in one build, against 3,067 in release 1.2). Two other settings
+were measured with the power check alone.
+
+=== ================================================= ========= ========== ==========================
+Run Bank settings                                     Own power Own area   Revisions
+                                                      (mW)      (um2)
+=== ================================================= ========= ========== ==========================
+79  as above                                          1.6864    1,250.22   hand edit fails
+87  full setup repair at placement, recovery before   1.6215    1,244.72   hand edit fails
+    hold, no SLVT
+88  as 87, with the revisions' nets kept and no       -         1,214.57   revision 1 -34.2 ps at SS,
+    buffer kept from placement                                             revision 2's ECO fails
+=== ================================================= ========= ========== ==========================
+
+Both misses stand in ``signoff/pending``.
 
 4. Hold buffers by cause
 ========================
@@ -128,8 +148,8 @@ to 226 and 240.
 
 The top's data inputs need 20 to 30 ps each. With all four of the
 library's hold cells allowed the top took 843 hold cells and buffers, with
-the two slowest alone 766, and with ordinary buffers barred from hold
-repair as well 767. The hold cells left the count near one per endpoint
+the two slowest alone 793 (766 on earlier partition views of this release), and with
+ordinary buffers barred from hold repair as well 767. The hold cells left the count near one per endpoint
 that misses, so the aim of 629 was not reached this way.
 
 5. The top's setup fall and skew
@@ -178,18 +198,29 @@ stay on the tree, and the top's hold aim stands in ``signoff/pending``.
 6. The top's global route
 =========================
 
-In every build the router reports no gcell edge short of real tracks. The edges over adjusted capacity were
-164 in release 1.1, 551 in release 1.2 and 725 in the release 1.3 settings
-(flow builds). Of the 346 gcells in the congestion report, 344 lie 40 to
-60 um from the west edge, and all lie within 15 um of the south edge, where
-the spine meets the west strip, as in release 1.2. Scan links and ports are 5%
-of the nets through them. Spare islands 2, 18 and 30 stand in that
-corner. Why the dispatch's nets crowd it more than in release 1.1 was not
-traced further.
+In every build the router reports no gcell edge short of real tracks. The
+edges over adjusted capacity were 164 in release 1.1, 551 in release 1.2
+(both rebuilt), 725 in a flow build with all four hold cells allowed at
+the top, and 279 in the release 1.3 run, where the top takes the two
+slowest alone. Of the 174 gcells in that run's congestion report, 173 lie
+40 to 60 um from the west edge and all within 16 um of the south edge,
+where the spine meets the west strip, as in release 1.2
+(``l4lb_top_congestion_release13.png``). Scan links and ports were 5% of
+the nets through those gcells in the flow builds. Spare islands 2, 18 and
+30 stand in that corner. Why the dispatch's nets crowd it more than in
+release 1.1 was not traced further.
+
+.. figure:: l4lb_top_congestion_release13.png
+
+   Global-route use of the top in the release 1.3 run, from the router's
+   guides: red is full or over, the partitions are outlined in white.
 
 7. Not checked
 ==============
 
 Figures in this record are the flow's own timing on its own extraction,
-which read the bank's setup 16 ps lower than sign-off in release 1.2. No
-trial was signed off. Power was not measured on the trials.
+which read the bank's setup 16 ps lower than sign-off in release 1.2 and
+15 ps lower in release 1.3. No trial was signed off. Power was measured
+only on runs 79 and 87, with the sign-off's power check alone. The top's
+spare-flop trials (runs 81 to 83) used release 1.2's partition views, and
+run 86 earlier partition views of this release.

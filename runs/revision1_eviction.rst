@@ -285,14 +285,31 @@ with the banks' insertion delay at 255.4 to 256.1 ps, offsets of -3.2 to
 IR split; the four-state reset check; the scan shift through all 29
 chains; the bank's outline against the base's; and ``make REV=rev1
 check-revision-top``. The spares that the revision brought into use are
-drawn green in ``l4lb_bank_rev1_spares.png``.
+drawn green in ``l4lb_bank_rev1_spares.png``, redrawn for release 1.3
+(section 8).
+
+8. Release 1.3
+==============
+
+The release 1.3 run (``make signoff`` of commit 35432e1) made the revision
+again on the release 1.3 base, whose extra setup reserve stands only at
+the endpoints that the revision's spares reach and whose recovery kept
+the cells on the nets that the revision loads. The ECO brought 109
+spares into use, all in the allocation group, within 168, and added,
+moved, resized or removed no cell. The bank passed its sign-off with the
+base layers kept and ``--release``, with setup +30.0 ps at SS and hold
++7.8 ps at FF; the top passed with +48.7 and +8.4 ps. Its largest loss at
+the reserved endpoints was 249.0 ps against the 255 ps reserve
+(``bank_spare_cones_release13.txt``), and its compare stage holds
++163.8 ps against the period. Its masks are M2 to M6 and V1 to V5, as in
+release 1.2.
 
 .. figure:: l4lb_bank_rev1_spares.png
 
-   Revision 1's bank: the 111 spares in use, 109 of them in the
-   allocation group.
+   Revision 1's bank in the release 1.3 run: the 109 spares in use, all in
+   the allocation group.
 
-8. Failed or not checked
+9. Failed or not checked
 ========================
 
 The new case depends on the predicted start of the sweep. The window of

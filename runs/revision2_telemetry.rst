@@ -228,14 +228,30 @@ revision's own checks failed: flat timing +48.7 ps setup at SS and
 share (bank 9.8%) and IR split; the four-state reset check; the scan
 shift through all 29 chains; the bank's outline against the base's, with
 49.2% utilization at synthesis as a figure; and ``make REV=rev2
-check-revision-top``.
+check-revision-top``. The picture ``l4lb_bank_rev2_spares.png`` is
+redrawn for release 1.3 (section 7).
+
+7. Release 1.3
+==============
+
+The release 1.3 run (``make signoff`` of commit 35432e1) made the revision
+again on revision 1's release 1.3 bank. It brought 68 spares into use, 67
+of them in the status group with its nine spare flops, within 168, and
+added, moved, resized or removed no cell. The bank passed its sign-off
+with the base layers kept against the release 1.3 base and ``--release``,
+with setup +30.0 ps at SS and hold +12.9 ps at FF; the top passed with
++48.7 and +8.4 ps, and the banks' insertion delay is 241.7 to 242.3 ps
+after it. Measured from the base, its largest loss at the reserved
+endpoints was 249.0 ps against the 255 ps reserve
+(``bank_spare_cones_release13.txt``), and its compare stage holds
++163.4 ps against the period.
 
 .. figure:: l4lb_bank_rev2_spares.png
 
-   Revision 2's bank: the spares in use of both revisions, 66 of
-   revision 2's 67 in the status group.
+   Revision 2's bank in the release 1.3 run: the spares in use of both
+   revisions, 67 of revision 2's 68 in the status group.
 
-7. Failed or not checked
+8. Failed or not checked
 ========================
 
 In release 1.0 the floorplan check compared the revision's utilization with
