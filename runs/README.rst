@@ -209,7 +209,7 @@ No. Level     Stage reached   WNS (ps)  TNS (ps)  Hold (ps) Overflow DRC   Area 
 93  top       sign-off        +48.7     0         +8.4      0        0     3,101.5     PASS, revision 1's top; --release PASS
 94  bank      sign-off        +30.0     0         +12.9     0        0     1,219.9     PASS, revision 2 in metal: 68 spares in
                                                                                        use; --release PASS
-95  top       sign-off        +48.7     0         +8.4      0        0     3,101.5     PASS, revision 2's top; --release @R2TOP@
+95  top       sign-off        +48.7     0         +8.4      0        0     3,101.5     PASS, revision 2's top; --release PASS
 === ========= =============== ========= ========= ========= ======== ===== =========== ==========================================
 
 2. Records
