@@ -13,106 +13,99 @@ the routed bank as changes in metal alone, joining the bank's spares.
 
 <img src="runs/l4lb_top_routed.png" alt="Routed top level" width="480">
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 is the commit that brings this README. It is a derivative of
-release 1.1 with the same RTL, testbench, outlines and functional
-revisions. Every level's base layout now holds spare cells, the bank's
-flow fault behind its setup fall in release 1.0 is mended at its cause,
-and both revisions are made again as changes in metal: each joins spares
-of the base's routed bank into its logic and adds, moves, resizes or
-removes no cell, so every layer below the first metal stays the base's.
-Its figures come from one `make signoff SIGNOFF_FLAGS=--record` of commit
-`1094b8e` in an empty build folder (the release 1.2 run), followed by
-`signoff run ... --release` on all seven configurations and `make
-handoff` in the same folder. From that commit to the release only records,
-documents, this README and the record scripts changed (`git diff --stat
-1094b8e`): `scripts/spares_map.py` and `flow/common/stage_timing.tcl`,
-which draw the spares and time the bank's compare stage on the run's
-files, and three record targets in `flow/flow.mk` that call them and that
-no build step depends on. `runs/signoff.csv` holds the figures that the
-run recorded.
+Release 1.3 is the commit that brings this README. It is a derivative of
+release 1.2 with the same RTL, testbench, outlines, spares and functional
+revisions. It narrows the bank's extra setup reserve to the endpoints
+that the revisions' spares reach, returns cells with slack to RVT and to
+smaller drives after timing repair, lets hold repair take the library's
+hold cells, and traces the falls that release 1.2 left open. Its figures
+come from one `make signoff SIGNOFF_FLAGS=--record` of commit `35432e1`
+in an empty build folder (the release 1.3 run), followed by `signoff run
+... --release` on all seven configurations and `make handoff` in the same
+folder. From that commit to the release only records, documents, this
+README, `signoff/pending`, the tools' README and the output file of the
+spare-cone record target in `flow/flow.mk`, which no build step uses,
+changed (`git diff --stat 35432e1`).
 
-The run rebuilt every level to GDS with its spares, then both revisions
-from the base's routed bank, and gave SIGNOFF PASS at every level of the
-base and of each revision in both modes (func and shift), in the outlines
-of release 1.1. Both revisions' banks passed their `[frozen]` table with
-the base layers kept against the base's routed bank, and their spares in
-use stay within 2% of the bank's own cells. Every own check of the project
-passed on the base and on both revisions, and each failed on its spoilt
-case in the same run; `make signoff` ended with every step passed, after
-2 h 17 min. `signoff run ... --release` then gave SIGNOFF PASS on all
-seven configurations (`runs/release_verdicts.txt`), and `make handoff`
-wrote every view of the base and of both revisions, with the list of each
-level's spare cells and each revision's changed masks. `signoff/pending`
-is empty.
+The run rebuilt every level to GDS, then both revisions from the base's
+routed bank as changes in metal, and gave SIGNOFF PASS at every level of
+the base and of each revision in both modes (func and shift), in the
+outlines of release 1.1. Both revisions' banks passed their `[frozen]`
+table with the base layers kept against the base's routed bank, and their
+spares in use stay within 2% of the bank's own cells. `make signoff` ended
+after 1 h 16 min with every step passed but `check-targets` on the base
+and on both revisions, which fails on the aims that `signoff/pending`
+lists. `signoff run ... --release` then gave SIGNOFF PASS on all seven configurations
+(`runs/release_verdicts.txt`), and `make handoff` wrote every view of the
+base and of both revisions, with the list of each level's spare cells and
+each revision's changed masks.
+`signoff/pending` lists four open items of the project's own, each after
+three attempts: the top's hold buffers, the repair after the bank's clock
+tree, and the bank's own area and power.
 
 What changed:
 
-- Spare cells at every level (Beihai-L4LB Design Specification, section
-  8.5; `runs/spare_cells.rst`): 434 in each bank (5.65% of its design
-  cells at placement), 351 in the pool and 403 in the top (2.25% and
-  2.73%; 2.1% of their routed cells),
-  placed after the design's own cells and before the clock tree, inputs
-  tied and outputs unloaded. Islands of a fixed mix taken from each
-  level's own cells, with AND, OR, AO and OA gates and buffers of two
-  drives, lie on a grid over the rows; the top also has islands along the
-  spine's south rows and below the channels. Spare flops are clocked from
-  the ungated tree, take `scan_en` and stand in the scan chains. The bank
-  also holds two SLVT groups beside its allocation and status logic, set
-  from a trial that mapped both revisions onto a base with spares.
-- A setup reserve of 200 ps at SS in the base bank on the paths that the
-  revisions change (specification, section 9.9), held by the layout's
-  constraints and derived from the same trial.
-- The bank's flow fault mended at its cause (`runs/bank_status_slack.rst`,
-  section 8): the scan re-stitch after the clock tree ends each chain
-  beside its scan output (1.8 to 5.6 um, against up to 114 um) and drives
-  links over 10 um with a buffer, so the repair after the tree no longer
-  starts from misses at the scan outputs. The bank's setup at SS is
-  +70.0 ps (release 1.1: +47.2 ps; +79.0 ps in a build of the mend without
-  spares or reserve). The top's clock script now uses the partitions'
-  tree walk, and the shared script's unused root-delay section is gone.
-- Both revisions are changes in metal (`runs/revision1_eviction.rst` and
-  `runs/revision2_telemetry.rst`, sections on release 1.2): the ECO stage
-  maps the changed logic onto the spares' kinds, takes each gate from a
-  free spare near its cone and each new flop from a spare flop, and routes
-  again. Revision 1 brings 111 spares into use and revision 2 67,
-  against a limit of 167 (2% of the bank's 8,392 cells without
-  spares), with no cell added, moved, resized or removed; `make REV=<rev>
-  check-spare-budget` holds the count. The masks that each changes are
-  read from its GDS against the base's (`make REV=<rev> mask-diff`):
-  both change M2 to M6 and V1 to V5 of the bank, and no layer below the
-  first metal.
-- Revision 1's testbench patch has the directed case of a hit inside a
-  sweep step's window whose way is then evicted.
-- The top's partitions aim 30 ps later than its registers (15 ps in
-  release 1.1), since the top's spare flops in the islands come late on
-  its tree; the flat hold at FF is +6.2 ps in the run.
+- The bank's extra setup reserve (Beihai-L4LB Design Specification,
+  section 9.9) applies only at the 52 endpoints whose fan-in cone holds a
+  spare that either revision brings into use, found and timed in release
+  1.2's routed revisions (`runs/bank_spare_cones.txt`). It is the largest
+  loss, 225.3 ps (revision 2 measured from the base), plus a margin of 30
+  ps: 255 ps. Every other endpoint of the compare stage keeps the 100 ps
+  of section 9.4, since the eviction policy still awaits approval.
+- Recovery after global routing's setup repair returns cells on paths with
+  slack to RVT and to smaller drives, ahead of hold repair, within the
+  setup and hold margins (bank 10 ps, pool 15 ps, top 40 ps at SS). It
+  keeps spares, the clock tree and every cell on a net that either
+  revision loads or routes again, listed from release 1.2's ECO reports
+  (`flow/l4lb_bank/revision_nets.txt`), gives each listed driver back its
+  release 1.2 cell, and repairs add no buffer on those nets.
+- Repairs in the bank take no SLVT cell. Its SLVT share outside the two
+  spare groups fell from 7.5% to 1.1% of its cells.
+- Hold repair may take the library's hold cells (the top only its two
+  slowest). Hold buffers fell to 240 in each bank (463), 338 in the pool
+  (357) and 793 in the top (1,258). The bank's memory-input class, traced to
+  release 1.2's repair speeding up the short paths into the memories,
+  fell from 387 to 185 (180 in release 1.1; `runs/hold_classes.txt`).
+- Placement keeps no buffer of its own in the bank, so that revision 1's
+  hand edit still finds each way's allocation gate on the read data.
+- `make own-power` gives each level's own power at TT and cell area,
+  without partitions and macros, split into clock tree, registers,
+  combinational logic, hold buffers and leakage (`runs/own_power.rst`),
+  and `make check-targets` holds the bank's SLVT outside its spare groups,
+  the hold buffers and the own power and area to the aims of this release.
+- The trials that set these, the three failing-path repairs that missed,
+  the top's setup fall and spare-flop clock trials, and the top's global
+  route are in `runs/release13_trials.rst`.
 
-Release 1.1 is commit `2d4f7ab`, whose README names its run, and release
-1.0 is commit `e055810`. Each stays buildable from its own commit (`git
-checkout 2d4f7ab`, then `make signoff`).
+Release 1.2 is commit `c5c94be`, whose README names its run, release 1.1
+is `2d4f7ab` and release 1.0 `e055810`. Each stays buildable from its own
+commit (`git checkout c5c94be`, then `make signoff`).
 
 ## Targets and results
 
-Release 1.1 figures come from the make signoff of `32ee215`, release 1.2
-figures from the make signoff of `1094b8e`, each excerpted under `runs/`
-(`*_signoff.txt`, `signoff.csv`, `own_checks.txt`,
-`closing_flow_reports.txt`, `release_verdicts.txt`, `bank_compare_stage.txt`
-and the records; the release 1.1 excerpts stand in the history at
-`2d4f7ab`, those of release 1.0 at `e055810`). A dash marks a figure that a
-revision does not change.
+Release 1.2 figures come from the make signoff of `1094b8e`, release 1.3
+figures from the make signoff of `35432e1` (the release 1.3 run), each
+excerpted under `runs/` (`*_signoff.txt`, `signoff.csv`,
+`own_checks.txt`, `closing_flow_reports.txt`, `release_verdicts.txt`,
+`bank_compare_stage.txt`, `hold_classes.txt`, `own_power.rst` and the
+records; the release 1.2 excerpts stand in the history at `c5c94be`). The
+own power and area of release 1.2 and its hold classes come from the
+release 1.2 layout rebuilt from `c5c94be` in an empty build folder, with
+sign-off's power and parasitics checks run alone (`runs/own_power.rst`).
+A dash marks a figure that a revision does not change.
 
-| Target | Limit | Release 1.1 | Release 1.2 | Revision 1, 1.2 (1.1) | Revision 2, 1.2 (1.1) | Source |
+| Target | Limit | Release 1.2 | Release 1.3 | Revision 1, 1.3 (1.2) | Revision 2, 1.3 (1.2) | Source |
 |---|---|---|---|---|---|---|
-| Setup at SS (5% OCV, 30 ps uncertainty), 1.0 GHz | >= 0 | bank +47.2 ps, pool +46.0 ps, top +141.5 ps | bank +70.0 ps, pool +49.6 ps, top +76.1 ps | bank +70.9 ps (+35.5 ps), top +76.1 ps (+141.5 ps) | bank +63.2 ps (+47.3 ps), top +76.1 ps (+141.5 ps) | sign-off `slack` |
-| Hold at FF (10 ps uncertainty), func and shift | >= 0 | bank +12.8 ps, pool +9.6 ps, top +6.0 ps | bank +10.6 ps, pool +9.9 ps, top +6.2 ps | bank +10.6 ps (+12.8 ps), top +6.2 ps (+6.0 ps) | bank +10.7 ps (+12.8 ps), top +6.2 ps (+6.0 ps) | sign-off `slack` |
-| Flat timing across the hierarchy | >= 0 | setup +50.0 ps at SS, hold +6.1 ps at FF | setup +48.7 ps at SS, hold +6.2 ps at FF | setup +48.7 ps, hold +6.2 ps (+23.5 ps, +6.1 ps) | setup +48.7 ps, hold +6.2 ps (+45.9 ps, +6.1 ps) | `make flat-timing` |
-| Skew within a level, SS | <= 50 ps | banks 43.7 to 43.8 ps, pool 21.4 ps, top 26.0 ps | banks 40.8 ps, pool 41.4 ps, top 34.5 ps | banks 40.9 ps, top 34.5 ps (44.3 ps, 26.0 ps) | banks 39.4 ps, top 34.5 ps (44.7 ps, 26.0 ps) | `make clock-tree` |
-| Partition insertion delay, SS | <= 300 ps, and at least 5 ps under it after revision 2 | 249.7 to 274.7 ps | 253.5 to 254.5 ps | 253.5 to 256.1 ps (249.7 to 275.6 ps) | 253.5 to 256.8 ps (249.7 to 275.9 ps) | `make clock-tree` |
-| Partition mean arrival against the top's registers | within 30 ps | -13.6 to +13.3 ps at SS, +1.1 to +11.7 ps at FF | -4.4 to +17.5 ps at SS, +1.8 to +14.1 ps at FF | -3.2 to +18.7 ps at SS, +2.5 to +14.8 ps at FF (-12.7 to +13.3 ps, +1.5 to +12.1 ps) | -2.0 to +20.0 ps at SS, +2.5 to +15.5 ps at FF (-11.6 to +13.3 ps, +2.2 to +12.8 ps) | `make clock-tree` |
-| Engine skew and insertion delay, SS | <= 100 ps, <= 450 ps | 62.4 ps, 405.8 ps | 62.8 ps, 387.4 ps | 62.9 ps, 389.0 ps (63.0 ps, 406.7 ps) | 61.3 ps, 389.8 ps (63.4 ps, 407.0 ps) | `make clock-tree` |
-| Bank compare-stage slack at SS, against the period | >= 100 ps | +138.4 ps | +254.8 ps | +223.2 ps (+126.8 ps) | +222.2 ps (+126.5 ps) | flow reports of the bank, `runs/bank_compare_stage.txt` |
+| Setup at SS (5% OCV, 30 ps uncertainty), 1.0 GHz | >= 0 | bank +70.0 ps, pool +49.6 ps, top +76.1 ps | bank +31.3 ps, pool +54.0 ps, top +48.7 ps | bank +30.0 ps (+70.9 ps), top +48.7 ps (+76.1 ps) | bank +30.0 ps (+63.2 ps), top +48.7 ps (+76.1 ps) | sign-off `slack` |
+| Hold at FF (10 ps uncertainty), func and shift | >= 0 | bank +10.6 ps, pool +9.9 ps, top +6.2 ps | bank +7.8 ps, pool +9.9 ps, top +8.4 ps | bank +7.8 ps (+10.6 ps), top +8.4 ps (+6.2 ps) | bank +12.9 ps (+10.7 ps), top +8.4 ps (+6.2 ps) | sign-off `slack` |
+| Flat timing across the hierarchy | >= 0 | setup +48.7 ps at SS, hold +6.2 ps at FF | setup +40.8 ps at SS, hold +7.8 ps at FF | setup +39.7 ps, hold +7.8 ps (+48.7 ps, +6.2 ps) | setup +39.2 ps, hold +8.4 ps (+48.7 ps, +6.2 ps) | `make flat-timing` |
+| Skew within a level, SS | <= 50 ps | banks 40.8 ps, pool 41.4 ps, top 34.5 ps | banks 34.6 ps, pool 41.4 ps, top 34.4 ps | banks 35.4 ps, top 34.4 ps (40.9 ps, 34.5 ps) | banks 34.8 ps, top 34.4 ps (39.4 ps, 34.5 ps) | `make clock-tree` |
+| Partition insertion delay, SS | <= 300 ps, and at least 5 ps under it after revision 2 | 253.5 to 254.5 ps | 240.5 to 253.3 ps | 241.5 to 253.3 ps (253.5 to 256.1 ps) | 241.7 to 253.3 ps (253.5 to 256.8 ps) | `make clock-tree` |
+| Partition mean arrival against the top's registers | within 30 ps | -4.4 to +17.5 ps at SS, +1.8 to +14.1 ps at FF | +2.6 to +20.1 ps at SS, +2.6 to +21.7 ps at FF | +2.6 to +21.7 ps at SS, +2.6 to +22.6 ps at FF (-3.2 to +18.7 ps, +2.5 to +14.8 ps) | +2.6 to +22.1 ps at SS, +2.6 to +22.9 ps at FF (-2.0 to +20.0 ps, +2.5 to +15.5 ps) | `make clock-tree` |
+| Engine skew and insertion delay, SS | <= 100 ps, <= 450 ps | 62.8 ps, 387.4 ps | 55.5 ps, 371.0 ps | 56.6 ps, 372.0 ps (62.9 ps, 389.0 ps) | 56.7 ps, 372.1 ps (61.3 ps, 389.8 ps) | `make clock-tree` |
+| Bank compare-stage slack at SS, against the period | >= 100 ps | +254.8 ps | +175.8 ps | +163.8 ps (+223.2 ps) | +163.4 ps (+222.2 ps) | `runs/bank_compare_stage.txt` |
 | Throughput, 25% new flows | >= 99% | 99.95% | 99.95% | 99.95% (same) | 99.95% (same) | bench `+test=workload` |
 | Throughput, 50% new flows (one insert per eight cycles per bank) | >= 99% | 99.53% in NORMAL, 99.88% with the busy VIP in PENDING | same | same | same | bench `+test=workload` |
 | Latency, accept to result | <= 16 cycles | 16 worst, 14 mean | 16 worst, 14 mean | same | same | bench `+test=workload`, sign-off `bench` |
@@ -120,26 +113,29 @@ revision does not change.
 | Pool utilization | 54% within 1 | 54.4% | 54.4% | - | - | `make check-floorplan-l4lb_pool` |
 | Top outline | near 2:1, channels <= 8 um | 374.112 x 186.840 um (2.00:1), 4.32 um | same | - | - | `make check-floorplan-l4lb_top` |
 | Die area | bank 7,887.67, pool 9,878.01 um2 (frozen outlines); top 70,000 um2 | bank 7,887.66, pool 9,878.01, top 69,899.10 um2 | same | same outlines | same outlines | sign-off goal `die_area_um2` |
-| Spare cells | about 5% of a bank's placed cells, about 2% in the pool and the top | none | bank 434 (5.65% of its 7,678 design cells at placement), pool 351 (2.25%), top 403 (2.73%) | - | - | `spares.rpt` of placement, `runs/spare_cells.rst` |
-| Spares that a revision brings into use, with cells added or moved | <= 2% of the bank's cells without spares (167) | - | - | 111 in use, 0 added, 0 moved (1.1: 155 cells added) | 67 in use, 0 added, 0 moved (1.1: 117 added, 13 removed) | `make REV=<rev> check-spare-budget` |
-| Cells added, moved, resized or removed by a revision; base layers | none; base layers the base's | - | - | 0; `frozen` with `base_layers` passes | 0 (13 gates left unused); `frozen` with `base_layers` passes | sign-off `frozen`, goal `eco_cells` |
-| Masks that a revision changes | metal only | - | - | M2 to M6, V1 to V5 | M2 to M6, V1 to V5 | `make REV=<rev> mask-diff`, hand-off manifest |
-| SLVT share | <= 35% | bank 0.9%, pool 3.2%, top 2.3% | bank 9.8%, pool 2.7%, top 3.1% | bank 9.8%, top 3.1% (2.5%, 2.3%) | bank 9.8%, top 3.1% (2.8%, 2.3%) | `make check-targets` |
-| Static IR drop | top 2%, partition 1%, 3% per rail | top 1.04%, bank 0.40%, pool 0.39%, rail 1.44% | top 1.07%, bank 0.29%, pool 0.39%, rail 1.46% | top 1.07%, rail 1.46% (top 1.04%, rail 1.44%) | top 1.07%, rail 1.46% (top 1.04%, rail 1.44%) | sign-off `ir`, `make check-targets` |
-| Power at TT | (reported) | bank 29.10 mW, pool 37.28 mW, top 160.03 mW | bank 29.13 mW, pool 37.39 mW, top 160.46 mW | bank 29.17 mW, top 160.61 mW (29.13 mW, 160.18 mW) | bank 29.17 mW, top 160.64 mW (29.16 mW, 160.31 mW) | sign-off `power` |
+| Spare cells | about 5% of a bank's placed cells, about 2% in the pool and the top | bank 434 (5.65% of its 7,678 design cells at placement), pool 351 (2.25%), top 403 (2.73%) | the same spares: bank 434 (6.04% of its 7,185 design cells at placement), pool 351 (2.25%), top 403 (2.73%) | - | - | `spares.rpt` of placement, `runs/spare_cells.rst` |
+| Spares that a revision brings into use, with cells added or moved | <= 2% of the bank's cells without spares | - | - | 109 in use, 0 added, 0 moved, limit 168 (111, limit 167) | 68 in use, 0 added, 0 moved, limit 168 (67, limit 167) | `make REV=<rev> check-spare-budget` |
+| Cells added, moved, resized or removed by a revision; base layers | none; base layers the base's | - | - | 0; `frozen` with `base_layers` passes | 0; `frozen` with `base_layers` passes | sign-off `frozen`, goal `eco_cells` |
+| Masks that a revision changes | metal only | - | - | M2 to M6, V1 to V5 (same) | M2 to M6, V1 to V5 (same) | `make REV=<rev> mask-diff`, hand-off manifest |
+| SLVT share | <= 35% | bank 9.8%, pool 2.7%, top 3.1% | bank 3.5%, pool 2.3%, top 0.2% | bank 3.5%, top 0.2% (9.8%, 3.1%) | bank 3.5%, top 0.2% (9.8%, 3.1%) | `make check-targets` |
+| Bank SLVT outside its two spare groups (release 1.3 aim) | <= 2% of its cells | 7.5% | 1.1% | 1.1% | 1.1% | `make check-targets` |
+| Static IR drop | top 2%, partition 1%, 3% per rail | top 1.07%, bank 0.29%, pool 0.39%, rail 1.46% | top 1.33%, bank 0.25%, pool 0.39%, rail 1.72% | top 1.33%, rail 1.72% (top 1.07%, rail 1.46%) | top 1.33%, rail 1.72% (top 1.07%, rail 1.46%) | sign-off `ir`, `make check-targets` |
+| Power at TT, sign-off | (reported) | bank 29.13 mW, pool 37.39 mW, top 160.46 mW (the whole engine) | bank 29.15 mW, pool 37.36 mW, top 160.50 mW | bank 29.19 mW, top 160.66 mW (29.17 mW, 160.61 mW) | bank 29.20 mW, top 160.68 mW (29.17 mW, 160.64 mW) | sign-off `power` |
+| Own power at TT and own cell area, without partitions and macros (release 1.3 aim) | not above release 1.2's | bank 1.6410 mW, 1,254.13 um2; pool 3.3508 mW, 2,759.47 um2; top 6.5618 mW, 3,288.01 um2 | bank 1.6652 mW, 1,256.27 um2; pool 3.3207 mW, 2,739.04 um2; top 6.5285 mW, 3,225.87 um2 | bank 1.7000 mW (1.6723 mW), 1,256.27 um2; top 6.5284 mW | bank 1.7034 mW (1.6768 mW), 1,256.27 um2; top 6.5285 mW | `make own-power`, `make check-targets`, `runs/own_power.rst` |
 | DRC, LVS, routing | clean | clean at every level | clean at every level | clean | clean | sign-off `drc`, `lvs`, `routing` |
-| Equivalence | routed netlist equal to the RTL | sign-off `equiv` and `rtl` pass at every level; `rtl` rests 2 (bank), 16 (pool) and 128 (top) of its compare points on 20,000 random cycles, not on a proof | same | routed bank proved equal to the patched RTL by the equivalence script; `equiv` and `rtl` pass (`rtl`: 2 points on random cycles) | same, with the spare flops named back by their registers (`rtl`: 2 points; 1.1: 3) | sign-off `equiv`, `rtl`; equivalence script in the ECO stage |
+| Equivalence | routed netlist equal to the RTL | sign-off `equiv` and `rtl` pass at every level; `rtl` rests 2 (bank), 16 (pool) and 128 (top) of its compare points on 20,000 random cycles, not on a proof | same | routed bank proved equal to the patched RTL by the equivalence script; `equiv` and `rtl` pass | same, with the spare flops named back by their registers | sign-off `equiv`, `rtl`; equivalence script in the ECO stage |
 | Coverage (engine) | 90% lines and branches | 99.8% / 99.7% | 99.8% / 99.7% | 99.8% / 99.7% | 99.8% / 99.7% | sign-off `coverage` |
 | Mutants caught | 85% all, 70% control | engine 96.7% / 95%, bank 90% / 100%, pool 93.3% / 95% | same | engine 96.7% / 95%, bank 90% / 100% | engine 96.7% / 95%, bank 90% / 100% | sign-off `mutants` |
-| Scan | full, chains <= 1,000 flops | 29 chains, longest 797, every chain shifts | 29 chains, longest 806, every chain shifts; spare flops chained | every chain shifts | every chain shifts | `make scan-shift`, floorplan checks |
+| Scan | full, chains <= 1,000 flops | 29 chains, longest 806, every chain shifts; spare flops chained | 29 chains, longest 806, every chain shifts; spare flops chained | every chain shifts | every chain shifts | `make scan-shift`, floorplan checks |
 | Four-state reset check | no unknown control output | pass | pass | pass | pass | `make xcheck` |
-| Hold buffers | as few as the design allows, each with a cause | bank 287, pool 468, top 1,061 (1,020 of them at the descriptor inputs) | bank 463, pool 357, top 1,258 | the bank's kept; 0 spare buffers added for hold | same | `make hold-classes`, `runs/top_clock.rst`, revision records |
-| Cells | estimate about 114,000 placed; planned size corrected to the frozen RTL's counts | 55,227 at synthesis, 67,500 routed | 55,227 at synthesis, 71,159 routed (tie cells aside), 2,280 of them spare gates and flops | bank unchanged, no cell added (1.1: 8,319 placed) | bank unchanged (1.1: 8,423 placed) | flow reports, sign-off `size` |
+| Hold buffers (release 1.3 aims: top 629, bank 287, pool 357) | as few as the design allows, each with a cause | bank 463 (387 at the memories), pool 357, top 1,258 (1,234 on data inputs) | bank 240 (185 at the memories), pool 338, top 793 (777 on data inputs) | the bank's kept; 0 spare buffers added for hold | same | `make hold-classes`, `runs/hold_classes.txt` |
+| Cells | estimate about 114,000 placed; planned size corrected to the frozen RTL's counts | 55,227 at synthesis, 71,401 placed and routed | 55,227 at synthesis, 70,404 placed and routed | bank unchanged, no cell added | bank unchanged | sign-off `size` (`placed_cells`, four banks, pool and top) |
 
 The requirements' cell count was an estimate. With WAYS at its largest
 allowed value (16) the engine measures 55,227 cells at synthesis and
-71,159 routed, tie cells aside, in the release 1.2 run, 2,280 of them spare
-gates and flops (67,500 without spares in release 1.1), and the planned
+70,404 placed and routed in the release 1.3 run (sign-off's `placed_cells`
+of four banks, the pool and the top; 71,401 in release 1.2), 2,280 of
+them spare gates and flops (67,500 without spares in release 1.1), and the planned
 size is corrected to these counts, with nothing padded or cut (Beihai-L4LB
 Design Specification, section 11). The sign-off's `cells` limit is the
 size check's ceiling, not a planned size.
@@ -180,7 +176,7 @@ their inputs tied. Both revisions' bank sign-offs hold every cell, its
 place, the fill and the base layers to the base's routed bank in a
 `[frozen]` table, so revision 2 is a change in metal only if revision 1
 is. `make REV=<rev> check-spare-budget` holds the spares brought into use,
-with any cell added or moved, to 2% of the bank's 8,392 cells without
+with any cell added or moved, to 2% of the bank's 8,426 cells without
 spares, and `make REV=<rev> mask-diff` compares the revision's bank GDS
 with the base's layer by layer, fails if a layer below the first metal
 differs, and lists the masks that the revision changes. The pool is the
@@ -200,20 +196,20 @@ which, and the list of spare cells are in `doc/integration.rst`, section
 
 | Figure | Base | Revision 1 | Revision 2 |
 |---|---|---|---|
-| Spares brought into use (limit 167), cells added / moved / resized | - | 111, 0 / 0 / 0 | 67, 0 / 0 / 0 |
+| Spares brought into use (limit 168), cells added / moved / resized | - | 109, 0 / 0 / 0 | 68, 0 / 0 / 0 |
 | Masks changed (layer-by-layer GDS comparison with the base) | - | M2 to M6, V1 to V5 | M2 to M6, V1 to V5 |
 | Equivalence to the patched RTL | - | proved by the equivalence script; sign-off `equiv` and `rtl` pass | proved with the spare flops named back by their registers; sign-off `equiv` and `rtl` pass |
 | Bank sign-off | SIGNOFF PASS | SIGNOFF PASS (`frozen` with `base_layers` included) | SIGNOFF PASS (`frozen` with `base_layers` included) |
 | Top sign-off | SIGNOFF PASS | SIGNOFF PASS (`frozen` included) | SIGNOFF PASS (`frozen` included) |
 | `--release` runs, bank and top | PASS, PASS (pool PASS) | PASS, PASS | PASS, PASS |
-| Own checks (flat timing, clock, targets, four-state, scan shift, floorplan, top against the base's layout, spare budget, masks) | pass | pass | pass |
+| Own checks (flat timing, clock, targets, four-state, scan shift, floorplan, top against the base's layout, spare budget, masks) | pass, but for the release 1.3 aims of `check-targets` that `signoff/pending` lists | the same | the same |
 | Bank function checks and mutants (all / control) | 90% / 100% | 90% / 100%, bench 15 of 15 | 90% / 100%, bench 15 of 15 |
 
 `make handoff` builds the views of the base under `build/handoff/` and of
 each revision under `build/handoff/<rev>/`, with the routed databases, each
 level's `spares.txt` (instance, cell, place and orientation of every spare
 cell) and a manifest naming the source of each file and the masks that the
-revision changes. It ran in the release 1.2 run's build folder after the
+revision changes. It ran in the release 1.3 run's build folder after the
 run and wrote every file of the base and of both revisions.
 
 ## Status
@@ -224,87 +220,82 @@ Closed:
   the pool with 22 macros, the testbench (12 runs, also in four states),
   the reference model and the two Murphi models, which all pass.
 - Every level routed with its spare cells, streamed to GDS and signed off
-  in the release 1.2 run, the top in its outline of 69,899.10 um2 and the
+  in the release 1.3 run, the top in its outline of 69,899.10 um2 and the
   partitions in their frozen outlines; both revisions made in metal on
   the routed banks by scripts, proved equivalent to their patched RTL and
   signed off at every level, with the base layers held to the base's bank;
-  `signoff run ... --release` passed on every configuration; the hand-off
-  views of the base and of each revision, with the spare lists and the
-  changed masks (`make handoff`).
-- The project's own checks pass on the base and on both revisions, and in
-  the same run each failed on its spoilt case under `tests/cases/` (these
-  run once, on the base, and the revision checks' on each revision): flat
-  timing, skew, insertion delay and offsets across the hierarchy, SLVT
-  share and IR-drop split, the four-state reset check, the scan shift
-  through all 29 chains with its `scan_en` timing assertion, the floorplan
-  and scan targets, a revision's outline against the base's, the check of
-  each revision's top against the base's layout, the spare budget and the
-  layer-by-layer mask comparison (`runs/own_checks.txt`).
-- Spare cells at every level, with their mix, pitch, farthest spare and
-  the bank's setup reserve derived in the specification (sections 8.5 and
-  9.9) from a trial that mapped both revisions onto a base with spares
-  (`runs/spare_cells.rst`, section 1). The spare flops stand in the scan
-  chains, and full scan, the chain-length target and the scan shift hold.
-- The bank's flow fault mended at its cause (`runs/bank_status_slack.rst`,
-  section 8): the chains end 1.8 to 5.6 um from their scan outputs and the
-  repair after the tree no longer starts from misses at them. The top's
-  clock script shares the partitions' tree walk, and the unused root-delay
-  section of the shared script is gone.
-- Revision 1's directed case of a hit inside a sweep step's window whose
-  way is then evicted is in its testbench patch, and the revisions'
-  function checks and mutants pass with it (Revision 1: eviction ECO,
-  section 6).
-- Every finding of the design reviews is closed but R5 (eviction of a live
-  flow), whose consequence the specification (section 10.1) states for the
-  customer's approval. The plans of releases 1.1 and 1.2 were reviewed the
-  same way (`doc/design_review.rst`, sections 3 and 4, the latter with E1
-  to E5 and the run or check that covers each).
+  `signoff run ... --release` on every configuration; the hand-off views of
+  the base and of each revision, with the spare lists and the changed
+  masks (`make handoff`).
+- The bank's extra setup reserve narrowed to the 52 endpoints behind the
+  revisions' spares and sized from release 1.2's routed revisions
+  (specification, section 9.9). On release 1.3's own revisions the largest
+  loss at those endpoints is 249.0 ps, within the 255 ps reserve
+  (`runs/bank_spare_cones_release13.txt`), and every other compare-stage
+  endpoint keeps 100 ps (compare stage +175.8 ps in the base, +163.4 ps
+  after revision 2).
+- Recovery after repair, with the cells on the revisions' nets kept: the
+  bank's SLVT outside its spare groups is 1.1% (aim 2%), and the pool's
+  and the top's own power and area fell below release 1.2's.
+- Hold buffers by cause (`runs/hold_classes.txt`): the bank's
+  memory-input class, traced to release 1.2's repair speeding up the
+  short paths into the memories, fell from 387 to 185, and the bank holds
+  240 (aim 287) and the pool 338 (aim 357). The library's hold cells are
+  allowed for hold repair, and the ingress registers' clock leaves and the
+  minimum input delay of 0 stay as they were.
+- The top's setup fall traced (`runs/release13_trials.rst`, section 5): the
+  clock moved 19.7 ps in favour of the `res_ready` path, and the fall is a
+  hold cell on the input and cells left at RVT on a path that met; the
+  spare flops move the mean arrival by 0.1 ps and lie inside the top's
+  range. The top's setup at SS is +48.7 ps and its skew 34.4 ps.
+- The top's global route has no gcell edge short of real tracks. It is
+  over the adjusted capacity on 279 gcell edges against 551 in the
+  release 1.2 layout rebuilt and 164 in release 1.1's, and 173 of the
+  174 gcells in the router's report lie 40 to 60 um from the west edge and
+  within 16 um of the south edge, where the spine meets the west strip
+  (`runs/l4lb_top_congestion_release13.png`). Detailed routing is clean.
+- The project's own checks pass on the base and on both revisions but for
+  the aims in `signoff/pending`, and each failed on its spoilt case in the
+  same run (`runs/own_checks.txt`).
+- The plan of release 1.3 was reviewed the same way as those before it
+  (`doc/design_review.rst`, section 5, F1 to F4 with the run or check that
+  covers each). Every finding of the design reviews is closed but R5
+  (eviction of a live flow), whose consequence the specification (section
+  10.1) states for the customer's approval.
 - Surviving mutants of the release build's draws
-  (`runs/mutant_survivors.rst`). Bank 22, 91 and 97 are caught by bench
-  cases added after the release build. `make mutant-equiv` (Yosys and ABC,
-  `tools/mutants.mk`) proves engine 91 equal to the RTL at the bank's
-  ports and pool 20 and 91 equal at the engine's ports, without a depth
-  bound, on commit `c267dbe`; `make test-mutant-equiv` fails as it must on
-  an observable mutation next to each.
+  (`runs/mutant_survivors.rst`), as in release 1.2.
 
-Open, or with a caveat (`signoff/pending` is empty):
+Open (`signoff/pending` lists the first four, each after three attempts):
 
-- The top's setup at SS fell from +141.5 ps to +76.1 ps. Its worst path
-  now runs from the `res_ready` input into the result FIFO's count in the
-  east strip: the input's delay counts from the mean arrival of the top's
-  registers (343 ps), and the FIFO's clock leaf is 42 ps earlier. The
-  top's skew grew from 26.0 to 34.5 ps with its 93 spare flops on the
-  tree. The cause was not traced further.
-- The top's global route is over the adjusted capacity on 531 gcell edges
-  (609 tracks), 3 of them short of their real tracks, against 167 edges in
-  release 1.1; 277 of the 280 gcells in the router's report lie where the
-  spine meets the west strip. Detailed routing is clean and the spine
-  under the row uses at most 448 of its 802 tracks, but why the dispatch's
-  nets crowd that corner more was not traced (`runs/top_spine.rst`,
-  section 4).
-- Hold buffers rose: bank 463 (287 in release 1.1; 387 of them at the
-  memories, against 180), top 1,258 (1,061; 1,234 on data inputs), while
-  the pool fell to 357 (468). The cause of the bank's and the top's rise
-  was not traced; the top's count was already open in release 1.1, where
-  hanging the ingress gates early on the tree cut it in trials but broke
-  another clock target each time (`runs/top_clock.rst`).
-- The bank's repair after the clock tree still resizes many cells: 3,067,
-  2,509 of them to another threshold voltage, starting from 79 endpoints
-  below the setup reserve, and the bank's SLVT share is 9.8% (0.9% in
-  release 1.1; the spares' SLVT groups are 2.3 points of it). The repair's
-  log names an option that limits it to the cells of failing paths, which
-  was not tried.
-- Each revision's spares are counted against the 2% limit on their own,
-  as each revision's added cells were in release 1.1: revision 2 brings 67
-  into use on top of revision 1's 111, so revision 2's bank holds 178
-  spares in use against the base, over 167 for the two together.
-- The flow's own report of the bank's compare stage reads against the
-  setup reserve's 800 ps (+54.8 ps in the base). The figure against the
-  period in the table comes from `make -f flow/flow.mk
-  record-compare-stage`, run on the release 1.2 run's build folder after
-  the run, as were the pictures of the spares (`scripts/spares_map.py`);
-  both scripts were committed after `1094b8e` and change no result of
-  the build.
+- The top holds 793 hold cells and buffers against the aim of 629 (1,258
+  in release 1.2), 777 of them on data inputs. The library's hold cells
+  left about one a failing endpoint. Taking the top's spare flops off the
+  tree cut the count to 579 in a trial, but the farthest islands' clock
+  arrivals then spread by up to 60 ps, past the 50 ps skew target.
+- The repair after the bank's clock tree still sizes cells on paths that
+  meet, and more than before: in the release 1.3 run it resized 8,081
+  cells after the tree (5,096 to another threshold voltage, from 578
+  endpoints below their limit) and 4,056 at global routing (2,528),
+  against 3,067 (2,509) and 2,128 (1,535) in release 1.2, since placement
+  no longer keeps its own buffers. Recovery then changed 810 cells' threshold
+  voltage and 607 cells' size. Limited to failing paths, the repair missed
+  setup by 29.3 to 114.6 ps in three trials.
+- The bank's own area is 1,256.27 um2 against 1,254.13 um2 and its own
+  power 1.6652 mW against 1.6410 mW. Its leakage fell by 44%, but repair
+  without SLVT and placement without its own buffers left larger LVT
+  cells. The settings that met both broke revision 1's hand edit or its
+  timing. The revisions' banks are over their release 1.2 figures by the
+  same cause.
+- The top's global-route overflow above release 1.1's 167 edges is
+  explained only in part: its corner where the spine meets the west strip
+  holds the hot gcells as in release 1.2, and why the dispatch's nets
+  crowd it more than in release 1.1 was not traced.
+- The bank's setup at SS is +31.3 ps (+70.0 ps in release 1.2), the cost of
+  recovery at a 10 ps margin; the revisions meet it by +30.0 ps.
+- Each revision's spares are counted against the 2% limit on their own:
+  revision 2 brings 68 into use on top of revision 1's 109, so revision 2's
+  bank holds 177 spares in use against the base, over 168 for the two
+  together.
 - No change was mapped onto the pool's or the top's spares, so their mix
   and pitch rest on each level's cell histogram and the distance figures
   only (`runs/spare_cells.rst`, section 4).
@@ -319,9 +310,6 @@ Open, or with a caveat (`signoff/pending` is empty):
   one bank before bit 21 of the AGED counter moves, which no bench run
   within the time limit reaches. Bank 11 and engine 32 remove terms that
   are never needed while the table returns what was written.
-- Remaining hold buffers in the partitions, by cause (`runs/scan_hold.rst`):
-  the memories' 50 ps hold in the bank, the pool's configuration inputs,
-  and a few scan and register links that cross clock leaves.
 
 ## Repository
 
@@ -363,9 +351,10 @@ and each of the project's own checks on a spoilt input. Other targets:
 | `make hold-classes` | hold buffers of each signed-off level by the endpoints they serve |
 | `make mutant-equiv` | the formal comparisons of surviving mutants, and `test-mutant-equiv` their observable neighbours |
 | `make layout-all` | synthesis and placement of every level, and the partitions' views |
-| `make signoff` | every level to GDS, its full sign-off, and the project's own checks (flat timing, clock tree, targets, four-state reset, scan shift, floorplan), each with its spoilt case; then each functional revision from the base's layout, with the sign-off of its bank and top, the same own checks, the check of its bank's outline and of its top against the base's layout, its spare budget and its masks against the base's. In the release 1.2 run it took 2 h 17 min and ended with every step passed |
+| `make signoff` | every level to GDS, its full sign-off, and the project's own checks (flat timing, clock tree, targets, four-state reset, scan shift, floorplan), each with its spoilt case; then each functional revision from the base's layout, with the sign-off of its bank and top, the same own checks, the check of its bank's outline and of its top against the base's layout, its spare budget and its masks against the base's. In the release 1.3 run it took 1 h 16 min and ended with every step passed but `check-targets`, on the aims that `signoff/pending` lists; it also writes each level's own power and area (`make own-power`) and its hold buffers by class (`make hold-classes`) |
 | `make handoff` | GDS, LEF, Liberty at SS, FF and TT, routed netlist, parasitics, constraints and the list of spare cells of each level under `build/handoff/`, and each revision's with its routed databases and a manifest with its changed masks under `build/handoff/<rev>/` |
-| `make -f flow/flow.mk record-route-<level>` | the routed picture, the picture of the level's spares and the sign-off's verdict lines of a level under `runs/`; `record-spares-revisions` draws each revision's spares in use and `record-compare-stage` times the bank's compare stage against the period |
+| `make -f flow/flow.mk record-route-<level>` | the routed picture, the picture of the level's spares and the sign-off's verdict lines of a level under `runs/`; `record-spares-revisions` draws each revision's spares in use, `record-compare-stage` times the bank's compare stage against the period, `record-spare-cones` times the endpoints behind the revisions' spares in the base and each revision (with `CONE_SDC_OUT`, it writes the reserve of `flow/l4lb_bank/spare_reserve.sdc`), and `record-revision-nets` lists the nets that the revisions load from their ECO reports |
+| `make own-power` | each level's own power at TT and own cell area from its sign-off run, split by group |
 
 `build/` is made by the flow; every result in it is rebuilt from committed
 files, and a stage reruns only when the content of its inputs changes.
