@@ -158,25 +158,30 @@ that misses, so the aim of 629 was not reached this way.
 The path from ``res_ready`` into the result FIFO's count was timed in the
 release 1.1 and 1.2 layouts, both rebuilt from their commits.
 
-=========================================== ============ ============
-Item (SS, ps)                               Release 1.1  Release 1.2
-=========================================== ============ ============
-reference clock of the input delay          373.6        339.5
-FIFO flop's capture clock                   312.8        298.4
-capture clock against the reference         -60.8        -41.1
-data path from the port to D                297.2        385.7
-of it a hold cell on ``res_ready``          -            38.4
-slack                                       +141.6       +73.1
-=========================================== ============ ============
+=========================================== ============ ============ ============
+Item (SS, ps)                               Release 1.1  Release 1.2  Release 1.3
+=========================================== ============ ============ ============
+reference clock of the input delay          373.6        339.5        327.3
+FIFO flop's capture clock                   312.8        298.4        285.2
+capture clock against the reference         -60.8        -41.1        -42.1
+data path from the port to D                297.2        385.7        394.7
+of it a hold cell on ``res_ready``          -            38.4         40.0
+slack                                       +141.6       +73.1        +47.2
+=========================================== ============ ============ ============
 
-The clock moved the other way, 19.7 ps in favour. The fall is in the data
-path: a hold cell on the input (38.4 ps) and cells that release 1.1's full
+The release 1.3 column is the release 1.3 run's top, on the flow's own
+extraction; sign-off reads the top's setup as +48.7 ps. The clock moved
+the other way, 19.7 ps in favour. The fall is in the data path: a hold cell on the input (38.4 ps) and cells that release 1.1's full
 repair had sized up (an SLVT OA22, LVT AO331 and AO32) left at RVT in
 release 1.2, where the path met. The top's spare flops do not pull the
 mean arrival: their 93 clock pins average 321.0 ps against 316.8 ps for
 all 4,455, which moves the mean by 0.1 ps, and their arrivals, 312.7 to
 329.9 ps, lie inside the range of the top's registers. With the spare
 flops on the tree, the tree builder's own skew rose from 11.1 to 16.7 ps.
+
+Release 1.3 does not mend this path. The hold cell stays, since the
+input's minimum delay and the ingress leaves stay, and the top's recovery
+returned the path's cells to RVT where it met with its 40 ps margin.
 
 Three builds took the spare flops off the tree and joined them after it.
 

@@ -186,7 +186,39 @@ the gcells are over 80% (release 1.1: 1.92%).
 
    Release 1.2, spine of 52 rows with spare islands.
 
-5. Not checked
+5. Release 1.3
+==============
+
+Release 1.3 keeps the spine and its islands. The figures below come from
+the same script on the top of the release 1.3 run (``make signoff`` of
+commit 35432e1).
+
+========================= ====== ======== ========== ======= ======= ======= ======
+Cut                       x (um) Crossing of them    Bank    Pool    Routed  Share
+                                 nets     dispatch   request config  tracks  used
+========================= ====== ======== ========== ======= ======= ======= ======
+west edge of bank 0       57.0   550      428        35      7       547     68%
+middle of bank 0          80.1   388      258        69      9       388     48%
+bank 0 to bank 1          105.4  430      231        70      18      422     53%
+middle of bank 1          130.7  434      205        63      42      433     54%
+bank 1 to pool            156.0  460      150        62      54      448     56%
+middle of the pool        187.1  242      10         42      23      240     30%
+pool to bank 2            218.2  332      0          40      0       337     42%
+middle of bank 2          243.4  321      0          38      0       322     40%
+bank 2 to bank 3          268.7  288      0          38      0       282     35%
+middle of bank 3          294.0  236      0          0       0       234     29%
+east edge of bank 3       317.1  186      0          0       0       184     23%
+========================= ====== ======== ========== ======= ======= ======= ======
+
+Under the row the largest cut is 460 nets on 448 of the 802 tracks, as in
+release 1.2, and the west edge of bank 0 carries 550 nets on 547 tracks
+(release 1.2: 569 on 571). The router's global route went over the
+adjusted capacity by 332 tracks on 279 gcell edges, none short of its real
+tracks (release 1.2 rebuilt: 551 edges). 171 of the 174 gcells in its
+report lie at x = 50 to 75 um, 27 of them under the row, and detailed
+routing ended with no violation (record Release 1.3 trials, section 6).
+
+6. Not checked
 ==============
 
 The cut count is a lower bound: a net with its pins on both sides takes at

@@ -243,17 +243,14 @@ Closed:
   240 (aim 287) and the pool 338 (aim 357). The library's hold cells are
   allowed for hold repair, and the ingress registers' clock leaves and the
   minimum input delay of 0 stay as they were.
-- The top's setup fall traced (`runs/release13_trials.rst`, section 5): the
-  clock moved 19.7 ps in favour of the `res_ready` path, and the fall is a
-  hold cell on the input and cells left at RVT on a path that met; the
-  spare flops move the mean arrival by 0.1 ps and lie inside the top's
-  range. The top's setup at SS is +48.7 ps and its skew 34.4 ps.
 - The top's global route has no gcell edge short of real tracks. It is
   over the adjusted capacity on 279 gcell edges against 551 in the
   release 1.2 layout rebuilt and 164 in release 1.1's, and 173 of the
   174 gcells in the router's report lie 40 to 60 um from the west edge and
   within 16 um of the south edge, where the spine meets the west strip
-  (`runs/l4lb_top_congestion_release13.png`). Detailed routing is clean.
+  (`runs/l4lb_top_congestion_release13.png`). Detailed routing is clean,
+  and the spine's largest cut under the row takes 448 of its 802 tracks
+  (`runs/top_spine.rst`, section 5).
 - The project's own checks pass on the base and on both revisions but for
   the aims in `signoff/pending`, and each failed on its spoilt case in the
   same run (`runs/own_checks.txt`).
@@ -265,7 +262,7 @@ Closed:
 - Surviving mutants of the release build's draws
   (`runs/mutant_survivors.rst`), as in release 1.2.
 
-Open (`signoff/pending` lists the first four, each after three attempts):
+Open (`signoff/pending` lists the first three in four rows, each after three attempts):
 
 - The top holds 793 hold cells and buffers against the aim of 629 (1,258
   in release 1.2), 777 of them on data inputs. The library's hold cells
@@ -286,6 +283,15 @@ Open (`signoff/pending` lists the first four, each after three attempts):
   cells. The settings that met both broke revision 1's hand edit or its
   timing. The revisions' banks are over their release 1.2 figures by the
   same cause.
+- The top's setup fall is traced but not mended
+  (`runs/release13_trials.rst`, section 5). The clock moved 19.7 ps in
+  favour of the `res_ready` path into the result FIFO, and the fall is a
+  hold cell on the input and cells at RVT on a path that met. The spare
+  flops move the mean arrival by 0.1 ps and lie inside the top's range.
+  The hold cell stays with the ingress leaves and the minimum input delay,
+  and recovery took the path to +47.2 ps in the flow's report; the top's
+  setup at SS is +48.7 ps and its skew 34.4 ps (release 1.2: +76.1 ps,
+  34.5 ps).
 - The top's global-route overflow above release 1.1's 167 edges is
   explained only in part: its corner where the spine meets the west strip
   holds the hot gcells as in release 1.2, and why the dispatch's nets
