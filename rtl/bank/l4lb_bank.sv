@@ -453,8 +453,9 @@ module l4lb_bank
   assign pending_demand    = 5'(entry_count) + lookups_in_flight + 5'd1;
   assign touch_demand      = 5'(touch_count) + lookups_in_flight + 5'd1;
 
+  // The reset input clears ready one edge before the reset register acts
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset || !rst_n) begin
       req_ready <= 1'b0;
     end else begin
       req_ready <= !clear_active

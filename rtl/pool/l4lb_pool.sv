@@ -496,8 +496,9 @@ module l4lb_pool
                       + (LEVEL_W + 2)'(lkp_ready)
                       + (LEVEL_W + 2)'(1);
 
+  // The reset input clears ready one edge before the reset register acts
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    if (!reset_n || !rst_n) begin
       lkp_ready <= 1'b0;
     end else begin
       lkp_ready <= ~init_active & (queue_demand <= (LEVEL_W + 2)'(QUEUE_DEPTH));

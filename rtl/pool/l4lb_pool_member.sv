@@ -126,6 +126,23 @@ module l4lb_pool_member (
 
   assign delayed_write = write_stage[6];
 
+  // One member write in flight. The check waits for the first reset, since a
+  // random start state can hold a write in the slot.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  member_write_alone : assert property (
+    @(posedge clk) disable iff (reset_seen !== 1'b1 || reset_n !== 1'b1)
+    !member_write || (write_stage == '0)
+  ) else $error("MEMBER_WRITE taken while another is in flight");
+
   // --------------------------------------------------------------------------
   // Member table
   // --------------------------------------------------------------------------

@@ -428,6 +428,22 @@ module l4lb_top (
   // Result
   // ==========================================================================
 
+  // Pool result in step with the slot context. The check waits until a core
+  // reset has reached the pool, one edge after the top, since a random start
+  // state can hold results in either pipeline.
+  logic [1:0] reset_seen;
+
+  initial reset_seen = 2'b00;
+
+  always @(posedge clk) begin
+    reset_seen <= {reset_seen[0], reset_seen[0] | (core_rst_n === 1'b0)};
+  end
+
+  pool_out_in_step : assert property (
+    @(posedge clk) disable iff (reset_seen[1] !== 1'b1 || core_rst_n !== 1'b1)
+    pool_out_valid == merge_valid
+  ) else $error("pool out_valid differs from the slot context at D+9");
+
   l4lb_top_merge u_merge (
     .merge_valid     (merge_valid),
     .merge_lookup    (merge_lookup),

@@ -26,8 +26,13 @@ module l4lb_top_ingress (
   logic         skid_load;
   logic         main_clk;
   logic         skid_clk;
+  logic         ready;
 
   assign incoming = {desc_data[383:380], desc_data[318:0]};
+
+  // The synchronized reset takes desc_ready low one cycle ahead of the edge
+  // at which it resets these registers, so no descriptor is taken on that edge
+  assign desc_ready = ready & rst_n;
 
   // Handshake
   assign accept          = desc_valid & desc_ready;
@@ -40,13 +45,13 @@ module l4lb_top_ingress (
     if (!rst_n) begin
       packet_valid <= 1'b0;
       skid_valid   <= 1'b0;
-      desc_ready   <= 1'b0;
+      ready        <= 1'b0;
     end else begin
       if (main_load) begin
         packet_valid <= skid_valid | accept;
       end
       skid_valid <= skid_valid_next;
-      desc_ready <= accept_enable & ~skid_valid_next;
+      ready      <= accept_enable & ~skid_valid_next;
     end
   end
 
