@@ -156,7 +156,8 @@ next rising edge. The scan shift testbench (``make scan-shift``) asserts the
 The engine accepts one packet per cycle. Without contention ``res_valid``
 rises 13 cycles after the edge that accepts a packet, against a limit of
 16, and with ``res_ready`` high the result is taken on the next edge, 14
-cycles after acceptance.
+cycles after acceptance. Under load, queueing at dispatch or in the result
+FIFO adds to this, with no bound of 16 (Design Specification, section 9.1).
 
 ``desc_ready`` falls in the cases listed below. Outside them the engine
 takes a packet in every cycle.
@@ -169,8 +170,13 @@ UPDATE_BEGIN, UPDATE_COMMIT or UPDATE_END           about 11 cycles each, more w
                                                     writes of a PENDING VIP are queued
 one bank receives every lookup, with maintenance    2 cycles for each insert, 2 of every 10
                                                     cycles at one miss in eight lookups
-a VIP in PENDING with many new flows                while its filter write queue is nearly full,
-                                                    above about 0.72 new flows per cycle
+more than 0.5 new flows per cycle over four banks   while a bank receives more than one insert
+                                                    per eight cycles, in NORMAL as in PENDING.
+                                                    About 1.5% of cycles at 0.68 new flows per
+                                                    cycle
+a VIP in PENDING with many new flows                while its filter write queue is nearly full.
+                                                    The queue's own limit, about 0.72 new flows
+                                                    per cycle, lies above that of the banks
 MEMBER_WRITE after MEMBER_WRITE                     up to 8 cycles, because consecutive ones
                                                     leave dispatch at least 9 cycles apart
 result stream held                                  after 20 packets, 16 results waiting or in

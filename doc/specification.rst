@@ -972,12 +972,13 @@ pool version and both tables (D+3 to D+9)           6
 result merge and FIFO write (D+9 to D+10)           1
 =================================================== ======
 
-Queueing at dispatch or in the result FIFO adds to the latency. The
-testbench counts from the accepting edge to the edge that takes the result.
-In the workload run at 25% new flows of section 9.8 that is 14.00 cycles on
-average and 16 at worst in the sign-off's bench run (release 1.0 run,
-``make signoff`` of commit 24d6296), and 14.01 and 16 in the ``make bench``
-run.
+The limit of 16 applies without contention. Under load, queueing at
+dispatch or in the result FIFO adds to the latency, with no bound of 16. A
+bank's forced slot (section 3.5) stops the in-order dispatch, and the
+packets behind it wait. The testbench counts from the accepting edge to the
+edge that takes the result. In the workload run at 25% new flows of section
+9.8 the mean is 14.00 cycles in the sign-off's bench run (release 1.0 run,
+``make signoff`` of commit 24d6296) and 14.01 in the ``make bench`` run.
 
 9.2 Corners and timing margins
 ------------------------------
@@ -1122,11 +1123,15 @@ share the same engine at lower priority.
 In PENDING, each miss of the updating VIP, inserted or refused, costs one
 read-modify-write of a single filter macro (section 4.3). With all traffic
 on the updating VIP, 50% new flows give 0.5 writes per cycle against about
-0.75 that the queue serves, so the queue stays short. Acceptance stays at
-or above 99% up to about 0.72 misses per cycle, or, at 0.5 misses per cycle,
-until one macro receives about 95% of the writes (a queue model of section
-4.3). When every packet is new, the filter is the limit and about three
-packets in four are accepted.
+0.75 that the queue serves, so the queue stays short. The banks reach their
+limit before the filter queue does. Above one insert per eight cycles in
+each bank, which is 0.5 new flows per cycle spread over the four banks, the
+banks lower acceptance, in NORMAL as in PENDING, to about 98.5% at 0.68 new
+flows per cycle in the simulator. The filter queue's own limit is about 0.72
+misses per cycle at 99% acceptance, or, at 0.5 misses per cycle, one macro
+receiving about 95% of the writes (a queue model of section 4.3). When every
+packet is new, the filter is the limit and about three packets in four are
+accepted.
 
 The testbench offers one packet per cycle and measures the share of cycles
 in which a packet is accepted. The figures of the sign-off's run of the
