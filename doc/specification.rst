@@ -690,10 +690,16 @@ long as the latest partition needs. Each partition's clock pin is driven by
 a local buffer beside it, so that the edge at the pin is sharp and the
 partition's tree takes no longer than in its own view, and that buffer by a
 trunk buffer at the net of the chain or tree whose arrival, with the
-partition's latency from its view, brings its registers 15 ps after the
-mean arrival of the top's registers. In release 1.0 a single buffer at the
-tree drove the pin over about 100 um of wire, and bank 0's tree read 17 ps
-longer flat than in its view. The targets of the trees are listed below, as late arrivals of the rising edge of ``clk`` at the
+partition's latency from its view, brings its registers 30 ps after the
+mean arrival of the top's registers as estimated at the tree. The aim is
+that late because after routing the top's registers arrive about 18 ps
+later than that estimate, and its spare flops, far out in the islands,
+about 15 ps later again, while the partitions' pins land within 6 ps of
+their aim. An aim of 15 ps leaves the partitions early enough to fail flat
+hold at FF, on the descriptor inputs into the ingress. In release 1.0 a
+single buffer at the tree drove the pin over about 100 um of wire, and bank
+0's tree read 17 ps longer flat than in its view. The targets of the trees are
+listed below, as late arrivals of the rising edge of ``clk`` at the
 register clock pins, at SS and at FF. Memory clock pins are not counted,
 since they are clocked 50 ps before a partition's registers on purpose, which
 saves hold buffers at their write data.
@@ -1022,9 +1028,12 @@ about 770 ps in the top when timed flat across the hierarchy.
 -----------------
 
 The compare stage of the bank keeps 100 ps of setup slack at SS in the base
-revision, because the eviction change adds a priority encoder there. Its
-slack is reported on its own. The budget below is an estimate, because it
-rests on the typical-only macro view.
+revision, because the eviction change adds a priority encoder there. The
+layout holds every endpoint of the stage to 900 ps, and the endpoints behind
+the revisions' spares to the tighter limit of section 9.9. Sign-off times
+the stage against the period, and its slack is reported on its own. The
+budget below is an estimate, because it rests on the typical-only macro
+view.
 
 =========================================================== =========
 Item                                                        ps
@@ -1051,13 +1060,11 @@ and +126.5 ps after the telemetry revision. In release 1.2, with the setup
 reserve of section 9.9 and both revisions made in metal, it holds +254.8
 ps at SS against the period in the base, +223.2 ps after the eviction
 revision and +222.2 ps after the telemetry revision (release 1.2 run,
-``make signoff`` of commit 1094b8e, timed without the reserve). The
-layout's own report of the stage reads against the reserve's 800 ps
-instead, +54.8 ps in the base. In release 1.3, with the narrowed reserve
-of section 9.9 and every other endpoint of the stage held to 900 ps, it
-holds +175.8 ps in the base, +163.8 ps after the eviction revision and
-+163.4 ps after the telemetry revision (release 1.3 run, ``make signoff``
-of commit 35432e1, timed without the reserve).
+``make signoff`` of commit 1094b8e, timed without the reserve). In
+release 1.3, with the limits above, it holds +175.8 ps in the base,
++163.8 ps after the eviction revision and +163.4 ps after the telemetry
+revision (release 1.3 run, ``make signoff`` of commit 35432e1, timed
+without the reserve).
 
 =========================== ============= ========= ============
 RTL state                   Compare stage WNS       Cells placed
