@@ -48,11 +48,12 @@ order between them is needed at power-up.
 
 The core reset clears every valid bit, the transit filter and the pool
 table, and resets the VIP state, the counters and the sweep period. The
-member table keeps its contents. ``desc_ready`` rises about 260 cycles after
-``rst_n`` is released, when the clearing is done. ``res_valid`` is low during
-the reset, and packets accepted before it return no result. The sweep
-period returns to 0, so the host must send AGING_SET again after a core
-reset.
+member table keeps its contents. ``desc_ready`` and ``res_valid`` fall
+within three edges of ``rst_n`` falling, and a packet whose result has not
+been taken by then returns none (Beihai-L4LB Interface Specification,
+section 6). ``desc_ready`` rises about 260 cycles after ``rst_n`` is
+released, when the clearing is done. The sweep period returns to 0, so the
+host must send AGING_SET again after a core reset.
 
 The aging reset is independent of the core reset. It restarts only the
 time-base divider, and may be applied at any time, in mid-traffic too. The
@@ -82,7 +83,8 @@ Ports                             Side    Outside    Load
 every other port                  south   300        5 fF
 ================================= ======= ========== ==========================================
 
-``desc_ready`` and ``res_valid`` come from flops. The budgets assume the
+``res_valid`` comes from a flop, and ``desc_ready`` from a flop through one
+gate with the synchronized core reset. The budgets assume the
 parser against the west edge and the traffic manager across the pipeline
 from the east edge.
 
@@ -205,9 +207,10 @@ The receiver of ``res_data`` must follow these rules:
   UNKNOWN and the status data in address bits 31:0.
 
 A refused UPDATE_BEGIN is normal. It is refused while another VIP is being
-updated, during the 256 cycles of the filter clear that follows an
-UPDATE_END, and until two sweeps have run since the last result of the
-VIP's old version. The host retries it later.
+updated, during the filter clear that follows an UPDATE_END (its timing is
+given in the Beihai-L4LB Interface Specification, section 2.2), and until
+two sweeps have run since the last result of the VIP's old version. The
+host retries it later.
 
 9. Bring-up
 ===========
@@ -224,7 +227,10 @@ before. The host then sets the sweep period with AGING_SET, in ticks of
 
 A later update of a VIP needs two whole sweeps since the last result of its
 old version. Aging must therefore be running, because with a period of 0 no
-sweep starts and every later UPDATE_BEGIN of a VIP is refused.
+sweep starts and every later UPDATE_BEGIN of a VIP is refused. A sweep also
+needs free edges in every bank. With every lookup in one bank at one miss
+in eight no sweep completes, so no entry ages and every UPDATE_BEGIN is
+refused while that load lasts (Design Specification, section 3.6).
 
 10. Revisions
 =============

@@ -39,11 +39,12 @@ scan_in          in     29      south scan chain inputs
 scan_out         out    29      south scan chain outputs
 ================ ====== ======= ===== ==============================================
 
-``desc_ready`` and ``res_valid`` are driven from flops. ``desc_ready`` is low
-while either reset is being applied to the core logic and until the
-initialisation of section 6 has finished. ``res_valid`` is low in reset.
-A packet offered while ``desc_ready`` is low is not taken, and ``desc_data``
-must be held until it is.
+``res_valid`` is driven from a flop, and ``desc_ready`` from a flop gated by
+the synchronised core reset. Both fall during a core reset on the edges of
+section 6, and a result not taken by then is lost. ``desc_ready`` is also low
+while the aging reset is applied and until the initialisation of section 6
+has finished. A packet offered while ``desc_ready`` is low is not taken, and
+``desc_data`` must be held until it is.
 
 2. Packet formats
 =================
@@ -78,7 +79,8 @@ The 5-tuple is ``desc_data[295:0]``.
 A configuration packet uses the ``vip`` and ``tag`` fields of the descriptor,
 a 32-bit argument word A in ``desc_data[159:128]``, a 32-bit argument word B
 in ``desc_data[191:160]``, and a 128-bit data word in ``desc_data[127:0]``.
-The kinds are listed in this table.
+Bits outside the fields of a kind are ignored. The kinds are listed in this
+table.
 
 ==== ============= ================================ ==================================================
 Kind Name          Arguments                        Effect when accepted
@@ -86,7 +88,8 @@ Kind Name          Arguments                        Effect when accepted
 1    POOL_WRITE    A[5:0] version, B[8:0] base,     pool-table row {vip, version[0]} := base, count
                    B[24:16] count
 2    MEMBER_WRITE  A[8:0] member index, data        member table entry := data (backend IPv6 address)
-3    AGING_SET     A[23:0] sweep period in ticks    sweep period := A[23:0], 0 stops aging
+3    AGING_SET     A[23:0] sweep period in ticks    sweep period := A[23:0], 0 stops aging once a
+                                                    running sweep ends
 4    UPDATE_BEGIN  A[5:0] new version               old := current, current := new, state PENDING
 5    UPDATE_COMMIT none                             state TRANSIT, VIP becomes configured
 6    UPDATE_END    none                             state NORMAL, filter clear starts
@@ -104,9 +107,10 @@ Kind          Accepted only when
 POOL_WRITE    the VIP is PENDING and A[5:0] equals its current version
 MEMBER_WRITE  always
 AGING_SET     always
-UPDATE_BEGIN  the VIP is NORMAL, no VIP is PENDING or TRANSIT, no filter clear is running,
-              new[0] differs from current[0], new differs from old, and the VIP's sweep count
-              is 3
+UPDATE_BEGIN  the VIP is NORMAL, no VIP is PENDING or TRANSIT, new[0] differs from current[0],
+              new differs from old, the VIP's sweep count is 3, and no filter clear is running,
+              that is its D (section 8) is more than 256 cycles after the D of the last
+              accepted UPDATE_END
 UPDATE_COMMIT the VIP is PENDING
 UPDATE_END    the VIP is TRANSIT
 STATUS_READ   always (an unused register address reads zero)
@@ -204,9 +208,14 @@ Way w of a set lies in macro w / 4 at bits 32 x (w mod 4) + 31 down to
 32 x (w mod 4). A lookup hits when a valid way or a pending entry of its set
 has its digest. A miss allocates a pending entry on the lowest way that is
 invalid in the set, not claimed by a pending entry of the same set and with
-no touch queued. When every way is valid or claimed, the insert is refused and the result has
-SLOW_PATH. A lookup sees every pending entry allocated before it, including
-one allocated by the lookup one cycle ahead.
+no touch queued. When every way is valid or claimed, the insert is refused
+and the result has SLOW_PATH. A lookup sees every pending entry allocated
+before it, including one allocated by the lookup one cycle ahead.
+
+A lookup matches bank, set and digest only, and the ``vip`` field takes no
+part. Two packets with one 5-tuple and different VIPs, or two flows whose
+bank, set and digest agree, share one entry and its version. Section 4.3
+judges that version against the VIP of the packet that looks it up.
 
 4.3 Versions
 ------------
@@ -221,8 +230,9 @@ Case                               Version and side effects
 ================================== =========================================================
 hit, entry version known           stored version; STALE, SLOW_PATH and NO_BACKEND if it is
                                    neither current nor old
-hit on a pending entry whose       the version a miss would get in this cycle (equal to the
-version has not arrived            entry's, because state changes drain the pipeline)
+hit on a pending entry whose       the version a miss would get in this cycle. It equals the
+version has not arrived            entry's when a packet of the same VIP made the entry,
+                                   because state changes drain the pipeline
 miss, VIP unconfigured             current version, NO_BACKEND and SLOW_PATH, the pending
                                    entry is discarded without write-back, the filter is not
                                    written
@@ -289,6 +299,27 @@ aging_rst_n (aging) the time-base divider restarts its count. The core
                     the aging reset is low
 =================== =========================================================
 
+A core reset takes effect on the edges listed below. R1 is the first rising
+edge of ``clk`` at which the synchroniser samples ``rst_n`` low.
+
+==== ========================================================================
+Edge Event
+==== ========================================================================
+R1   the first synchroniser flop takes the reset
+R2   the second synchroniser flop takes it. ``desc_ready`` is low from just
+     after R2, so R2 is the last edge on which a packet can be taken
+R3   every register of the top that uses the core reset is reset: ingress,
+     skid, dispatch, slot context and result FIFO. ``res_valid`` is low from
+     just after R3. The bank's ``req_ready`` and the pool's ``lkp_ready`` are
+     cleared from the partition's reset input and are low from just after R3
+R4   the registers of every partition are reset from its registered copy of
+     the reset
+==== ========================================================================
+
+With ``res_ready`` high, a result can still be taken from the FIFO on each
+of R1, R2 and R3. A packet whose result has not been taken by R3,
+including every packet taken on R1 or R2, returns none.
+
 A core reset does not count a tick: while the core is in reset its edge
 detector follows the synchronised toggle.
 
@@ -299,7 +330,8 @@ The time base ``aging_clk`` drives a divider that flips a toggle every 64
 cycles. The toggle crosses to ``clk`` by a two-flop synchroniser, and each
 change is one tick. With a period P other than 0, a sweep starts in every
 bank after P ticks, counted from the end of the previous sweep or from the
-AGING_SET packet. A sweep visits all 256 sets of each bank.
+AGING_SET packet, whichever is later. Ticks during a sweep are not counted.
+A sweep visits all 256 sets of each bank.
 
 8. Partition interfaces
 =======================

@@ -57,11 +57,12 @@ while aging runs. This rule keeps an entry from outliving its version, so a
 live flow never meets a version that has been reused and a stale hit does
 not occur in normal operation. The pool still flags one if it is seen.
 
-No flow sees two versions unless one of its results carries SLOW_PATH. A
-refused insert keeps the flow out of the table, so its packets take the miss
-version of each moment. These results are flagged, and the slow path owns
-such flows. The results of a VIP that has not yet been configured also carry
-SLOW_PATH.
+No flow sees two versions unless one of its results carries SLOW_PATH or
+its entry was made by a packet of another VIP (Beihai-L4LB Interface
+Specification, section 4.2). A refused insert keeps the flow out of the
+table, so its packets take the miss version of each moment. These results
+are flagged, and the slow path owns such flows. The results of a VIP that
+has not yet been configured also carry SLOW_PATH.
 
 1.3 Aging
 ---------
@@ -70,10 +71,9 @@ Every entry has an idle bit. A sweep visits all 256 sets of every bank. It
 invalidates valid entries that are idle and marks the others idle. A hit on
 an idle entry queues a touch, which clears the bit at the next insert or
 touch write of the set (section 3.4). A sweep starts after a configured
-number of time-base ticks, counted from the end of the previous sweep or
-from the AGING_SET packet, and a period of 0 stops aging. An entry that no
-lookup hits is gone by the end of the second sweep that starts after its
-last hit.
+number of time-base ticks (section 5.7), and a period of 0 stops aging. An
+entry that no lookup hits is gone by the end of the second sweep that
+starts after its last hit.
 
 1.4 Configuration and status
 ----------------------------
@@ -302,7 +302,11 @@ A one-cycle ``age_start`` starts a sweep at set 0, and ``age_busy`` rises
 on the next edge. Each step is a read-modify-write of the next set, taken by the
 engine at the lowest priority. ``age_busy`` falls when the step of set 255
 has been written. In an otherwise idle bank a step takes three cycles, so a
-sweep takes 768 cycles. Under load it waits for free edges.
+sweep takes 768 cycles. Under load it waits for free edges, with no bound.
+With every lookup in one bank at one miss in eight, the forced slots all go
+to inserts and touches, and no sweep completes in 24,000 packets. While such
+a load lasts no entry ages, no VIP's sweep count rises and every
+UPDATE_BEGIN is refused.
 
 A step is not read while a pending row of its set waits for its version,
 which comes two cycles after the allocation. Read earlier, the step would
@@ -339,7 +343,8 @@ AGED     at the write, by the number of ways that the sweep step
          invalidated
 SWEEP    bit 31 follows ``age_busy``, bits 15:0 count up when the last
          step of a sweep is written and wrap at 2^16
-QUEUES   the current pending-entry and touch-queue counts
+QUEUES   the pending-entry and touch-queue counts after edge D+1 of the
+         status read
 ======== ==============================================================
 
 The compare-time counters are loaded on the edge after the response
@@ -450,9 +455,9 @@ for its whole life, so it still sees one version.
 
 ``cfg_idle`` is a flop that is high when the queue is empty and no write is
 in flight. It does not cover the filter clear. UPDATE_END starts a clear
-that writes zero to the 256 rows of the three macros in 256 cycles, and an
-UPDATE_BEGIN that reaches the pool while it runs is refused. Lookups go on
-during the clear, because no VIP is then in TRANSIT.
+that writes zero to the 256 rows of the three macros in 256 cycles. An
+UPDATE_BEGIN whose D is at most 256 cycles after the UPDATE_END's D is
+refused. Lookups go on during the clear, because no VIP is then in TRANSIT.
 
 4.4 Pool table
 --------------
@@ -499,13 +504,15 @@ done. The VIP rows take their reset values from the flops' reset.
 -----------
 
 The ingress has a main register and a skid register, both holding the 323
-bits of a packet that are used, so that ``desc_ready`` comes from a flop. A
-packet accepted while the pipeline advances goes into the main register at
-E0. One accepted in the cycle in which the pipeline stops goes into the skid
-register, and ``desc_ready`` falls. ``desc_ready`` is also low during the
-core reset, while the core's copy of the aging reset is low, and until every
-bank's ``req_ready`` and the pool's ``lkp_ready`` have been seen high after
-the core reset.
+bits of a packet that are used, so that ``desc_ready`` comes from a ready
+flop. A packet accepted while the pipeline advances goes into the main
+register at E0. One accepted in the cycle in which the pipeline stops goes
+into the skid register, and ``desc_ready`` falls. ``desc_ready`` is the
+ready flop gated by the synchronized core reset, so it falls one edge before
+that reset clears the ingress and skid registers, and no packet is taken on
+the edge that clears them. It is also low while the core's copy of the aging
+reset is low, and until every bank's ``req_ready`` and the pool's
+``lkp_ready`` have been seen high after the core reset.
 
 5.2 Hash
 --------
@@ -605,7 +612,8 @@ no tick either.
 
 The sweep period is a 24-bit register, loaded by AGING_SET and cleared by
 the core reset. With a period P other than 0, a tick counter runs from the
-end of the last sweep or from the AGING_SET. After P ticks the top sends
+end of the last sweep or from the AGING_SET, whichever is later, and ticks
+during a sweep are not counted. After P ticks the top sends
 ``age_start`` to all four banks. When every bank has been seen busy and none
 is busy any more, it sends ``age_done`` to the pool and restarts the tick
 count. The longest period is 2^24 - 1 ticks, about 6.9 s.
@@ -727,7 +735,10 @@ levels read flat (``make clock-tree``).
 Each reset is synchronized by two flops in its own domain and used
 synchronously, because the scan flops have no asynchronous reset. The top
 sends the synchronized core reset to each partition, and each partition
-registers it once before use. The effect of each reset alone is given in the
+registers it once before use. Only the partition's ready flop (``req_ready``
+or ``lkp_ready``) is cleared from the reset input directly, one edge before
+the registered copy resets the logic behind it. The effect of each reset
+alone, and the edges on which a core reset acts, are given in the
 Beihai-L4LB Interface Specification, section 6.
 
 After a core reset the banks clear their sets and the pool clears its filter
