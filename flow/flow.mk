@@ -626,9 +626,10 @@ $(foreach level,$(LEVELS),$(eval $(call record_route_rules,$(level))))
 
 # runs/bank_compare_stage.txt: the bank's compare stage (section 9.4 of the
 # specification) of the base and of each built revision, timed at SS
-# against the period. The layout's constraints hold the pending rows and
-# the responses to the setup reserve's 800 ps, so the flow's own report
-# of the stage reads against that limit; here the reserve is left out.
+# against the period. The layout's constraints hold the stage to 900 ps,
+# and the endpoints behind the revisions' spares to 745 ps, so the flow's
+# own report of the stage reads against those limits; here they are left
+# out.
 STAGE_BANKS = base:$(BUILD_FLOW)/l4lb_bank $(foreach rev,$(RECORD_REVISIONS),$(rev):$(BUILD)/eco/$(rev)/l4lb_bank/flow)
 .PHONY: record-compare-stage
 record-compare-stage:

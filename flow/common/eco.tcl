@@ -848,8 +848,11 @@ proc retire_cell {inst} {
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
     $iterm disconnect
     touch $net
+    # The spare ties are dont_touch, which also refuses a new load
     if {[$iterm isInputSignal]} {
+      $best setDoNotTouch 0
       $iterm connect $best
+      $best setDoNotTouch 1
       touch $best
     }
   }

@@ -128,10 +128,19 @@ proc ::recover_cells {} {
   # against, since a net that the repairs named can't be found again. It
   # and the loads of its net stay as they are.
   set restored 0
+  set mismatched 0
   foreach {name master_name} $::revision_drivers {
     set inst [$block findInst $name]
     set master [[ord::get_db] findMaster $master_name]
     if {$inst eq "NULL" || $master eq "NULL"} continue
+
+    # A list taken from another netlist can name a cell of another function
+    regsub {x[0-9p]+_ASAP7_75t_[A-Z]+$} [[$inst getMaster] getName] {} function
+    regsub {x[0-9p]+_ASAP7_75t_[A-Z]+$} $master_name {} listed_function
+    if {$function ne $listed_function} {
+      incr mismatched
+      continue
+    }
     if {[[$inst getMaster] getName] ne $master_name} {
       $inst swapMaster $master
       incr restored
@@ -146,6 +155,9 @@ proc ::recover_cells {} {
     }
   }
   utl::info FLW 164 "$restored drivers of the revisions' nets restored to their listed cells"
+  if {$mismatched} {
+    utl::warn FLW 165 "$mismatched listed drivers are cells of another function, left as they are"
+  }
 
   set touch_names {}
   foreach name [dict keys $kept] {
