@@ -138,6 +138,39 @@ module l4lb_tb;
   end
 
   // ==========================================================================
+  // Reset entry at the ports
+  // ==========================================================================
+
+  // Edges are numbered from the first one that samples rst_n low (E1).
+  // Port state on the edge before it (E0) is kept for the reports.
+  int           entry_edge;
+  int           entry_taken [$];
+  int           entry_results;
+  logic         entry_offered;
+  logic         entry_ready;
+
+  initial begin
+    entry_edge    = 0;
+    entry_results = 0;
+  end
+
+  always @(posedge clk) begin
+    if (rst_n !== 1'b0) begin
+      entry_edge    = 0;
+      entry_offered <= desc_valid;
+      entry_ready   <= desc_ready;
+    end else begin
+      entry_edge = entry_edge + 1;
+      if (entry_edge == 1) begin
+        entry_taken.delete();
+        entry_results = 0;
+      end
+      if (desc_valid && desc_ready === 1'b1) entry_taken.push_back(entry_edge);
+      if (res_valid === 1'b1 && res_ready === 1'b1) entry_results++;
+    end
+  end
+
+  // ==========================================================================
   // Time-base model
   // ==========================================================================
 
@@ -2091,6 +2124,73 @@ module l4lb_tb;
   endtask
 
   // ==========================================================================
+  // Reset entry under a full descriptor stream
+  // ==========================================================================
+
+  localparam int ENTRY_LOOKUP = 0;
+  localparam int ENTRY_MEMBER = 1;
+  localparam int ENTRY_STATUS = 2;
+
+  int entry_last;
+  int entry_stalled;
+  int entry_pending;
+
+  initial begin
+    entry_last    = 0;
+    entry_stalled = 0;
+    entry_pending = 0;
+  end
+
+  // The stream starts on edge F, with results held off for the first held
+  // cycles. rst_n falls just after edge F + offset, or F + held + 1 + offset,
+  // and stays low for 12 edges. From E3 on, the edge at which the core reset
+  // clears the ingress register, no descriptor may be taken.
+  task automatic reset_entry_case(input string label, input int kind, input int offset,
+                                  input int held = 0);
+    string taken;
+
+    // Stream
+    #(period_ns / 4);
+    res_ready_pct = held > 0 ? 0 : 100;
+    for (int i = 0; i < held + offset + 24; i++)
+      case (kind)
+        ENTRY_MEMBER: void'(b.send_config(MEMBER_WRITE, 0, i, 0, member_address(i)));
+        ENTRY_STATUS: void'(b.send_config(STATUS_READ, 0, {21'h0, 3'(i % 8), 6'h0, 2'(i % 4)}));
+        default:      void'(b.send_flow(b.new_flow(), 1));
+      endcase
+    @(posedge clk);
+    if (held > 0) begin
+      b.cycles(held);
+      #(period_ns / 4) res_ready_pct = 100;
+      @(posedge clk);
+    end
+    b.cycles(offset);
+
+    // Reset entry
+    #(period_ns / 4) rst_n = 0;
+    b.cycles(12);
+    #(period_ns / 4);
+    b.tx_queue.delete();
+    b.tx_gap.delete();
+    taken = entry_taken.size() == 0 ? " none" : "";
+    foreach (entry_taken[i]) begin
+      taken = {taken, $sformatf(" E%0d", entry_taken[i])};
+      check(entry_taken[i] < 3, $sformatf("reset entry %s +%0d: descriptor taken on E%0d",
+                                          label, offset, entry_taken[i]));
+    end
+    if (entry_taken.size() != 0 && entry_taken[$] == 2) entry_last++;
+    if (entry_offered === 1'b1 && entry_ready !== 1'b1) entry_stalled++;
+    if (entry_results != 0) entry_pending++;
+    $display("INFO: reset entry %s +%0d: desc_valid %b, desc_ready %b on E0, taken on%s, %0d results in reset",
+             label, offset, entry_offered, entry_ready, taken, entry_results);
+
+    // Restart
+    rst_n = 1;
+    while (desc_ready !== 1'b1) @(posedge clk);
+    b.drain();
+  endtask
+
+  // ==========================================================================
   // Test: each reset alone in mid-traffic
   // ==========================================================================
 
@@ -2102,6 +2202,7 @@ module l4lb_tb;
     longint       accept;
     longint       ready_cycle;
     int           vips [$];
+    int           lookup_offsets [$] = '{0, 1, 2, 5, 16};
 
     b.write_members();
     b.update_vip(1, 1, 0, 64);
@@ -2163,6 +2264,17 @@ module l4lb_tb;
     foreach (flows[i]) void'(b.send_flow(flows[i], 1));
     b.drain();
     b.stop_aging();
+
+    // Core reset under a full descriptor stream, at every phase of the
+    // member-write spacing and with a full result FIFO
+    foreach (lookup_offsets[i]) reset_entry_case("lookup", ENTRY_LOOKUP, lookup_offsets[i]);
+    for (int offset = 18; offset < 27; offset++) reset_entry_case("member", ENTRY_MEMBER, offset);
+    reset_entry_case("status", ENTRY_STATUS, 3);
+    reset_entry_case("status", ENTRY_STATUS, 8);
+    for (int offset = 0; offset < 4; offset++) reset_entry_case("held", ENTRY_LOOKUP, offset, 60);
+    check(entry_last != 0, "reset entry: no descriptor taken on E2");
+    check(entry_stalled != 0, "reset entry: port never stalled on E0");
+    check(entry_pending != 0, "reset entry: no result taken in reset");
 
     // Sweep count of the highest VIPs and of the two that the update run
     // leaves out, from a quiet core reset

@@ -75,8 +75,15 @@ module l4lb_tb_scoreboard
       reset_low <= reset_low + 1;
       ready_seen <= 0;
       res_stalled <= 0;
-      if (reset_low >= 3 && desc_ready !== 1'b0) fail("desc_ready not low in reset");
+      // reset_low is 0 on the first edge that samples rst_n low. desc_ready
+      // is low from the third edge, at which the core reset clears the
+      // registers behind it, and res_valid from the fourth.
+      if (reset_low >= 2 && desc_ready !== 1'b0) fail("desc_ready not low in reset");
       if (reset_low >= 3 && res_valid !== 1'b0) fail("res_valid not low in reset");
+
+      // A member write taken on the first two edges may or may not be done
+      if (reset_low < 2 && desc_valid && desc_ready === 1'b1 && desc_data[383:380] == MEMBER_WRITE)
+        model.member_known[desc_data[136:128]] = 0;
     end else begin
       if (reset_low != 0) begin
         release_cycle <= cycle;
