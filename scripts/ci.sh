@@ -78,6 +78,7 @@ step early_top_signoff bash -c "make synth-l4lb_top && signoff run signoff/l4lb_
 step four_state_reset make xcheck
 step refuse_ci_flow make test-ci-flow-checks
 step refuse_four_state make test-xcheck
+step refuse_assertions make test-assertions
 step refuse_targets make test-check-targets
 step refuse_floorplan make test-floorplan-check
 step refuse_equivalence make test-equiv-check
