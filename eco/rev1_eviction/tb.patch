@@ -1,6 +1,6 @@
 --- base/tb/l4lb_tb.sv
 +++ rev1/tb/l4lb_tb.sv
-@@ -646,6 +646,7 @@
+@@ -679,6 +679,7 @@
          sweep_state(count, running, accept);
          busy = running[0] || running[1] || running[2] || running[3];
        end while (busy);
@@ -8,7 +8,7 @@
      endtask
  
      // Exactly one sweep in every bank, with aging stopped again before the
-@@ -685,6 +686,7 @@
+@@ -718,6 +719,7 @@
        for (int bank = 0; bank < 4; bank++)
          check(count[bank] == base[bank] + 1 && !running[bank],
                $sformatf("bank %0d made %0d sweeps, expected one", bank, count[bank] - base[bank]));
@@ -16,7 +16,7 @@
      endtask
  
      // BEGIN, COMMIT and END, each required to be accepted, then the filter clear
-@@ -1472,6 +1474,8 @@
+@@ -1505,6 +1507,8 @@
      touch_round();
      held_sweep_round();
      late_touch_round();
@@ -25,12 +25,10 @@
    endtask
  
    // ==========================================================================
-@@ -1721,6 +1725,306 @@
-     end
-     b.drain();
+@@ -1756,6 +1760,306 @@
    endtask
-+
-+  // ==========================================================================
+ 
+   // ==========================================================================
 +  // Eviction in a set of idle entries (R5)
 +  // ==========================================================================
 +
@@ -329,9 +327,11 @@
 +    if (flags[F_INSERTED]) return "inserted";
 +    return "refused";
 +  endfunction
- 
-   // ==========================================================================
++
++  // ==========================================================================
    // Way 0 freed under a pending entry of the first row
+   // ==========================================================================
+ 
 --- base/tb/l4lb_tb_pkg.sv
 +++ rev1/tb/l4lb_tb_pkg.sv
 @@ -193,6 +193,8 @@

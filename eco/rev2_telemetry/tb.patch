@@ -1,6 +1,6 @@
 --- rev1/tb/l4lb_tb.sv
 +++ rev2/tb/l4lb_tb.sv
-@@ -921,6 +921,7 @@
+@@ -954,6 +954,7 @@
      logic [31:0]  value;
      longint       accept;
      logic [295:0] single;
@@ -8,7 +8,7 @@
      int           occupied;
      int           fill_banks [2] = '{2, 0};
  
-@@ -944,14 +945,31 @@
+@@ -977,14 +978,31 @@
          tag = b.send_flow(full[i - occupied], 1);
          b.expect_flags(tag, b.bit_of(F_INSERTED) | b.bit_of(F_HIT), b.bit_of(F_INSERTED));
        end
@@ -40,7 +40,7 @@
      // A second set filled with gaps, then hit at random
      full.delete();
      for (int i = 0; i < WAYS + 2; i++) full.push_back(b.new_flow(0, 200));
-@@ -991,8 +1009,8 @@
+@@ -1024,8 +1042,8 @@
      end
      b.status_read(2, R_INSERTS, value, accept);
      check(value != 0, "bank 2 INSERTS is zero");
@@ -51,7 +51,7 @@
    endtask
  
    // ==========================================================================
-@@ -2447,6 +2465,11 @@
+@@ -2548,6 +2566,11 @@
        for (int address_index = 0; address_index < 8; address_index++)
          b.status_read(bank, address_index, value, accept);
  
@@ -63,7 +63,7 @@
      // Tables are cleared but the member table is kept
      b.update_vip(1, 1, 0, 64);
      foreach (flows[i]) void'(b.send_flow(flows[i], 1));
-@@ -2477,6 +2500,62 @@
+@@ -2589,6 +2612,62 @@
      sweep_count_check(vips, 0);
    endtask
  
