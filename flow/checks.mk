@@ -12,12 +12,17 @@ FLAT_REPORTS := build/flat$(if $(REV),/$(REV))
 
 flat_run = $(SIGNOFF_OUT)/$(call rev_name,$(1)).full
 
-# $(call flat_timing,CORNER,LIBS,EXTRA_SDC)
+# The macros' derates stand in a file of their own, read after the top's
+# constraints. A spoilt case leaves it out with MACRO_SDC=none.
+FLAT_MACRO_SDC := constraints/l4lb_macros.sdc
+
+# $(call flat_timing,CORNER,LIBS,EXTRA_SDC[,none])
 flat_timing = FLAT_CORNER=$(1) FLAT_LIBS="$(2) $(FLAT_MACROS)" \
   FLAT_TOP_NETLIST=$(call flat_run,l4lb_top)/layout/final.v FLAT_TOP_SPEF=$(call flat_run,l4lb_top)/parasitics/$(1).spef \
   FLAT_BANK_NETLIST=$(call flat_run,l4lb_bank)/layout/final.v FLAT_BANK_SPEF=$(call flat_run,l4lb_bank)/parasitics/$(1).spef \
   FLAT_POOL_NETLIST=$(call flat_run,l4lb_pool)/layout/final.v FLAT_POOL_SPEF=$(call flat_run,l4lb_pool)/parasitics/$(1).spef \
-  FLAT_SDC=constraints/l4lb_top.func.sdc FLAT_EXTRA_SDC="$(3)" FLAT_REPORT=$(FLAT_REPORTS)/$(1)$(if $(3),_spoilt) \
+  FLAT_SDC=constraints/l4lb_top.func.sdc FLAT_MACRO_SDC="$(if $(filter none,$(4)),,$(FLAT_MACRO_SDC))" \
+  FLAT_EXTRA_SDC="$(3)" FLAT_REPORT=$(FLAT_REPORTS)/$(1)$(if $(3)$(4),_spoilt) \
   $(PNR_SCRIPT_CMD) flow/common/flat_timing.tcl
 
 .PHONY: flat-timing test-flat-timing
@@ -27,16 +32,26 @@ flat-timing:
 	$(call flat_timing,FF,$(FF_LIBS),) > $(FLAT_REPORTS)/FF.log 2>&1; s2=$$?; grep -E '^(flat|PASS|FAIL)' $(FLAT_REPORTS)/FF.log; \
 	test $$s1 -eq 0 && test $$s2 -eq 0
 
-# A clock of half the period must fail setup
+# A clock of half the period must fail setup, and timing without the
+# macros' derates must fail at the fast corner too
 test-flat-timing:
 	@mkdir -p $(FLAT_REPORTS)
-	@if $(call flat_timing,SS,$(SS_LIBS),tests/cases/flat_timing_half_period/extra.sdc) > $(FLAT_REPORTS)/spoilt.log 2>&1; then \
-	  echo "MISS flat_timing_half_period: passed"; exit 1; \
+	@failed=0; \
+	if $(call flat_timing,SS,$(SS_LIBS),tests/cases/flat_timing_half_period/extra.sdc) > $(FLAT_REPORTS)/spoilt.log 2>&1; then \
+	  echo "MISS flat_timing_half_period: passed"; failed=1; \
 	elif grep -q -F -f tests/cases/flat_timing_half_period/expect $(FLAT_REPORTS)/spoilt.log; then \
 	  echo "OK   flat_timing_half_period: $$(grep -F -f tests/cases/flat_timing_half_period/expect $(FLAT_REPORTS)/spoilt.log)"; \
 	else \
-	  echo "MISS flat_timing_half_period: failed without the expected line"; tail $(FLAT_REPORTS)/spoilt.log; exit 1; \
-	fi
+	  echo "MISS flat_timing_half_period: failed without the expected line"; tail $(FLAT_REPORTS)/spoilt.log; failed=1; \
+	fi; \
+	if $(call flat_timing,FF,$(FF_LIBS),,none) > $(FLAT_REPORTS)/spoilt_derate.log 2>&1; then \
+	  echo "MISS flat_timing_no_macro_derate: passed"; failed=1; \
+	elif grep -q -F -f tests/cases/flat_timing_no_macro_derate/expect $(FLAT_REPORTS)/spoilt_derate.log; then \
+	  echo "OK   flat_timing_no_macro_derate: $$(grep -F -f tests/cases/flat_timing_no_macro_derate/expect $(FLAT_REPORTS)/spoilt_derate.log | head -1)"; \
+	else \
+	  echo "MISS flat_timing_no_macro_derate: failed without the expected line"; tail $(FLAT_REPORTS)/spoilt_derate.log; failed=1; \
+	fi; \
+	test $$failed -eq 0
 
 # Skew and insertion delay of every level and across the hierarchy, in the
 # same flat reading. The targets are the specification's (clocks section).

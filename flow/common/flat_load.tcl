@@ -16,6 +16,9 @@ link_design l4lb_top
 # Constraints as after the clock tree
 set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
+if {$::env(FLAT_MACRO_SDC) ne ""} {
+  read_sdc $::env(FLAT_MACRO_SDC)
+}
 foreach extra $::env(FLAT_EXTRA_SDC) {
   read_sdc $extra
 }
