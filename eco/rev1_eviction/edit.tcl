@@ -4,14 +4,16 @@
 
 # A miss takes the lowest free way, or the lowest evictable way when none
 # is free. The encoder that picks the lowest free way stays as it is, and a
-# copy of it reads the not-evictable terms:
+# copy of it, from each way's allocation gate on, reads the way's valid bit
+# as ~(valid & idle):
 #
+#   not_free      = valid | held
 #   not_evictable = ~(valid & idle) | held
 #
-# where held (claimed or touch-busy) is a way's not-free term with valid at
-# 0. Where the encoder's outputs leave it, some_free selects between the two.
-# The claim logic arrives last, and a new gate in front of the encoder would
-# add the some-free tree to its whole depth, so the choice comes after it.
+# where held is a way's claim and touch state. Where the encoder's outputs
+# leave it, some_free selects between the two. The claim logic arrives last,
+# and a new gate in front of the encoder would add the some-free tree to its
+# whole depth, so the choice comes after it.
 
 set ways       16
 set macro_ways 4
@@ -149,88 +151,11 @@ for {set way 1} {$way < $ways} {incr way} {
 }
 
 # ----------------------------------------------------------------------------
-# Not-evictable term of each way
+# Valid and idle of each way
 # ----------------------------------------------------------------------------
-# A copy of the gates between the allocation gate and the term, with valid
-# at 0, gives held. The allocation gate loses its valid inputs by a smaller
-# cell, and the last OR of the copy takes the valid and idle term as well.
-proc or_master {width flavor} {
-  return [dict get {2 OR2x2 3 OR3x1 4 OR4x1 5 OR5x1} $width]_ASAP7_75t_$flavor
-}
-
-proc without_valid {inst valid} {
-  set master_name [[$inst getMaster] getName]
-  set flavor SL
-  set inputs {}
-  set dropped {}
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
-    if {[$iterm getNet] eq $valid} {
-      lappend dropped [[$iterm getMTerm] getName]
-    } else {
-      lappend inputs [[$iterm getMTerm] getName] [$iterm getNet]
-    }
-  }
-  if {[regexp {^OR(\d)x} $master_name -> width] && [llength $dropped] == 1 && $width > 2} {
-    set nets [dict values $inputs]
-    set smaller [or_master [expr {$width - 1}] $flavor]
-    set pins [lrange {A B C D} 0 [expr {$width - 2}]]
-  } elseif {[string match AO32x* $master_name] && [lsort $dropped] eq {B1 B2}} {
-    set smaller AND3x1_ASAP7_75t_$flavor
-    set pins {A B C}
-    set nets [list [dict get $inputs A1] [dict get $inputs A2] [dict get $inputs A3]]
-  } elseif {[string match AO221x* $master_name] && $dropped eq {C}} {
-    set smaller AO22x1_ASAP7_75t_$flavor
-    set pins {A1 A2 B1 B2}
-    set nets [list [dict get $inputs A1] [dict get $inputs A2] [dict get $inputs B1] [dict get $inputs B2]]
-  } else {
-    utl::error FLW 85 "[$inst getName]: no smaller cell for $master_name without [join $dropped {, }]"
-  }
-  return [list $smaller [concat {*}[lmap pin $pins net $nets {list $pin $net}]]]
-}
-
-proc held_net {way name {extra ""}} {
-  global held_copy block prefix valid_net gate
-  if {[info exists held_copy($way,$name)]} {
-    return $held_copy($way,$name)
-  }
-  set net [$block findNet $name]
-  if {([support_of $name] & $::leaf_bits($::valid_key($way))) == 0} {
-    set held_copy($way,$name) $net
-    return $net
-  }
-  if {$net eq $valid_net($way)} {
-    utl::error FLW 86 "Way $way: valid reaches the term past its allocation gate"
-  }
-  set inst [$block findInst [lindex $::edit_driver($name) 0]]
-  if {$inst eq $gate($way)} {
-    lassign [without_valid $inst $valid_net($way)] master_name inputs
-  } else {
-    set master_name [fast [[$inst getMaster] getName]]
-    set inputs {}
-    foreach iterm [$inst getITerms] {
-      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
-      lappend inputs [[$iterm getMTerm] getName] [held_net $way [[$iterm getNet] getName]]
-    }
-  }
-  if {$extra ne "" && [regexp {^OR(\d)x\d+_ASAP7_75t_(\w+)$} $master_name -> width flavor] && $width < 5} {
-    set master_name [or_master [expr {$width + 1}] $flavor]
-    lappend inputs [lindex {A B C D E} $width] $extra
-    set extra ""
-  }
-  set held_copy($way,$name) [edit_gate $master_name ${prefix}held_[incr ::held_count] $inputs]
-  if {$extra ne ""} {
-    set held_copy($way,$name) [edit_gate OR2x2_ASAP7_75t_SL ${prefix}not_evictable_$way \
-                                 [list A $held_copy($way,$name) B $extra]]
-  }
-  return $held_copy($way,$name)
-}
-
-set held_count 0
 for {set way 0} {$way < $ways} {incr way} {
-  set valid_idle [edit_gate NAND2x1_ASAP7_75t_R ${prefix}valid_idle_$way \
-                    [list A $valid_net($way) B $idle_net($way)]]
-  set not_evictable($way) [held_net $way [$not_free($way) getName] $valid_idle]
+  set valid_idle($way) [edit_gate NAND2x1_ASAP7_75t_R ${prefix}valid_idle_$way \
+                          [list A $valid_net($way) B $idle_net($way)]]
 }
 
 # ----------------------------------------------------------------------------
@@ -261,15 +186,16 @@ set none_free [edit_gate AND2x2_ASAP7_75t_SL ${prefix}none_free [list A $none_lo
 # ----------------------------------------------------------------------------
 # Encoder
 # ----------------------------------------------------------------------------
-# Every gate after the terms up to the gates that drive a register's data
-# pin, whose inputs are the encoder's outputs
-set terms {}
-for {set way 0} {$way < $ways} {incr way} {
-  set term_way([$not_free($way) getName]) $way
-  lappend terms [$not_free($way) getName]
-}
+# Every gate from the allocation gates up to the gates that drive a
+# register's data pin, whose inputs are the encoder's outputs. Timing repair
+# may have cloned the gates after an allocation gate, and the clones are
+# reached from it too.
 set encoder [dict create]
-set work $terms
+set work {}
+for {set way 0} {$way < $ways} {incr way} {
+  dict set encoder $gate($way) 1
+  lappend work [output_net $gate($way)]
+}
 while {[llength $work]} {
   set name [lindex $work end]
   set work [lrange $work 0 end-1]
@@ -291,7 +217,7 @@ while {[llength $work]} {
   }
 }
 
-set outputs $terms
+set outputs {}
 dict for {inst -} $encoder {
   lappend outputs [output_net $inst]
 }
@@ -304,10 +230,9 @@ dict for {inst -} $encoder {
   set copy [edit_cell [fast [[$inst getMaster] getName]] ${prefix}evict_encoder_[incr copy_count]]
   dict set encoder_copy $inst $copy
 }
-foreach name $outputs {
-  if {[info exists term_way($name)]} {
-    set copy_net($name) $not_evictable($term_way($name))
-  }
+# The copies of the allocation gates read ~(valid & idle) in place of valid
+for {set way 0} {$way < $ways} {incr way} {
+  set copy_net([$valid_net($way) getName]) $valid_idle($way)
 }
 dict for {inst copy} $encoder_copy {
   set name [output_net $inst]

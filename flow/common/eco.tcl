@@ -581,6 +581,71 @@ foreach inst $new_registers {
   set resolved([dict get $new_pins($inst) QN]) $output
 }
 
+# Endpoints that the patch changes
+set changed_ends [dict create]
+foreach endpoint $changed {
+  lassign $endpoint kind inst pin
+  dict set changed_ends [expr {$kind eq "pin" ? "$inst/$pin" : "port/$inst"}] 1
+}
+
+# A kept cell whose inputs change must reach only endpoints that change too.
+# Where synthesis of the start shared it with logic that stays, joining it
+# anew would change that logic, so a new cell is built instead.
+proc shared_twin {twin inst} {
+  global new_inputs new_pins changed_ends block
+  set changing 0
+  foreach {input input_net} $new_inputs($inst) {
+    set old_net [[$twin findITerm $input] getNet]
+    if {$old_net eq "NULL" || [net_identity new $input_net] ne [net_identity old [$old_net getName]]} {
+      set changing 1
+    }
+  }
+  if {!$changing} {
+    return 0
+  }
+  set work {}
+  foreach iterm [$twin getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend work [$iterm getNet]
+    }
+  }
+  set seen [dict create]
+  while {[llength $work]} {
+    set net [lindex $work end]
+    set work [lrange $work 0 end-1]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach bterm [$net getBTerms] {
+      if {![dict exists $changed_ends "port/[$bterm getName]"]} {
+        incr ::shared_twins
+        return 1
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set load [$iterm getInst]
+      set master [$load getMaster]
+      set pin [[$iterm getMTerm] getName]
+      if {[is_flop [$master getName]] || [string match ICG* [$master getName]] || [$master isBlock]} {
+        if {([is_flop [$master getName]] && $pin ne "D") || ([string match ICG* [$master getName]] && $pin ne "ENA")} continue
+        if {![dict exists $changed_ends "[$load getName]/$pin"]} {
+          incr ::shared_twins
+          note "  shared: [$twin getName] reaches [$load getName]/$pin"
+          return 1
+        }
+        continue
+      }
+      foreach output [$load getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend work [$output getNet]
+        }
+      }
+    }
+  }
+  return 0
+}
+set shared_twins 0
+
 # The old net for a new one: a match, a leaf of the same name, or a copy of
 # the new gate on old inputs.
 proc resolve {net} {
@@ -615,7 +680,7 @@ proc resolve {net} {
   # they may name a net whose cell is joined anew later.
   if {$::pair_by_name} {
     set twin [$block findInst [database_name $inst]]
-    if {$twin ne "NULL" && [[$twin getMaster] getName] eq $new_master($inst)} {
+    if {$twin ne "NULL" && [[$twin getMaster] getName] eq $new_master($inst) && ![shared_twin $twin $inst]} {
       foreach {output output_net} $new_pins($inst) {
         if {[dict exists $new_inputs($inst) $output]} continue
         set resolved($output_net) [[$twin findITerm $output] getNet]
@@ -1390,6 +1455,7 @@ note [format "%-32s %8d" "cells removed" $removed]
 note [format "%-32s %8d" "cells moved" $moved]
 note [format "%-32s %8d" "cells resized" $resized]
 note [format "%-32s %8d" "kept cell inputs joined anew" $rewired]
+note [format "%-32s %8d" "shared kept cells built anew" $shared_twins]
 note [format "%-32s %8d" "spares, added and moved, at most" $budget]
 note [format "%-32s %8d" "nets routed again" [llength $touched]]
 dict for {master_name number} $by_master {

@@ -231,15 +231,15 @@ while {[dict size $waiting]} {
   set best ""
   set best_count -1
   dict for {inst neighbours} $waiting {
-    set count 0
+    set placed 0
     foreach neighbour $neighbours {
       if {![dict exists $is_waiting $neighbour] && [$neighbour isPlaced]} {
-        incr count
+        incr placed
       }
     }
-    if {$count > $best_count} {
+    if {$placed > $best_count} {
       set best $inst
-      set best_count $count
+      set best_count $placed
     }
   }
   set inst $best
@@ -628,8 +628,8 @@ foreach flop $virtual_flops {
     set sum_x [expr {$sum_x + [lindex $point 0]}]
     set sum_y [expr {$sum_y + [lindex $point 1]}]
   }
-  set count [expr {max([llength $points], 1)}]
-  set spare [take_spare SDFH [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+  set point_count [expr {max([llength $points], 1)}]
+  set spare [take_spare SDFH [expr {$sum_x / $point_count}] [expr {$sum_y / $point_count}]]
   set loads {}
   foreach iterm [$output getITerms] {
     if {[$iterm isInputSignal]} {
