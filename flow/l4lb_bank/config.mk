@@ -86,14 +86,15 @@ export SPARE_CLUSTER_WIDTH = 10.0
 export SPARE_CELL_GAP      = 2
 export SPARE_PITCH         = 46.0 16.8
 export SPARE_CLUSTERS      = {23.3 106.2} \
-                               {NAND2x1_ASAP7_75t_SL 22 NAND2x2_ASAP7_75t_SL 2 INVx2_ASAP7_75t_SL 14 \
-                                INVx4_ASAP7_75t_SL 2 OR5x1_ASAP7_75t_SL 11 OR4x1_ASAP7_75t_SL 10 \
-                                AND3x1_ASAP7_75t_SL 9 AND3x2_ASAP7_75t_SL 2 AO22x2_ASAP7_75t_SL 8 \
-                                AND2x2_ASAP7_75t_SL 8 OR2x2_ASAP7_75t_SL 7 NAND3x1_ASAP7_75t_SL 5 \
-                                AND4x1_ASAP7_75t_SL 5 OA21x2_ASAP7_75t_SL 4 AO32x1_ASAP7_75t_SL 4 \
-                                AO21x2_ASAP7_75t_SL 3 NOR3x1_ASAP7_75t_SL 3 AO332x1_ASAP7_75t_SL 3 \
-                                AO331x1_ASAP7_75t_SL 2 OR3x1_ASAP7_75t_SL 3 OA33x2_ASAP7_75t_SL 2 \
-                                OA211x2_ASAP7_75t_SL 2 BUFx4_ASAP7_75t_SL 4} \
+                               {NAND2x1_ASAP7_75t_SL 22 NAND2x2_ASAP7_75t_SL 2 INVx2_ASAP7_75t_SL 16 \
+                                INVx4_ASAP7_75t_SL 2 OR5x1_ASAP7_75t_SL 8 OR4x1_ASAP7_75t_SL 10 \
+                                AND3x1_ASAP7_75t_SL 14 AND3x2_ASAP7_75t_SL 2 AO22x2_ASAP7_75t_SL 8 \
+                                AND2x2_ASAP7_75t_SL 8 OR2x2_ASAP7_75t_SL 5 NAND3x1_ASAP7_75t_SL 5 \
+                                AND4x1_ASAP7_75t_SL 5 OA21x2_ASAP7_75t_SL 8 AO32x1_ASAP7_75t_SL 2 \
+                                AO21x2_ASAP7_75t_SL 2 NOR3x1_ASAP7_75t_SL 4 NOR2x1_ASAP7_75t_SL 6 \
+                                AO332x1_ASAP7_75t_SL 3 AO331x1_ASAP7_75t_SL 3 OR3x1_ASAP7_75t_SL 13 \
+                                OA33x2_ASAP7_75t_SL 4 OA211x2_ASAP7_75t_SL 3 AO221x1_ASAP7_75t_SL 2 \
+                                BUFx4_ASAP7_75t_SL 4} \
                              {23.7 34.0} \
                                {SDFHx1_ASAP7_75t_SL 9 INVx2_ASAP7_75t_SL 12 AO332x1_ASAP7_75t_SL 8 \
                                 AND2x2_ASAP7_75t_SL 8 AO221x1_ASAP7_75t_SL 6 OR3x1_ASAP7_75t_SL 4 \
