@@ -125,14 +125,15 @@ export CLOCK_TRUNK_BUFFERS    = BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP
 
 # The far banks' clock pins are reached about 110 ps after the port, so
 # buffers at the register tree's root delay the top's registers by as much
-# as the latest partition lacks. The partitions aim 30 ps later than the
-# top's registers, since the top's registers come about 18 ps later after
-# routing than estimated at the tree, and its spare flops, far out in the
-# islands, a further 15 ps later on average, while the partitions' pins
-# land within 6 ps of their aim.
+# as the latest partition lacks. The partitions aim 25 ps later than the
+# top's registers as estimated at the tree, since those come later after
+# routing (9 to 18 ps in the builds so far) and the partitions' pins land
+# up to 8 ps from their aim. At 30 ps bank 0 came 29.9 ps after the top's
+# registers and 30.6 ps in revision 1, against a limit of 30; at 15 ps the
+# partitions came early enough to fail flat hold.
 export CLOCK_ROOT_DELAY_BUFFER = BUFx4_ASAP7_75t_L
 export CLOCK_ROOT_DELAY_NET    = clk
-export MACRO_CLOCK_OFFSET      = 30
+export MACRO_CLOCK_OFFSET      = 25
 
 # Hold at the fast corner fell 4.7 ps from global to detailed routing in
 # the release build, so the margin covers that.
