@@ -54,6 +54,64 @@ for {set round 0} {$round < 4} {incr round} {
   estimate_parasitics -global_routing
 }
 note "hold mended with $mended spare buffers on [dict size $reached] pins that the change reaches"
+
+# A net that the change loads anew may now be too long for its driver. Its
+# new loads move behind the free spare buffer nearest to the driver.
+proc slew_violators {} {
+  set file [file dirname $::env(ECO_REPORT)]/slew_violators.rpt
+  report_check_types -max_slew -violators -digits 1 > $file
+  set channel [open $file r]
+  set pins {}
+  foreach line [split [read $channel] "\n"] {
+    if {[string match "*VIOLATED*" $line]} {
+      lappend pins [lindex $line 0]
+    }
+  }
+  close $channel
+  return $pins
+}
+set slew_mended 0
+set slew_buffers {}
+for {set round 0} {$round < 10} {incr round} {
+  set fix ""
+  foreach pin_name [slew_violators] {
+    set net [[sta::sta_to_db_pin [get_pins $pin_name]] getNet]
+    if {$net eq "NULL" || ![dict exists $touched_nets [$net getName]]} continue
+    set driver ""
+    set new_loads {}
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      } elseif {[lsearch -exact $spares_used [$other getInst]] >= 0 && [lsearch -exact $slew_buffers [$other getInst]] < 0} {
+        lappend new_loads $other
+      }
+    }
+    if {$driver ne "" && [llength $new_loads] && [lsearch -exact $spares_used $driver] < 0} {
+      set fix [list $pin_name $net $driver $new_loads]
+      break
+    }
+  }
+  if {$fix eq ""} break
+  lassign $fix pin_name net driver new_loads
+  global_route -start_incremental
+  lassign [point_of $driver] x y
+  set buffer [take_spare BUF $x $y]
+  lappend slew_buffers $buffer
+  join_pin [$buffer findITerm A] $net
+  set output [new_net]
+  [$buffer findITerm Y] connect $output
+  foreach load $new_loads {
+    $load disconnect
+    $load connect $output
+  }
+  touch $output
+  touch $net
+  incr slew_mended
+  note "  slew at $pin_name: [llength $new_loads] new loads of [$net getName] behind spare buffer [$buffer getName]"
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+}
+note "slew mended with $slew_mended spare buffers, [llength [slew_violators]] pins over their limit after"
 note [format "after the spare buffers: setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
 
 set added_cells {}
