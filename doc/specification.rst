@@ -698,13 +698,13 @@ long as the latest partition needs. Each partition's clock pin is driven by
 a local buffer beside it, so that the edge at the pin is sharp and the
 partition's tree takes no longer than in its own view, and that buffer by a
 trunk buffer at the net of the chain or tree whose arrival, with the
-partition's latency from its view, brings its registers 30 ps after the
+partition's latency from its view, brings its registers 25 ps after the
 mean arrival of the top's registers as estimated at the tree. The aim is
-that late because after routing the top's registers arrive about 18 ps
-later than that estimate, and its spare flops, far out in the islands,
-about 15 ps later again, while the partitions' pins land within 6 ps of
-their aim. An aim of 15 ps leaves the partitions early enough to fail flat
-hold at FF, on the descriptor inputs into the ingress. In release 1.0 a
+that late because after routing the top's registers arrive 9 to 18 ps
+later than that estimate, while the partitions' pins land up to 8 ps from
+their aim. An aim of 30 ps put bank 0 30.6 ps after the top's registers in
+revision 1, and one of 15 ps leaves the partitions early enough to fail
+flat hold at FF, on the descriptor inputs into the ingress. In release 1.0 a
 single buffer at the tree drove the pin over about 100 um of wire, and bank
 0's tree read 17 ps longer flat than in its view. The targets of the trees are
 listed below, as late arrivals of the rising edge of ``clk`` at the
@@ -1002,8 +1002,11 @@ edge that takes the result. In the workload run at 25% new flows of section
 
 Setup is closed at SS (0.63 V, 100 C) and hold at FF (0.77 V, 0 C), with 5%
 on-chip variation early and late on cells and nets. Clock uncertainty is
-30 ps for setup and 10 ps for hold. The macros are derated as in section 6.
-Placed timing must be within 5% of the period before routing starts.
+30 ps for setup and 10 ps for hold. The macros are derated as in section 6,
+in the partitions' constraints and in the timing of the three levels
+together, which reads the macros' derates after the top's constraints and
+fails unless each of the 22 macros shows them. Placed timing must be within
+5% of the period before routing starts.
 
 9.3 Port budgets
 ----------------
