@@ -305,8 +305,8 @@ sign-off of the top, frozen parts              the base top's routed netlist (po
                                                match the base's LEF
 ============================================== ==================================================
 
-Both revisions pass every one of these in the release 1.3 run (``make
-signoff`` of commit 35432e1).
+Both revisions pass every one of these in the release 1.4 run (``make
+signoff`` of commit 7f941d0).
 
 10.1 Spare cells and changed masks
 ----------------------------------
@@ -345,8 +345,9 @@ the metals. A base layer that differs fails the check. The revision's
 ``manifest.txt`` repeats the layers that differ, which are the masks that
 the revision changes; every other mask of the bank is the base's.
 
-In the release 1.3 run both revisions change the same ten masks of the
-bank as in release 1.2: M2, M3, M4, M5 and M6 and the vias V1, V2, V3, V4
-and V5. Every base layer, V0 and M1 are the base's. The spares that each
-brings into use are 109 (revision 1) and 68 (revision 2) of the bank's
-434, within 168 each (2% of the bank's 8,426 cells without spares).
+In the release 1.4 run both revisions change the same ten masks of the
+bank as in releases 1.2 and 1.3: M2, M3, M4, M5 and M6 and the vias V1, V2,
+V3, V4 and V5. Every base layer, V0 and M1 are the base's. The spares that
+each brings into use are 107 (revision 1) and 73 (revision 2, one of them
+a buffer for a new load's slew) of the bank's 462, within 172 each (2% of
+the bank's 8,636 cells without spares).

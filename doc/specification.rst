@@ -933,12 +933,15 @@ gates of the count and the read multiplexer. Each group holds the cells
 that its revision took in the trial and a few more of each kind, since a
 spare of the right kind a few rows away is slower than one beside the
 logic. SLVT is used there because a change in metal can't resize a cell or
-change its threshold voltage. The groups add 206 cells, within the 35% SLVT
-cap of section 9.5.
+change its threshold voltage. In release 1.4 the bank's netlist changed,
+and the allocation group was sized again to the kinds that revision 1's
+patch takes on it (161 cells, 18 more, run record Release 1.4, section 4).
+The groups add 232 cells, within the 35% SLVT cap of section 9.5.
 
 The counts are set as listed below, as placed in the release 1.2 run
-(``make signoff`` of commit 1094b8e), with the share of the level's routed
-standard cells. A bank holds about 5% of its cells because each revision may take up to 2%, and spares lie where they
+(``make signoff`` of commit 1094b8e) and, for the bank's second row, in the
+release 1.4 run (``make signoff`` of commit 7f941d0), with the share of the
+level's routed standard cells. A bank holds about 5% of its cells because each revision may take up to 2%, and spares lie where they
 were put, not where a change needs them. The pool and the top hold about 2%.
 At the top, islands also stand in a line along the spine's south rows and
 below the south end of each channel, because a cell under the row of
@@ -954,6 +957,8 @@ Level Islands            Pitch (um)          Gates   Ties    Share of
 ===== ================== =================== ======= ======= ===========
 bank  10, and 2 groups   46.0 x 16.8, one    396     38      4.9%
                          column
+bank  10, and 2 groups,  46.0 x 16.8, one    422     40      5.1%
+      release 1.4        column
 pool  27                 10.0 x 14.0         324     27      2.1%
 top   16 in the strips,  27.0 x 44.0 in the  372     31      2.1%
       9 on the spine, 6  strips, 40.0 on the
@@ -1078,7 +1083,9 @@ revision and +222.2 ps after the telemetry revision (release 1.2 run,
 release 1.3, with the limits above, it holds +175.8 ps in the base,
 +163.8 ps after the eviction revision and +163.4 ps after the telemetry
 revision (release 1.3 run, ``make signoff`` of commit 35432e1, timed
-without the reserve).
+without the reserve). In release 1.4 it holds +198.9 ps in the base,
++133.1 ps after the eviction revision and +134.1 ps after the telemetry
+revision (release 1.4 run, ``make signoff`` of commit 7f941d0).
 
 =========================== ============= ========= ============
 RTL state                   Compare stage WNS       Cells placed
@@ -1097,8 +1104,8 @@ are 6.3% of the bank, 6.4% of the pool and 0.7% of the top. Routed, in the
 release 1.1 run (``make check-targets``), they are 0.9% of the bank, 3.2%
 of the pool and 2.3% of the top. In release 1.3 the bank's repairs take no
 SLVT cell, so that the bank keeps SLVT to its two spare groups and at most
-2% of its cells outside them. In the release 1.3 run SLVT cells are 3.5%
-of the bank (1.1% outside the spare groups), 2.3% of the pool and 0.2% of
+2% of its cells outside them. In the release 1.4 run SLVT cells are 3.4%
+of the bank (0.9% outside the spare groups), 1.3% of the pool and 0.2% of
 the top.
 
 9.6 IR drop
@@ -1209,9 +1216,12 @@ measured on. About 4 fF of added wire and spare input costs about 35 ps on
 an RVT x1 driver and about 5 ps on an SLVT x4. The base's recovery step
 keeps every cell on a net that either revision loads or routes again, and
 gives each such driver back the cell that release 1.2 gave it, so no more
-than one weaker driver is expected on a path. Both revisions made again on
-the release 1.3 base lost at most 249.0 ps at these endpoints (release 1.3
-run, ``make signoff`` of commit 35432e1), within the reserve.
+than one weaker driver is expected on a path. On the bank's netlist of
+release 1.4 both revisions lost up to 265.3 ps at these endpoints, 10.3 ps
+beyond the reserve (release 1.4 run, ``make signoff`` of commit 7f941d0).
+They still meet at SS by +50.6 ps and +47.6 ps, since the base keeps more
+than the reserve at those endpoints, but the reserve no longer covers the
+largest loss.
 
 Every other endpoint of the compare stage keeps the 100 ps of section 9.4,
 because the eviction policy still awaits approval and a changed policy may

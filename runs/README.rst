@@ -210,6 +210,53 @@ No. Level     Stage reached   WNS (ps)  TNS (ps)  Hold (ps) Overflow DRC   Area 
 94  bank      sign-off        +30.0     0         +12.9     0        0     1,219.9     PASS, revision 2 in metal: 68 spares in
                                                                                        use; --release PASS
 95  top       sign-off        +48.7     0         +8.4      0        0     3,101.5     PASS, revision 2's top; --release PASS
+96  bank      routed          +27.7     0         +8.7      0        -     1,229.9     release 1.4 RTL, first build: the netlist
+                                                                                       renumbered, 148 listed revision drivers
+                                                                                       swapped to cells of other functions
+97  pool      routed          +27.1     0         +9.2      0        -     2,702.5     release 1.4 RTL: lkp_ready cleared from
+                                                                                       the reset input
+98  top       routed          +30.9     0         +8.1      0        -     3,066.0     release 1.4 RTL: desc_ready gated by the
+                                                                                       synchronized reset; sign-off slack only:
+                                                                                       +42.8 ps, +6.4 ps
+99  bank      routed          +23.1     0         +8.7      0        -     1,231.8     listed drivers restored only with their
+                                                                                       function (4 of 148); sign-off slack and
+                                                                                       equiv only: +42.7 ps, +8.6 ps, equal
+100 bank      ECO             -         -         -         -        -     -           revision 1, copy over the not-free terms:
+                                                                                       43 endpoints unlike; 8 response endpoints
+                                                                                       broken by kept cells joined anew
+101 bank      ECO             -         -         -         -        -     -           the same with shared kept cells built
+                                                                                       anew, then with the terms' clones and
+                                                                                       complements: 328 and 445 patch gates, no
+                                                                                       spare kinds left
+102 bank      routed          -225.1    -3,807.5  +8.6      0        -     -           revision 1, copy from the allocation
+                                                                                       gates: 0 endpoints unlike, 130 spares,
+                                                                                       -250.1 ps after the patch
+103 bank      routed          +20.3     0         +7.9      0        -     1,235.5     revision nets taken again, SLVT group
+                                                                                       resized: revisions +32.7 and +33.7 ps, 107
+                                                                                       and 72 spares
+104 bank      sign-off        +51.4     0         +7.7      0        0     1,237.2     PASS, first release run of the new
+                                                                                       netlists (make signoff of 4c9e02f)
+105 top       sign-off        +65.6     0         +5.3      0        0     3,107.7     PASS in that run; bank 0 +29.9 ps from
+                                                                                       the top's registers, +30.6 ps in revision
+                                                                                       1, over 30; revision 2's bank failed slew
+                                                                                       (496 ps at a new load)
+106 top       routed          +47.3     0         +8.3      0        -     3,092.0     partitions aimed 25 ps after the top's
+                                                                                       registers: +3.0 to +19.6 ps (flow
+                                                                                       parasitics), flat hold +7.9 ps
+107 bank      sign-off        +51.4     0         +7.7      0        0     1,237.2     PASS, release 1.4 run (make signoff of
+                                                                                       7f941d0): 462 spares, 353 hold buffers;
+                                                                                       --release PASS
+108 pool      sign-off        +31.1     0         +8.7      0        0     2,704.4     PASS, release 1.4 run: 434 hold buffers;
+                                                                                       --release PASS
+109 top       sign-off        +59.7     0         +4.6      0        0     3,094.0     PASS, release 1.4 run: partitions +2.9 to
+                                                                                       +16.8 ps, 630 hold cells and buffers;
+                                                                                       --release PASS
+110 bank      sign-off        +50.6     0         +7.7      0        0     -           PASS, revision 1 in metal: 107 spares in
+                                                                                       use, base layers kept; --release PASS
+111 top       sign-off        +59.7     0         +4.6      0        0     3,094.0     PASS, revision 1's top; --release PASS
+112 bank      sign-off        +47.6     0         +9.5      0        0     -           PASS, revision 2 in metal: 73 spares in
+                                                                                       use, one for slew; --release PASS
+113 top       sign-off        +59.7     0         +4.6      0        0     3,094.0     PASS, revision 2's top; --release PASS
 === ========= =============== ========= ========= ========= ======== ===== =========== ==========================================
 
 2. Records
@@ -277,3 +324,13 @@ The runs that decided something have a record of their own:
   (``hold_classes.txt``), the endpoints behind the revisions' spares timed
   in that run (``bank_spare_cones_release13.txt``) and the top's
   global-route use (``l4lb_top_congestion_release13.png``).
+- Release 1.4: the ready outputs at reset entry, the restored assertions,
+  the macro derates of the flat timing, the bank's new netlist with the
+  revisions made again on it, and the first release run's two misses
+  (``release14_reset_entry.rst``; runs 96 to 106). The records of the
+  release 1.4 run (runs 107 to 113): the verdict lines, pictures,
+  ``signoff.csv``, ``own_checks.txt``, ``closing_flow_reports.txt``,
+  ``bank_compare_stage.txt``, ``hold_classes.txt`` and
+  ``release_verdicts.txt`` are now those of that run and of the
+  ``--release`` runs after it, and the endpoints behind the revisions'
+  spares timed in that run stand in ``bank_spare_cones_release14.txt``.

@@ -203,3 +203,27 @@ The revisions' banks of release 1.2 were measured with the power check
 alone (1.6723 and 1.6768 mW, 1,254.13 um2 each). The revisions' tops were
 not, since their power check fails alone. Each revision's top keeps the
 base top's cells and is held to the base top's release 1.2 figures.
+
+5. Release 1.4
+==============
+
+The own cells of each level in the release 1.4 run (``make signoff
+SIGNOFF_FLAGS=--record`` of commit 7f941d0, ``make own-power``) are given
+below beside release 1.3's.
+
+=================================== ========= ========= ========= ========= ========= =========
+Figure                              Bank 1.3  Bank 1.4  Pool 1.3  Pool 1.4  Top 1.3   Top 1.4
+=================================== ========= ========= ========= ========= ========= =========
+clock tree (mW)                     0.3633    0.3766    1.0462    1.0535    1.3490    1.3134
+registers (mW)                      0.5429    0.5434    1.6101    1.6079    2.3744    2.3693
+combinational (mW)                  0.7494    0.7589    0.6521    0.6657    2.7799    2.6917
+hold buffers (mW)                   0.0096    0.0083    0.0123    0.0151    0.0251    0.0190
+own power (mW)                      1.6652    1.6871    3.3207    3.3422    6.5285    6.3933
+own cell area (um2)                 1,256.27  1,273.64  2,739.04  2,743.07  3,225.87  3,218.37
+sign-off power_mw, release run      29.152    29.209    37.358    37.380    160.495   160.609
+=================================== ========= ========= ========= ========= ========= =========
+
+The bank's own power and area rose again, with the new netlist, 28 more
+spares and 353 hold buffers against 240 (``signoff/pending``). The pool's
+rose by 0.0215 mW and 4.03 um2 but stays below release 1.2's, and the
+top's fell, with 630 hold cells and buffers against 793.
